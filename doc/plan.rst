@@ -1,0 +1,799 @@
+=======================
+The apec echo canceller
+=======================
+
+Design
+======
+
+apec removes, at each of the four receive ports of a three-phase powerline
+modem, the echo of its three transmit signals. It is an affine-projection
+adaptive filter of order 4 with 128 taps per transmit port, clocked at
+140 MHz. Every sample period of 80 core cycles (1.75 MS/s) one sample of every
+port is filtered, and once per update block of eight samples (640 cycles) the
+taps are updated.
+
+The top level ``apec`` contains a central spine and four identical hardened
+partitions ``apec_channel``, one per receive port. The spine holds everything
+that depends only on the transmit signals (history, Gram recursion and solver)
+and the three streams. Each partition holds its own taps, filter, error history
+and tap update. The spine drives the partitions over a broadcast bus, and all
+four partitions work in lockstep on the same tap word in the same cycle.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - module
+     - contents
+   * - spine
+     - ``apec_stream_input``
+     - transmit input register and configuration decoder
+   * - spine
+     - ``apec_rx_fifo``
+     - asynchronous receive FIFO and lost-sample counter
+   * - spine
+     - ``apec_history``
+     - three ``apec_sram_256x32`` history memories, one per transmit port
+   * - spine
+     - ``apec_sequencer``
+     - pass slot counter and regressor bus launch
+   * - spine
+     - ``apec_gram``
+     - sliding-window Gram lags 0 to 3
+   * - spine
+     - ``apec_solver``, ``apec_reciprocal``
+     - regularised 4x4 factorisation and inverse with one multiplier
+   * - spine
+     - ``apec_residual_output``
+     - two-entry residual output buffer
+   * - partition
+     - ``apec_tap_slice`` (three)
+     - ``apec_sram_64x64`` tap memory, filter lanes, tap-update MAC
+   * - partition
+     - ``apec_combine``
+     - sum of all lanes, subtraction from the desired sample
+   * - partition
+     - ``apec_error_history``
+     - last four residuals and step vector
+
+Synchronisers (``apec_sync``, ``apec_reset_sync``), clock gates
+(``apec_clock_gate``) and SRAMs are instantiated only through their wrappers.
+
+Parameters
+----------
+
+Every size is a constant of the package ``apec_pkg``. The partition, the
+sequencer, the reference model and the testbench read the same constants, and
+no module overrides them at instantiation. An elaboration assertion checks
+that ``FILTER_SLOTS * FILTER_LANES == TAPS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - constant
+     - value
+     - meaning
+   * - ``FILTER_LANES``
+     - 2
+     - filter MAC lanes per tap slice. 1 is allowed after trial synthesis and
+       must elaborate and synthesise.
+   * - ``TAPS``, ``TX_PORTS``, ``RX_PORTS``
+     - 128, 3, 4
+     - taps per transmit port, transmit ports, receive ports
+   * - ``FILTER_SLOTS``
+     - 64
+     - ``TAPS / FILTER_LANES`` filter slots per pass
+   * - ``REACH_SLOTS``, ``WRITE_SLOTS``
+     - 4, 8
+     - reach and write-back slots per pass
+   * - ``PASS_SLOTS``
+     - 76
+     - slots in a pass (140 with one lane)
+   * - ``SAMPLE_CYCLES``
+     - 80
+     - nominal sample period in core cycles (144 with one lane)
+   * - ``BLOCK_SAMPLES``, ``UPDATE_CYCLES``
+     - 8, 640
+     - samples per update block, update period (1,152 with one lane)
+   * - ``MU_FRAC``, ``MU_MAX``
+     - 5, 32
+     - the step size is the code divided by 32, and the largest code is
+       ``MU_MAX``
+   * - ``DELTA_MIN``, ``DELTA_FLOOR_SHIFT``
+     - 16, 6
+     - smallest regularisation, shift of the regularisation floor
+   * - ``SOLVER_WIDTH``, ``SOLVER_FRAC``
+     - 24, 15
+     - solver word and its fractional bits
+   * - ``Q_WIDTH``, ``UPDATE_SHIFT``
+     - 24, 12
+     - step vector word, shift of the tap increment
+   * - ``SOLVER_DEADLINE``
+     - 200
+     - cycles from the last sample of a block to the solver result at every
+       partition
+   * - ``FIFO_DEPTH``, ``LOST_WIDTH``
+     - 8, 10
+     - receive FIFO entries, width of the saturating lost-sample counter
+   * - ``CHANNEL_SCAN_CHAINS``, ``SPINE_CORE_SCAN_CHAINS``, ``SCAN_CHAINS``
+     - 4, 4, 21
+     - scan chains per partition, in the spine's core domain, and at the top
+
+Number formats
+==============
+
+All arithmetic is exact integer arithmetic with the roundings given here, and
+the reference model matches the RTL bit for bit at the residual stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - format
+   * - transmit sample x, receive sample d
+     - 12-bit two's complement
+   * - tap w
+     - 32-bit two's complement with a gain of w / 2^31. The filter uses
+       ``w18 = w[31:14]`` (18-bit signed).
+   * - filter product x * w18
+     - 30-bit signed
+   * - filter accumulator
+     - 40-bit signed, which holds all 384 products without overflow
+   * - residual e
+     - 16-bit signed, in units of 1/16 receive LSB
+   * - Gram lag
+     - 34-bit signed, exact
+   * - solver word, step vector word
+     - 24-bit signed, 15 fractional bits for solver words
+
+The filter output and residual of sample n are::
+
+   y    = sum over p = 0..2, k = 0..127 of x_p(n-k) * w18_p[k]
+   e(n) = sat16(16 * d(n) - (y >>> 13))
+
+Here ``>>>`` is an arithmetic shift right (floor division by a power of two),
+and sat16 clamps to [-32768, 32767]. A receive sample that is lost or absent is
+taken as d(n) = 0, and its residual is flagged in ``res_tuser``.
+
+The pass
+========
+
+Each sample n is filtered by one pass of the sequencer over all four
+partitions. A pass is exactly this sequence of slots on the regressor bus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - slot
+     - count
+     - bus carries
+     - tap SRAM
+   * - HEAD, REACH 1 to 3
+     - 4
+     - history pairs of ages 128 to 135
+     - idle
+   * - FILTER 63 to 1
+     - 63
+     - x(n-2m) and x(n-2m-1) of every port
+     - read word m
+   * - LAST or LAST_END
+     - 1
+     - x(n) and x(n-1) from the spine's registers
+     - read word 0
+   * - WRITE 0 to 7
+     - 8
+     - nothing
+     - write one updated word
+
+The pass takes 76 slots, so 4 of the 80 cycles of a sample period are spare.
+With one lane it takes 4 + 128 + 8 = 140 slots in a 144-cycle period. Tap word
+m holds taps 2m (lane 0, bits 31:0) and 2m+1 (lane 1, bits 63:32), and the
+filter reads the words from the oldest (m = 63) to the newest. In every filter
+slot, lane 0 multiplies x(n-2m) by ``w18[2m]`` and lane 1 multiplies x(n-2m-1)
+by ``w18[2m+1]``. ``apec_combine`` sums all lanes of all three slices over the
+pass and forms e(n) with the desired sample of that pass.
+
+History word a (a = n mod 256) of port p holds ``{8'b0, x_p(a-1), x_p(a)}``, so
+one read gives both samples of a filter slot. Word n is written in a write slot
+of pass n, after x(n) has been accepted. The last filter slot therefore takes
+x(n) and x(n-1) from registers, because a read of word n would return x(n-256).
+
+The pass for sample n starts when the pass for n-1 ends, and it waits before
+its LAST slot. This is the wait state, and it is the only place where
+``tx_tready`` is high. The pass waits until a transmit sample is offered, the
+receive FIFO holds d(n) and the output buffer has a free entry. x(n) and d(n)
+are then taken in the same cycle and the LAST or LAST_END slot is launched.
+Configuration words accepted in the wait state do not end it. The spine issues
+IDLE slots only in the wait state and between passes, and the partitions never
+stall.
+
+Each partition returns its residual a fixed number of cycles after its LAST
+slot, and the four residuals leave together on ``res_tdata``. The residual
+appears less than 80 cycles after the later of the transmit and receive
+handshakes of its samples, and the pipeline is planned for under 20. Because
+the pass waits for its last inputs, extra pipeline stages add latency and do
+not raise the throughput.
+
+After a core reset the spine first writes zeros to all 256 history words (the
+three SRAMs in parallel) and, in 64 of those cycles, presents ZERO slots that
+make every partition write zero to every word of its tap SRAMs.
+``tx_tready`` stays low until this is done. The zeroed history matters because
+the Gram recursion subtracts old samples, and an exact integer lag would keep a
+stale value for ever. It also makes gate-level runs, which start from random
+memories, repeatable.
+
+Projection update
+=================
+
+Block position is n mod 8, counted from the core reset. A sample with position
+7 (n0) ends a block and its pass uses LAST_END. At the accept of x(n0) the
+spine starts a solver job and latches for it the step code c, the
+regularisation delta, the adapt enable and the mode:
+
+#. If a committed tap clear is pending, the mode is CLEAR, the pending clear
+   is consumed and ``skip_next`` is set.
+#. Otherwise, if ``skip_next`` is set, or a residual of samples n0-7 to n0 was
+   flagged, or adaptation is disabled, the mode is NONE and ``skip_next`` is
+   cleared.
+#. Otherwise the mode is UPDATE and ``skip_next`` is cleared.
+
+A clear is checked first, so a lost entry never cancels a clear. The
+``skip_next`` rule skips the block whose residuals were measured while the
+clear was being written. The spine drives ``config_step_size``,
+``config_update`` and ``config_clear`` from these values and holds them
+stable until the next job starts. The first job is n0 = 7.
+
+The job's result reaches the partitions in pass n0+4, and its update is
+written over passes n0+4 to n0+11. This is the delayed-error form of the
+algorithm, in which the residuals of a block were filtered while the previous
+block's update was still being written. It is stable for a smaller step size
+than the textbook algorithm (on a narrowband input the loop has roots of
+modulus sqrt(0.6875 mu)). The step size is therefore limited to
+``MU_MAX / 32``, and ``MU_MAX`` is currently 32 (mu = 1). The bound comes
+from the reference model's stability analysis, which takes the partly written
+taps into account, and ``MU_MAX`` will be set from its result.
+
+Gram lags
+---------
+
+The spine keeps four lags over the 384 regressor samples of the window,
+updated within 20 cycles of every accepted sample::
+
+   r_l(n) = r_l(n-1) + sum over p of [x_p(n) x_p(n-l) - x_p(n-128) x_p(n-128-l)]
+
+for l = 0 to 3, where samples before the core reset are zero. The job uses
+``R_ij = r_|i-j|(n0 - min(i,j))`` for i, j = 0 to 3, so the lag history holds
+r0 at n0 to n0-3, r1 at n0 to n0-2, r2 at n0 and n0-1, and r3 at n0. These
+values are copied into the solver at the job start, because the lags move on
+with the next sample.
+
+Regularisation and normalisation
+--------------------------------
+
+::
+
+   m_R       = max_i R_ii
+   delta_eff = max(delta, m_R >> DELTA_FLOOR_SHIFT)
+   A_ij      = R_ij + (i == j ? delta_eff : 0)          exact, 35-bit signed
+   m         = max_i A_ii
+   s         = bitlen(m) - 16                           m >> s lies in [2^15, 2^16)
+   A'_ij     = s >= 0 ? A_ij >>> s : A_ij << -s         24-bit signed
+
+Here bitlen(v) is the number of bits of v. Because delta is at least
+``DELTA_MIN``, s lies in [-11, 19]. The floor on delta keeps every pivot
+positive for a silent, constant or low-rank transmit signal, so P is finite.
+
+Solver
+------
+
+The solver works on 24-bit signed words with 15 fractional bits, using these
+operations:
+
+::
+
+   MUL(a, b)     = (a * b) >>> 15                       exact 48-bit product
+   MAC+(c, a, b) = sat24(c + MUL(a, b))
+   MAC-(c, a, b) = sat24(c - MUL(a, b))
+   RCP(d)        = d > 0 ? min(floor(2^30 / d), 2^23 - 1) : 2^23 - 1
+   NEG(a)        = sat24(-a)
+
+sat24 clamps to [-2^23, 2^23 - 1], and every MUL result also passes sat24. The
+program below gives the exact values, and any schedule that produces the same
+values is allowed::
+
+   D0  = A00;                       R0 = RCP(D0)
+   L10 = MUL(A10,R0);  L20 = MUL(A20,R0);  L30 = MUL(A30,R0)
+   D1  = MAC-(A11,L10,A10);         R1 = RCP(D1)
+   E21 = MAC-(A21,L20,A10);         E31 = MAC-(A31,L30,A10)
+   L21 = MUL(E21,R1);               L31 = MUL(E31,R1)
+   T   = MAC-(A22,L20,A20);         D2  = MAC-(T,L21,E21);   R2 = RCP(D2)
+   T   = MAC-(A32,L30,A20);         E32 = MAC-(T,L31,E21)
+   L32 = MUL(E32,R2)
+   T   = MAC-(A33,L30,A30);         T   = MAC-(T,L31,E31)
+   D3  = MAC-(T,L32,E32);           R3  = RCP(D3)
+   M10 = NEG(L10);  M21 = NEG(L21);  M32 = NEG(L32)
+   M20 = MAC-(NEG(L20),L21,M10)
+   M31 = MAC-(NEG(L31),L32,M21)
+   T   = MAC-(NEG(L30),L31,M10);    M30 = MAC-(T,L32,M20)
+   F10 = MUL(R1,M10);  F20 = MUL(R2,M20);  F21 = MUL(R2,M21)
+   F30 = MUL(R3,M30);  F31 = MUL(R3,M31);  F32 = MUL(R3,M32)
+   P33 = R3;  P23 = F32;  P13 = F31;  P03 = F30
+   P22 = MAC+(R2,F32,M32)
+   P12 = MAC+(F21,F31,M32);         P02 = MAC+(F20,F30,M32)
+   T   = MAC+(R1,F21,M21);          P11 = MAC+(T,F31,M31)
+   T   = MAC+(F10,F20,M21);         P01 = MAC+(T,F30,M31)
+   T   = MAC+(R0,F10,M10);          T   = MAC+(T,F20,M20)
+   P00 = MAC+(T,F30,M30)
+
+The job's result is the symmetric matrix P, with P/2^15 approximating the
+inverse of A'/2^15, and the exponent s. The hardware has one 24x24 multiplier,
+which may be pipelined, one reciprocal unit with exact floor division and a
+small register file. The solver finishes within 150 cycles of the job start.
+The ten entries of P and then s are broadcast on the solver bus, and the last
+word must be at every partition's ports within ``SOLVER_DEADLINE`` (200)
+cycles of the accept of x(n0). An assertion in ``apec`` checks this bound.
+
+Step vector
+-----------
+
+Each partition keeps its last four residuals. At the residual of a LAST_END
+pass it copies them into its pending register set as e_i = e(n0-i), i = 0 to 3.
+It stores the solver words in the same set, latches ``config_step_size``,
+``config_update`` and ``config_clear`` with the last word (s), and then
+computes within 30 cycles::
+
+   G_j = sum over i = 0..3 of P_ji * e_i            exact, P_ji = P_ij
+   q_j = sat24(shift(G_j * c, s - 4))
+
+where ``shift(v, k)`` is ``v >>> k`` for k >= 0 and ``v << -k`` otherwise, done
+exactly and then saturated. At the HEAD slot with swap = 1 (pass n0+4) the
+pending set becomes the active set, before the first window of that pass is
+caught. With the transmit stream saturated, that HEAD slot leaves the spine
+237 cycles after the LAST_END slot of pass n0, which leaves 7 cycles beyond
+the solver deadline and the 30 cycles of the step vector.
+
+Tap update
+----------
+
+In a pass n whose HEAD has active = 1 and window index k = n - n0 - 4, the
+words m = (7 - k) + 8i, i = 0 to 7, are updated. For each tap t of such a
+word (t = 2m in lane 0, t = 2m+1 in lane 1)::
+
+   delta_t  = (sum over j = 0..3 of x_p(n0 - t - j) * q_j) >>> 12
+   w_t(new) = sat32(w_t(old) + delta_t)     mode UPDATE
+   w_t(new) = 0                             mode CLEAR
+
+In mode NONE nothing is written. The window of a word holds the five samples
+of ages 2m+k+4 to 2m+k+8 (at most 134), which all appear on the bus in reach or
+filter slots before filter slot m. The tap-update MAC works on its own copy of
+the window, because the next window starts arriving before it has finished.
+w(old) is the word read in filter slot m of this pass, and the filter of this
+pass uses the old word. WRITE slot i writes word (7 - k) + 8(7 - i), oldest
+first, so the last word read is written last. A word written in pass n is used
+by the filter from pass n+1 on. Over the eight passes every one of the 64 words
+is written once, so a clear zeroes every tap.
+
+Configuration
+=============
+
+Configuration words share the transmit stream with the samples and are marked
+by ``tx_tuser``. The registers and their limits are given in the section
+Configuration registers of the apec interface specification. Every
+configuration word writes a staging copy. The word with ``tx_tlast = 1``
+commits all staged values, together with any staged clear request, to the live
+settings in the cycle it is accepted, so a packet takes effect as a whole. The
+live settings are read only at a job start, and a committed packet therefore
+affects the first job that starts after the commit. The update of that job is
+written in passes n0+4 to n0+11 with one set of settings, even though it runs
+past the next block boundary.
+
+A core reset returns the staging and live copies to their reset values and
+drops an uncommitted packet. An adc reset does not touch them.
+
+Pairing and lost samples
+========================
+
+Transmit and receive samples are paired by order. The converter cannot wait,
+so ``rx_tready`` is low only in reset, and every receive sample is accepted.
+The receive FIFO has ``FIFO_DEPTH`` entries of 49 bits (a lost flag and
+``rx_tdata``). Its storage and write pointer are in the adc_clk domain, its
+read pointer is in the core_clk domain, and Gray pointers cross through
+``apec_sync``.
+
+On every adc_clk cycle with ``rx_tvalid`` and ``rx_tready`` high, the write
+side writes the sample if the lost count is zero and the FIFO is not full.
+Otherwise it discards the sample and increments the lost count, which
+saturates at 1023. In every cycle with a nonzero lost count, a free entry and
+no sample being written, it writes one lost entry and decrements the count. A
+sample that arrives in such a cycle is counted lost, so the order of samples
+and lost entries is kept. The core consumes one transmit sample for each lost
+entry, with d = 0, flags that residual and skips the update of its block, so
+the pairing survives any stall of ``res_tready``.
+
+The core keeps a flag ``rx_active``. A core reset or an adc reset clears it,
+and it is set when the FIFO read side is not empty. While it is clear, the
+wait state does not wait for a receive entry, no entry is popped, and every
+residual uses d = 0 and is flagged. While it is set, every accepted transmit
+sample pops one entry.
+
+If transmit samples stop while receive samples keep arriving, the FIFO fills
+in the wait state. When the pass is in the wait state with ``rx_active`` set,
+a free output entry, ``tx_tvalid`` low and ``FIFO_DEPTH`` entries on the read
+side, the core discards those entries in consecutive cycles and sets
+``restart``, which flags the next residual. Lost entries written later are
+consumed as usual. A FIFO that fills while the pass is held by ``res_tready``
+is not flushed, because it has no free output entry, and it keeps its lost
+entries.
+
+Resets
+======
+
+``core_rst_n`` and ``adc_rst_n`` are asserted asynchronously and released
+through a two-flop ``apec_reset_sync`` in their own domain. In test mode the
+raw port is used. The FIFO write side is reset by ``adc_rst_n & core_rst_n``
+synchronised to adc_clk. The FIFO read side and ``rx_active`` are reset by the
+core reset or by the same combined reset synchronised to core_clk. Either
+reset therefore empties the FIFO on both sides and clears the lost count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - reset
+     - cleared
+     - kept
+   * - core reset
+     - every core register, history and taps (zeroed by the initialisation),
+       lags, block position, settings, jobs, pending clear, FIFO and lost
+       count
+     - nothing
+   * - adc reset alone
+     - FIFO, lost count, ``rx_active``
+     - taps, history, lags, block position, settings, jobs, pending clear,
+       ``skip_next``
+
+After an adc reset alone the passes go on with transmit samples only (d = 0,
+flagged) until the first receive sample after the reset is in the FIFO. That
+sample pairs with the next transmit sample. ``tx_tready`` and ``res_tvalid``
+are low while the core domain is in reset or initialising, and ``rx_tready``
+is low while either side of the FIFO is in reset.
+
+Either reset must stay low for at least 8 adc_clk periods (229 ns, or 32
+core_clk periods). A reset must pass the two-flop synchronisers of both domains
+and clear the FIFO on both sides, and adc_clk is the slower clock. Its side
+needs two edges for the reset synchroniser and two for the pointer
+synchroniser that brings the cleared read side across, 4 periods in all. The
+minimum is twice that because the phase between the two clocks is unknown.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - clock
+     - period
+     - mode
+     - domain
+   * - core_clk
+     - 7.142 ns (140 MHz)
+     - func
+     - everything except the receive input
+   * - adc_clk
+     - 28.571 ns (35 MHz)
+     - func
+     - receive input register, FIFO write side, lost count, its reset
+       synchroniser
+   * - core_clk, adc_clk
+     - 40 ns (25 MHz)
+     - shift
+     - scan shift on both ports
+
+adc_clk is asynchronous to core_clk, and the two domains meet only in the
+FIFO pointers and the reset synchronisers. SDC clock names equal the port
+names in both modes. The design closes timing at the slow corner (1.08 V,
+125 C), and setup and hold are checked at the slow and fast corners in both
+modes. The uncertainty is 200 ps for setup and 50 ps for hold.
+
+.. list-table:: Stream port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - ``tx_*`` inputs
+     - core_clk
+     - input delay 2.5 ns
+   * - ``rx_*`` inputs
+     - adc_clk
+     - input delay 12.9 ns
+   * - ``res_*`` outputs
+     - core_clk
+     - output delay 3.2 ns
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``apec_clock_gate``, with the
+enable on GATE and ``scan_en`` on the test enable (SCE), which forces them open
+during shift. They are used where a register bank loads rarely: the solver
+register file, the partition's pending set, the configuration registers, the
+Gram lag history and the FIFO storage.
+
+Scan
+====
+
+Scan is full scan with ``sg13g2_sdfrbpq`` cells, and no chain mixes clock
+domains. In shift mode ``scan_en`` and ``test_mode`` are 1, the reset
+synchronisers are bypassed and the clock gates are open. No chain ends on the
+first stage of a synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - count
+     - top index
+   * - partition k, chain c
+     - 4 per partition
+     - 4k + c (0 to 15)
+   * - spine, core_clk
+     - 4
+     - 16 to 19
+   * - spine, adc_clk
+     - 1
+     - 20
+
+In the RTL the spine's ``scan_out`` bits are tied to 0 and the partitions'
+scan ports are wired through. Scan insertion replaces the ties.
+
+Memories
+========
+
+The SRAM wrappers tie the bit masks high, since every write is a whole word,
+tie BIST inputs inactive, tie ``A_DLY`` to 1 and drive ``A_MEN`` only for an
+access. Every read output is captured by a register at the SRAM's pin edge with
+no logic before it. The slow-corner clock-to-output of 5.2 to 5.5 ns leaves
+about 0.87 ns of the period after a 5% derate, the 200 ps uncertainty and the
+capture flop's setup of about 0.3 ns. Data-input hold is 1.05 ns at the slow
+corner and 0.41 ns at the fast corner on the 64x64 (0.91 and 0.36 ns on the
+256x32, address pins about 0.85 and 0.34 ns). That needs about two delay cells
+per data pin, about 2% of the partition's cell area, within the hold-buffer
+limit of 8%. Each tap SRAM has about 205 tied pins beside 138 used ones, which
+takes at least 26 tie cells at the kit's fanout limit of 8.
+
+Floorplan
+=========
+
+The sizes in this section are estimates from the plan's instance counts, to be
+replaced by the figures from the first synthesis and floorplan runs. The flow
+fills in the measured column of the table Sizes.
+
+Partition
+---------
+
+A partition is about 18,000 instances and 306,000 um2 of standard cells. Its
+three tap SRAMs (``RM_IHPSG13_1P_64x64_c2_bm_bist``, 784.48 x 64.36 um) add
+151,470 um2. Utilisation is counted as standard cells plus SRAMs over the core
+area, so at 56% the core is 457,470 / 0.56 = 817,000 um2. At an aspect ratio of
+1.4 that gives a core of about 1,070 x 765 um. The outline adds the ring margin
+to the core, taken here as 10 um per side (1,090 x 785 um).
+
+The SRAMs lie horizontally, flush with the edge away from the spine, one in
+each of three bands of about 255 um. The pins of each SRAM face its own band of
+slice logic, with lane 0's logic under the half of the pin edge that carries
+bits 31:0 and lane 1's under bits 63:32. The SRAMs block Metal1 to Metal4 and
+Metal5 runs horizontally, so no net crosses a SRAM north to south. Between the
+SRAMs' ends and the spine-facing edge, 1,070 - 784.5 = 285 um less the SRAM
+keep-out leaves a strip of about 270 um. It holds the regressor input
+registers, the combine logic, the error history and the pins, which are all on
+the spine-facing edge. Outside the SRAMs the cells fill about 46% of the core.
+
+Top
+---
+
+The left pair of partitions is placed R0 and the right pair MY, so every
+partition's pins face the spine. The two partitions of a side are stacked with
+a plain channel of at most 30 um. The three history SRAMs
+(``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um) are stacked at the die
+centre, with a capture band on each pin edge. The stream pins, the receive FIFO
+and the configuration decoder sit at the south end, the residual output
+register and pins at the north end. The regressor bus is launched from one
+register per side at the centre, level with the middle of the partition column.
+
+No net crosses the SRAM stack north to south, because the SRAMs block Metal1
+to Metal4 and Metal5 and TopMetal2 run horizontally. About 220 nets pass on
+each side of it (regressor bus, x(n), residuals, desired samples, solver and
+configuration buses, scan and history control), and each channel is sized from
+that count. The vertical layers beside the stack are Metal2 and Metal4, both at
+a pitch of 0.48 um. The plan counts 60% of their tracks as usable after the
+router's layer adjustment, the via blockage and the power straps, which is
+2 x 0.6 / 0.48 = 2.5 usable tracks per um of channel:
+
+.. list-table:: Spine channel
+   :header-rows: 1
+
+   * - channel width
+     - tracks (Metal2 + Metal4)
+     - usable at 60%
+     - use by 220 nets
+   * - 61.7 um (540 um spine)
+     - 256
+     - 154
+     - 143%
+   * - 88 um
+     - 367
+     - 220
+     - 100%
+   * - 100 um
+     - 416
+     - 250
+     - 88%
+   * - 111.7 um (640 um spine)
+     - 464
+     - 278
+     - 79%
+
+The channels must be at least 100 um wide, which leaves about 12% of the usable
+tracks for the layer changes at the channel ends. With 100 um on each side and
+the SRAM keep-out, the spine is taken as 640 um, which gives channels of
+111.7 um. The die is then 2 x 1,090 + 640 = 2,820 um wide and
+2 x 785 + 30 = 1,600 um high. The spine's own 14,000 instances, at the same
+area per instance as the partition, and its SRAMs fill about 38% of its
+640 x 1,600 um. A global route of the first top floorplan with the partition
+abstracts must confirm the channels before further top-level work.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5 at both levels. The partition's grid is
+Metal1 rails, Metal5 straps over its SRAMs (crossing their Metal4 supply pins)
+and TopMetal1 straps, which are its supply pins. The top adds TopMetal2 and
+joins each partition's TopMetal1 pins from it. TopMetal2 lines wider than 5 um
+keep 5 um apart where they run side by side for more than 50 um. The static
+IR-drop limit of 3% is shared, 1.5% for the top and 1.5% for the partition.
+
+Sizes
+-----
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - estimate
+     - measured
+   * - partition instances
+     - 18,000
+     - not yet run
+   * - partition standard-cell area
+     - 306,000 um2
+     - not yet run
+   * - partition core
+     - 1,070 x 765 um
+     - not yet run
+   * - partition utilisation over the core
+     - 56%
+     - not yet run
+   * - partition strip beside the SRAMs
+     - 270 um
+     - not yet run
+   * - top instances outside the partitions
+     - 14,000
+     - not yet run
+   * - die
+     - 2,820 x 1,600 um
+     - not yet run
+   * - spine width
+     - 640 um
+     - not yet run
+   * - spine channel width
+     - 111.7 um (at least 100 um)
+     - not yet run
+   * - north-south nets per channel
+     - 220
+     - not yet run
+   * - global route overflow in the spine channels
+     - none
+     - not yet run
+   * - hold-buffer share of cell area
+     - 2% (limit 8%)
+     - not yet run
+
+Partition port budgets
+======================
+
+Every partition data input goes straight into a flip-flop, and every data
+output comes from a flip-flop. ``scan_en``, ``test_mode`` and ``core_rst_n``
+are exempt, because a registered scan enable would lag a cycle and a scanned
+reset flip-flop would reset the partition during shift. The budget of each
+side of the boundary is set in the partition's SDC, and its derivation is
+given here when the constraints are written.
+
+Verification
+============
+
+The reference model in ``model/`` implements this specification bit for bit.
+Given the transmit words, the receive entries in the order the core pairs them
+and the reset points, it gives every residual, its ``res_tuser`` flag, the
+lags, P and s of every job and the taps after every pass. It also generates
+the vectors for the testbench. For each run a seeded scenario gives the
+transmit samples and configuration packets, the receive samples and the
+expected residuals with their flags, and the testbench reads these and
+compares every residual word and flag. The testbench is written from this
+specification by someone other than the RTL's author, drives the streams with
+its own timing, never reaches inside the design and writes no files. Each run
+is selected with ``+test=NAME`` and reports its progress as it runs.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - stimulus
+   * - ``workload``
+     - sustained traffic at the nominal rates, measures the sample period,
+       update period and residual latency and gives the activity for power
+   * - ``saturated``
+     - ``tx_tvalid`` held high, late receive start, random ``rx_tvalid`` gaps,
+       solver at its longest
+   * - ``resets``
+     - each reset alone in mid-traffic and both together, with an access in the
+       first cycle after each reset
+   * - ``reset_sweep``
+     - each reset at its minimum length, started in every adc_clk cycle of a
+       sample period and in the core cycles around a FIFO read
+   * - ``backpressure``
+     - ``res_tready`` low for 900 cycles with a converter that never waits
+   * - ``tx_gap``
+     - a gap of 12 sample periods in ``tx_tvalid``
+   * - ``config_positions``
+     - a step-size word and a tap clear at each of the eight block positions
+   * - ``delta_zero``
+     - delta = 0 with constant, alternating and silent transmit
+   * - ``converge``
+     - tone and band-limited noise at the largest step size
+
+Two model scripts stand beside the bit-exact model. ``model/convergence.py``
+shows convergence at the step-size bound with a tone and with band-limited
+noise. ``model/stability.py`` derives the largest stable step size for the
+delayed update with partly written taps and checks the regularisation floor,
+and ``MU_MAX`` is set from it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - target
+     - where it is measured
+     - measured
+   * - sample period
+     - 80 cycles
+     - ``workload``
+     - not yet run
+   * - update period
+     - 640 cycles
+     - ``workload``
+     - not yet run
+   * - residual latency
+     - under 80 cycles
+     - ``workload``
+     - not yet run
+   * - solver result at the partitions
+     - under 200 cycles
+     - assertion in ``apec``
+     - not yet run
+   * - placed setup slack, slow corner
+     - better than -0.36 ns before RTL freeze
+     - flow report
+     - not yet run
+   * - static IR drop, each level
+     - 1.5%
+     - sign-off
+     - not yet run
