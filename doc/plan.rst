@@ -301,7 +301,8 @@ operations:
    RCP(d)        = d > 0 ? min(floor(2^30 / d), 2^23 - 1) : 2^23 - 1
    NEG(a)        = sat24(-a)
 
-sat24 clamps to [-2^23, 2^23 - 1], and every MUL result also passes sat24. The
+sat24 clamps to [-2^23, 2^23 - 1]. A MUL that stands alone in the program is
+also saturated with sat24, while the product inside a MAC is used exactly. The
 program below gives the exact values, and any schedule that produces the same
 values is allowed::
 
@@ -715,17 +716,26 @@ given here when the constraints are written.
 Verification
 ============
 
-The reference model in ``model/`` implements this specification bit for bit.
-Given the transmit words, the receive entries in the order the core pairs them
-and the reset points, it gives every residual, its ``res_tuser`` flag, the
-lags, P and s of every job and the taps after every pass. It also generates
-the vectors for the testbench. For each run a seeded scenario gives the
-transmit samples and configuration packets, the receive samples and the
-expected residuals with their flags, and the testbench reads these and
-compares every residual word and flag. The testbench is written from this
-specification by someone other than the RTL's author, drives the streams with
-its own timing, never reaches inside the design and writes no files. Each run
-is selected with ``+test=NAME`` and reports its progress as it runs.
+The reference model (``model/apec_model.py``) implements this specification
+bit for bit. It takes the transmit words and, for every transmit sample, its
+pairing (a receive sample, a lost entry, no receive sample, a restart after a
+flush, or a core reset), and it gives every residual with its ``res_tuser``
+flag, the lags, P and s of every job and the taps after every pass. A run whose
+timing loses samples or resets a domain therefore has a defined expected
+result. The model stops on a pivot below its assertion limit and logs every
+solver saturation.
+
+``model/make_vectors.py`` generates the testbench vectors from seeded
+scenarios and writes them to ``tests/cases/``, each file with a header line
+naming its generator. A case consists of the transmit words with ``tx_tuser``
+and ``tx_tlast``, the receive samples, the expected residual words with their
+flag, and the lengths of the three. ``model/self_check.py`` checks that P A
+is close to the identity, checks the settings rules and the stored vectors,
+and checks that the residual falls on the workload and tone signals. The testbench is written from this specification by someone other
+than the RTL's author. It reads the vectors, drives the streams with the run's
+own timing, compares every residual word and flag, never reaches inside the
+design and writes no files. Each run is selected with ``+test=NAME`` and
+reports its progress as it runs.
 
 .. list-table:: Testbench runs
    :header-rows: 1
