@@ -9,7 +9,7 @@ cancelled receive samples on core_clk. Inside, the spine drives the four
 ``apec_channel`` partitions over a regressor bus, a desired-sample port, a
 solver bus and three configuration lines, and each partition returns one
 residual per pass. Formats, roundings and the algorithm are specified in the
-apec echo canceller plan, and the section names below refer to that document.
+apec echo canceller plan.
 
 Top ports
 =========
@@ -174,7 +174,7 @@ receive handshake of its samples.
 ``rx_tready`` is high whenever the FIFO write side and its synchronised copy
 of the core reset are both out of reset. Every receive sample offered then is
 accepted, either into the FIFO or counted as lost (the section Pairing and lost
-samples of the plan).
+samples of the apec echo canceller plan).
 
 The output buffer holds two results. ``res_tvalid`` is low while the core
 domain is in reset or initialising. A low ``res_tready`` fills the buffer and
@@ -198,10 +198,9 @@ In every other case ``res_tuser`` is 0.
 Configuration registers
 =======================
 
-Every configuration word writes the staging copy of its register. The word
-with ``tx_tlast`` = 1 commits all staged values, and any staged clear request,
-to the live settings in the cycle it is accepted. Live settings are read only
-when a solver job starts, at the accept of a sample with block position 7.
+A packet is committed by its word with ``tx_tlast`` = 1 and takes effect at
+the next job start, as described in the section Configuration of the apec echo
+canceller plan.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +298,7 @@ memory word, FIFO entry or handshake.
        in the same cycle, so the count is unchanged.
    * - receive sample into a full FIFO
      - Accepted, discarded and counted lost. One lost entry is written for it
-       when room frees. The count saturates at 1023.
+       when an entry is free. The count saturates at 1023.
    * - receive overrun in the wait state without transmit
      - When ``rx_active`` is set, an output entry is free, ``tx_tvalid`` is
        low and the read side holds ``FIFO_DEPTH`` entries, the core discards

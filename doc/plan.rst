@@ -247,8 +247,8 @@ clear was being written. The spine drives ``config_step_size``,
 ``config_update`` and ``config_clear`` from these values and holds them
 stable until the next job starts. The first job is n0 = 7.
 
-The job's result reaches the partitions in pass n0+4, and its update is
-written over passes n0+4 to n0+11. This is the delayed-error form of the
+The job's result takes over in every partition at pass n0+4, and its update
+is written over passes n0+4 to n0+11. This is the delayed-error form of the
 algorithm, in which the residuals of a block were filtered while the previous
 block's update was still being written. It is stable for a smaller step size
 than the textbook algorithm (on a narrowband input the loop has roots of
