@@ -1,0 +1,87 @@
+# apec functional mode
+
+# core clock
+create_clock -name core_clk -period 7.142 [get_ports core_clk]
+
+# converter clock
+create_clock -name adc_clk -period 28.571 [get_ports adc_clk]
+
+# clock uncertainty
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# test controls
+# Hold scan_en and test_mode low, because the functional mode neither shifts the chains nor bypasses the reset synchronisers.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set adc_edge [at_mean_arrival adc_clk]
+
+# transmit stream
+set tx_inputs [get_ports {tx_tdata* tx_tuser tx_tlast tx_tvalid}]
+set_input_delay {*}$core_edge -max 2.5 $tx_inputs
+set_input_delay {*}$core_edge -min 0.0 $tx_inputs
+set_output_delay {*}$core_edge -max 3.2 [get_ports tx_tready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports tx_tready]
+
+# residual stream
+set res_outputs [get_ports {res_tdata* res_tuser res_tvalid}]
+set_output_delay {*}$core_edge -max 3.2 $res_outputs
+set_output_delay {*}$core_edge -min 0.0 $res_outputs
+set_input_delay {*}$core_edge -max 2.5 [get_ports res_tready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports res_tready]
+
+# receive stream
+set rx_inputs [get_ports {rx_tdata* rx_tvalid}]
+set_input_delay {*}$adc_edge -max 12.9 $rx_inputs
+set_input_delay {*}$adc_edge -min 0.0 $rx_inputs
+set_output_delay {*}$adc_edge -max 12.9 [get_ports rx_tready]
+set_output_delay {*}$adc_edge -min 0.0 [get_ports rx_tready]
+
+# core scan chains
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_edge -max 2.5 $core_scan_in
+set_input_delay {*}$core_edge -min 0.0 $core_scan_in
+set_output_delay {*}$core_edge -max 3.2 $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+
+# converter scan chain
+set_input_delay {*}$adc_edge -max 2.5 [get_ports {scan_in[20]}]
+set_input_delay {*}$adc_edge -min 0.0 [get_ports {scan_in[20]}]
+set_output_delay {*}$adc_edge -max 3.2 [get_ports {scan_out[20]}]
+set_output_delay {*}$adc_edge -min 0.0 [get_ports {scan_out[20]}]
+
+# resets
+# Both resets assert asynchronously and are released through two-flop synchronisers in each clock domain, so no
+# edge of either clock times them. Bound the route from each port to its synchronisers to one core period and drop removal.
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
+
+# receive FIFO crossing
+# adc_clk and core_clk are asynchronous. The write pointer is Gray-coded and passes two core_clk flip-flops before
+# it shows a word as written, so a word and a pointer that settle within one core period are stable when read.
+# Bound the pointer and data paths to that period with clock latency ignored, and drop their hold checks.
+set write_side [get_cells {u_rx_fifo.write_gray* u_rx_fifo.storage*}]
+set_max_delay 7.142 -ignore_clock_latency -from $write_side -to [get_clocks core_clk]
+set_false_path -hold -from $write_side -to [get_clocks core_clk]
+
+# The read pointer is Gray-coded and passes two adc_clk flip-flops, so the same bound keeps its bits within one core period.
+set read_side [get_cells u_rx_fifo.read_gray*]
+set_max_delay 7.142 -ignore_clock_latency -from $read_side -to [get_clocks adc_clk]
+set_false_path -hold -from $read_side -to [get_clocks adc_clk]

@@ -1,0 +1,65 @@
+# apec scan shift mode
+
+# shift clocks
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name adc_clk -period 40.0 [get_ports adc_clk]
+
+# clock uncertainty
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# test controls
+# Hold scan_en and test_mode high, so every flip-flop takes its scan input, the clock gates stay open and the reset synchronisers are bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set adc_edge [at_mean_arrival adc_clk]
+
+# core clock ports
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set core_inputs [concat [get_ports {tx_tdata* tx_tuser tx_tlast tx_tvalid res_tready}] $core_scan_in]
+set core_outputs [concat [get_ports {tx_tready res_tdata* res_tuser res_tvalid}] $core_scan_out]
+set_input_delay {*}$core_edge -max 10.0 $core_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_inputs
+set_output_delay {*}$core_edge -max 10.0 $core_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_outputs
+
+# converter clock ports
+set adc_inputs [get_ports {rx_tdata* rx_tvalid scan_in[20]}]
+set adc_outputs [get_ports {rx_tready scan_out[20]}]
+set_input_delay {*}$adc_edge -max 10.0 $adc_inputs
+set_input_delay {*}$adc_edge -min 0.0 $adc_inputs
+set_output_delay {*}$adc_edge -max 10.0 $adc_outputs
+set_output_delay {*}$adc_edge -min 0.0 $adc_outputs
+
+# resets
+# With test_mode high both reset ports reach every flip-flop of their domains directly. The tester holds them
+# inactive while it shifts, so bound them to the shift period less the tester's 10 ns and drop removal.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
+
+# receive FIFO crossing
+# The tester runs the two clocks independently, and the FIFO's functional paths stay timed through the scan
+# flip-flops' data pins. Keep the functional bound of one core period on them, with clock latency ignored, and drop their hold checks.
+set write_side [get_cells {u_rx_fifo.write_gray* u_rx_fifo.storage*}]
+set_max_delay 7.142 -ignore_clock_latency -from $write_side -to [get_clocks core_clk]
+set_false_path -hold -from $write_side -to [get_clocks core_clk]
+set read_side [get_cells u_rx_fifo.read_gray*]
+set_max_delay 7.142 -ignore_clock_latency -from $read_side -to [get_clocks adc_clk]
+set_false_path -hold -from $read_side -to [get_clocks adc_clk]

@@ -1,0 +1,42 @@
+# apec_channel functional mode
+
+# core clock
+create_clock -name core_clk -period 7.142 [get_ports core_clk]
+set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# test controls
+# Hold scan_en and test_mode low, because the functional mode neither shifts the chains nor bypasses the reset.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+
+# spine buses
+set spine_inputs [get_ports {regressor_* desired_* solver_* config_*}]
+set_input_delay {*}$core_edge -max 4.3 $spine_inputs
+set_input_delay {*}$core_edge -min 0.0 $spine_inputs
+
+# synchronised core reset
+set_input_delay {*}$core_edge -max 3.6 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+
+# residual
+set_output_delay {*}$core_edge -max 4.3 [get_ports residual_*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports residual_*]
+
+# scan chains
+set_input_delay {*}$core_edge -max 4.3 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 4.3 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
