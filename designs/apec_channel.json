@@ -1,0 +1,49 @@
+{
+  "top": "apec_channel",
+  "files": [
+    "rtl/apec_pkg.sv",
+    "rtl/apec_clock_gate.sv",
+    "rtl/apec_sram_64x64.sv",
+    "rtl/apec_tap_slice.sv",
+    "rtl/apec_combine.sv",
+    "rtl/apec_error_history.sv",
+    "rtl/apec_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.142, "target_ns": 7.142}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "apec_tb",
+    "files": [
+      "rtl/apec_sync.sv",
+      "rtl/apec_reset_sync.sv",
+      "rtl/apec_sram_256x32.sv",
+      "rtl/apec_stream_input.sv",
+      "rtl/apec_rx_fifo.sv",
+      "rtl/apec_history.sv",
+      "rtl/apec_sequencer.sv",
+      "rtl/apec_gram.sv",
+      "rtl/apec_reciprocal.sv",
+      "rtl/apec_solver.sv",
+      "rtl/apec_residual_output.sv",
+      "rtl/apec.sv",
+      "tb/apec_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_channel0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/apec_model.py",
+  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/apec_channel/config.mk",
+    "sdc": ["constraints/apec_channel/func.sdc"]
+  },
+  "goal": {"figure": "macro_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,60 @@
+include = "signoff/apec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/apec/1_synth.v"
+odb = "build/apec/3_place.odb"
+gds = "build/apec/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/apec/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/apec/shift.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# hardened partition
+[[macro]]
+name = "apec_channel"
+lef = "build/apec_channel/apec_channel.lef"
+gds = "build/apec_channel/6_final.gds"
+lib = { slow = "build/apec_channel/apec_channel_slow.lib", typical = "build/apec_channel/apec_channel_typ.lib", fast = "build/apec_channel/apec_channel_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in and stitched during placement, and the RTL ties the spine's scan_out bits low"
+
+# receive FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray*", "u_rx_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, each through a two-flop apec_sync in the other clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage*"]
+reason = "a FIFO word is read only after the synchronised write pointer shows it written"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, released through a two-flop apec_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets inactive while it shifts"
