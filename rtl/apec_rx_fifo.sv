@@ -1,0 +1,154 @@
+// Receive FIFO
+
+module apec_rx_fifo
+  import apec_pkg::*;
+(
+  input  logic                                adc_clk,
+  input  logic                                write_rst_n,
+  input  logic                                scan_en,
+  input  logic [SAMPLE_WIDTH*RX_PORTS-1:0]    rx_tdata,
+  input  logic                                rx_tvalid,
+  output logic                                rx_tready,
+
+  input  logic                                core_clk,
+  input  logic                                read_rst_n,
+  input  logic                                pop,
+  output logic [SAMPLE_WIDTH*RX_PORTS:0]      read_entry,
+  output logic                                not_empty,
+  output logic                                full
+);
+
+  localparam int ENTRY_WIDTH = SAMPLE_WIDTH * RX_PORTS + 1;
+  localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH) + 1;
+  localparam int INDEX_WIDTH = POINTER_WIDTH - 1;
+
+  logic                               input_valid;
+  logic [SAMPLE_WIDTH*RX_PORTS-1:0]   input_data;
+
+  logic [POINTER_WIDTH-1:0]           write_pointer;
+  logic [POINTER_WIDTH-1:0]           write_gray;
+  logic [POINTER_WIDTH-1:0]           write_pointer_next;
+  logic [POINTER_WIDTH-1:0]           read_gray_sync;
+  logic                               write_full;
+  logic                               write_sample;
+  logic                               write_marker;
+  logic                               write_entry;
+  logic [ENTRY_WIDTH-1:0]             write_value;
+  logic [LOST_WIDTH-1:0]              lost_count;
+  logic [ENTRY_WIDTH-1:0]             storage [FIFO_DEPTH];
+
+  logic [POINTER_WIDTH-1:0]           read_pointer;
+  logic [POINTER_WIDTH-1:0]           read_gray;
+  logic [POINTER_WIDTH-1:0]           read_pointer_next;
+  logic [POINTER_WIDTH-1:0]           write_gray_sync;
+
+  // accept every beat while out of reset
+  assign rx_tready = write_rst_n;
+
+  always_ff @(posedge adc_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      input_valid <= 1'b0;
+      input_data <= '0;
+    end else begin
+      input_valid <= rx_tvalid;
+      if (rx_tvalid) begin
+        input_data <= rx_tdata;
+      end
+    end
+  end
+
+  // decide between sample, lost marker and discard
+  apec_sync #(
+    .WIDTH (POINTER_WIDTH)
+  ) u_read_pointer_sync (
+    .clk      (adc_clk),
+    .rst_n    (write_rst_n),
+    .async_in (read_gray),
+    .sync_out (read_gray_sync)
+  );
+
+  assign write_full = (write_gray == {~read_gray_sync[POINTER_WIDTH-1:POINTER_WIDTH-2],
+                                      read_gray_sync[POINTER_WIDTH-3:0]});
+  assign write_sample = input_valid & (lost_count == '0) & ~write_full;
+  assign write_marker = ~write_sample & (lost_count != '0) & ~write_full;
+  assign write_entry = write_sample | write_marker;
+  assign write_value = write_marker ? {1'b1, {(ENTRY_WIDTH-1){1'b0}}} : {1'b0, input_data};
+  assign write_pointer_next = write_pointer + POINTER_WIDTH'(1);
+
+  always_ff @(posedge adc_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_entry) begin
+      write_pointer <= write_pointer_next;
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // count discarded samples, saturating
+  always_ff @(posedge adc_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      lost_count <= '0;
+    end else if (input_valid & ~write_sample & ~write_marker) begin
+      if (lost_count != '1) begin
+        lost_count <= lost_count + LOST_WIDTH'(1);
+      end
+    end else if (~input_valid & write_marker) begin
+      lost_count <= lost_count - LOST_WIDTH'(1);
+    end
+  end
+
+  // write one gated entry per cycle
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    apec_clock_gate u_entry_gate (
+      .clk       (adc_clk),
+      .enable    (write_entry & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [ENTRY_WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= write_value;
+      end
+    end
+
+    assign storage[i] = entry;
+  end
+
+  // compare the pointers on core_clk
+  apec_sync #(
+    .WIDTH (POINTER_WIDTH)
+  ) u_write_pointer_sync (
+    .clk      (core_clk),
+    .rst_n    (read_rst_n),
+    .async_in (write_gray),
+    .sync_out (write_gray_sync)
+  );
+
+  assign not_empty = (read_gray != write_gray_sync);
+  assign full = (read_gray == {~write_gray_sync[POINTER_WIDTH-1:POINTER_WIDTH-2],
+                               write_gray_sync[POINTER_WIDTH-3:0]});
+  assign read_pointer_next = read_pointer + POINTER_WIDTH'(1);
+
+  always_ff @(posedge core_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (pop & not_empty) begin
+      read_pointer <= read_pointer_next;
+      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+  // The entry crosses without a synchronizer. It was written at least two read-side cycles before
+  // its write pointer shows here, so it is stable whenever it is read.
+  assign read_entry = storage[read_pointer[INDEX_WIDTH-1:0]];
+
+endmodule
