@@ -11,3 +11,4 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/apec_history.sv" -match "*ram_out*"
 
 // assertions are disabled by the synchronised reset that also clears the flops
 lint_off -rule SYNCASYNCNET -file "*rtl/apec.sv" -match "*core_rst_sync_n*"
+lint_off -rule SYNCASYNCNET -file "*rtl/apec_sequencer.sv" -match "*rst_n*"
