@@ -57,6 +57,7 @@ PAIR_SAMPLE = "sample"
 PAIR_LOST = "lost"
 PAIR_INACTIVE = "inactive"
 PAIR_RESTART = "restart"
+CORE_RESET = "core_reset"
 
 # solver broadcast order
 SOLVER_ORDER = ["P00", "P01", "P02", "P03", "P11", "P12", "P13", "P22", "P23", "P33"]
@@ -428,7 +429,11 @@ class ApecModel:
     def run(self, tx_words, pairings, on_pass=None):
         residuals = []
         pairing_iter = iter(pairings)
-        for tuser, tlast, tdata in tx_words:
+        for word in tx_words:
+            if word == CORE_RESET:
+                self.reset()
+                continue
+            tuser, tlast, tdata = word
             if tuser:
                 self.config_word(tdata, tlast)
                 continue
