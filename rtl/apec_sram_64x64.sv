@@ -1,0 +1,40 @@
+// Tap SRAM wrapper
+
+module apec_sram_64x64 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_data;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (read | write),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Capture the read data straight off the macro pins. The clock-to-output
+  // leaves under a nanosecond of the period, so nothing may sit in front.
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
