@@ -1,0 +1,484 @@
+// Tap slice
+
+module apec_tap_slice
+  import apec_pkg::*;
+#(
+  localparam int PAIR_WIDTH = 2 * SAMPLE_WIDTH,
+  localparam int LANE_SUM_WIDTH = SAMPLE_WIDTH + COEF_WIDTH + $clog2(FILTER_SLOTS)
+) (
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_en,
+  input  logic [2:0]                                  slot_in,
+  input  logic [5:0]                                  word_in,
+  input  logic [PAIR_WIDTH-1:0]                       pair_in,
+  input  logic [3:0][Q_WIDTH-1:0]                     step_vector,
+  input  logic                                        update_active,
+  input  logic                                        clear_active,
+  output logic [FILTER_LANES-1:0][LANE_SUM_WIDTH-1:0] lane_sum
+);
+
+  localparam int WORD_WIDTH = 2 * TAP_WIDTH;
+  localparam int FILTER_X_WIDTH = FILTER_LANES * SAMPLE_WIDTH;
+  localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + COEF_WIDTH;
+  localparam int UPDATE_PRODUCT_WIDTH = SAMPLE_WIDTH + Q_WIDTH;
+  localparam int UPDATE_SUM_WIDTH = UPDATE_PRODUCT_WIDTH + 2;
+  localparam int INCREMENT_WIDTH = UPDATE_SUM_WIDTH - UPDATE_SHIFT;
+  localparam int WINDOW_SAMPLES = 5;
+
+  // Slice input register
+  logic [2:0]            slot;
+  logic [5:0]            word;
+  logic [PAIR_WIDTH-1:0] pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= SLOT_IDLE;
+    end else begin
+      slot <= slot_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= word_in;
+    pair <= pair_in;
+  end
+
+  // Decode the slot
+  logic is_head;
+  logic is_reach;
+  logic is_filter;
+  logic is_last;
+  logic is_write;
+  logic is_zero;
+  logic is_read;
+  logic is_pair;
+
+  assign is_head = slot == SLOT_HEAD;
+  assign is_reach = slot == SLOT_REACH;
+  assign is_filter = slot == SLOT_FILTER;
+  assign is_last = (slot == SLOT_LAST) || (slot == SLOT_LAST_END);
+  assign is_write = slot == SLOT_WRITE;
+  assign is_zero = slot == SLOT_ZERO;
+  assign is_read = is_filter || is_last;
+  assign is_pair = is_read || is_head || is_reach;
+
+  // Odd tap of a word
+  logic odd_now;
+
+  if (FILTER_LANES == 1) begin : g_parity
+    // With one lane every word is sent twice, odd tap first.
+    logic tap_odd;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_odd <= 1'b1;
+      end else if (is_head) begin
+        tap_odd <= 1'b1;
+      end else if (is_filter) begin
+        tap_odd <= !tap_odd;
+      end
+    end
+
+    assign odd_now = is_filter && tap_odd;
+  end else begin : g_no_parity
+    assign odd_now = 1'b0;
+  end
+
+  // Pass state from the HEAD word
+  logic       pass_active;
+  logic [2:0] pass_k;
+  logic [2:0] window_index;
+  logic       window_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      pass_k <= '0;
+      window_index <= '0;
+    end else if (is_head) begin
+      pass_active <= word[HEAD_ACTIVE_BIT];
+      pass_k <= word[2:0];
+      window_index <= 3'd7;
+    end else if (window_done) begin
+      window_index <= window_index - 3'd1;
+    end
+  end
+
+  logic       active_now;
+  logic [2:0] k_now;
+  logic [2:0] index_now;
+
+  assign active_now = is_head ? word[HEAD_ACTIVE_BIT] : pass_active;
+  assign k_now = is_head ? word[2:0] : pass_k;
+  assign index_now = is_head ? 3'd7 : window_index;
+
+  // Ages of the pair on the bus and of the window being collected
+  logic       collect;
+  logic [1:0] reach_index;
+  logic [7:0] pair_age;
+  logic [7:0] window_base;
+  logic [7:0] window_end_age;
+  logic [7:0] younger_offset;
+  logic [7:0] older_offset;
+
+  assign collect = is_pair && active_now && update_active;
+  assign reach_index = is_reach ? word[1:0] : 2'd0;
+  assign pair_age = is_read ? {1'b0, word, odd_now} : {5'b10000, reach_index, 1'b0};
+  assign window_base = {1'b0, index_now, 4'b0000} + 8'd18 - {5'b00000, k_now};
+  assign younger_offset = pair_age - window_base;
+  assign older_offset = younger_offset + 8'd1;
+
+  // A window that lies in the reach slots completes with its oldest sample,
+  // because the reach slots arrive in ascending age. Any other window
+  // completes with its youngest sample.
+  always_comb begin
+    if (window_base[7]) begin
+      window_end_age = (window_base + 8'd4) & 8'hfe;
+    end else if (FILTER_LANES == 1) begin
+      window_end_age = window_base;
+    end else begin
+      window_end_age = window_base & 8'hfe;
+    end
+  end
+
+  assign window_done = collect && (pair_age == window_end_age);
+
+  // Collect the update window
+  logic [SAMPLE_WIDTH-1:0] younger;
+  logic [SAMPLE_WIDTH-1:0] older;
+  logic [SAMPLE_WIDTH-1:0] window [WINDOW_SAMPLES];
+  logic [SAMPLE_WIDTH-1:0] window_next [WINDOW_SAMPLES];
+
+  assign younger = pair[SAMPLE_WIDTH-1:0];
+  assign older = pair[PAIR_WIDTH-1:SAMPLE_WIDTH];
+
+  always_comb begin
+    for (int o = 0; o < WINDOW_SAMPLES; o++) begin
+      if (collect && (younger_offset == 8'(o))) begin
+        window_next[o] = younger;
+      end else if (collect && (older_offset == 8'(o))) begin
+        window_next[o] = older;
+      end else begin
+        window_next[o] = window[o];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window <= window_next;
+  end
+
+  // Hand the window to the update MAC
+  logic       mac_busy;
+  logic [2:0] mac_step;
+  logic       mac_request;
+  logic       mac_free;
+  logic       mac_load;
+
+  assign mac_free = !mac_busy || (mac_step == 3'd7);
+  assign mac_load = (window_done || mac_request) && mac_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_request <= 1'b0;
+      mac_busy <= 1'b0;
+      mac_step <= '0;
+    end else begin
+      mac_request <= (window_done || mac_request) && !mac_free;
+      if (mac_load) begin
+        mac_busy <= 1'b1;
+        mac_step <= '0;
+      end else if (mac_busy) begin
+        mac_busy <= mac_step != 3'd7;
+        mac_step <= mac_step + 3'd1;
+      end
+    end
+  end
+
+  // The next window starts arriving six slots after this one completes, and
+  // a queued load waits at most one cycle, so window_next still holds it.
+  logic                    mac_window_clk;
+  logic [SAMPLE_WIDTH-1:0] mac_window [WINDOW_SAMPLES];
+
+  apec_clock_gate u_mac_window_gate (
+    .clk       (clk),
+    .enable    (mac_load),
+    .scan_en   (scan_en),
+    .gated_clk (mac_window_clk)
+  );
+
+  always_ff @(posedge mac_window_clk) begin
+    mac_window <= window_next;
+  end
+
+  // Select the MAC operands
+  logic                           operand_valid;
+  logic [2:0]                     operand_step;
+  logic signed [SAMPLE_WIDTH-1:0] operand_x;
+  logic signed [Q_WIDTH-1:0]      operand_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_step <= '0;
+    end else begin
+      operand_valid <= mac_busy;
+      operand_step <= mac_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_x <= mac_window[3'(mac_step[1:0]) + 3'(mac_step[2])];
+    operand_q <= step_vector[mac_step[1:0]];
+  end
+
+  // Multiply
+  logic                                   update_product_valid;
+  logic [2:0]                             update_product_step;
+  logic signed [UPDATE_PRODUCT_WIDTH-1:0] update_product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_product_valid <= 1'b0;
+      update_product_step <= '0;
+    end else begin
+      update_product_valid <= operand_valid;
+      update_product_step <= operand_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_product <= operand_x * operand_q;
+  end
+
+  // Accumulate four products per tap
+  logic signed [UPDATE_SUM_WIDTH-1:0] update_sum;
+  logic signed [UPDATE_SUM_WIDTH-1:0] update_sum_next;
+  logic signed [INCREMENT_WIDTH-1:0]  increment [2];
+  logic                               tap_done;
+
+  assign update_sum_next = (update_product_step[1:0] == 2'd0 ? UPDATE_SUM_WIDTH'(0) : update_sum)
+                           + UPDATE_SUM_WIDTH'(update_product);
+  assign tap_done = update_product_valid && (update_product_step[1:0] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (update_product_valid) begin
+      update_sum <= update_sum_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tap_done) begin
+      increment[update_product_step[2]] <= update_sum_next[UPDATE_SUM_WIDTH-1:UPDATE_SHIFT];
+    end
+  end
+
+  // Join the increments with the old word
+  logic                  increment_ready;
+  logic                  hold_full;
+  logic                  hold_load;
+  logic                  finalize;
+  logic                  hold_clk;
+  logic [WORD_WIDTH-1:0] hold_word;
+  logic [WORD_WIDTH-1:0] read_data;
+  logic [2:0]            finish_index;
+
+  assign finalize = increment_ready && hold_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment_ready <= 1'b0;
+      hold_full <= 1'b0;
+      finish_index <= '0;
+    end else begin
+      if (tap_done && update_product_step[2]) begin
+        increment_ready <= 1'b1;
+      end else if (finalize) begin
+        increment_ready <= 1'b0;
+      end
+
+      if (hold_load) begin
+        hold_full <= 1'b1;
+      end else if (finalize) begin
+        hold_full <= 1'b0;
+      end
+
+      if (is_head) begin
+        finish_index <= 3'd7;
+      end else if (finalize) begin
+        finish_index <= finish_index - 3'd1;
+      end
+    end
+  end
+
+  apec_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_word <= read_data;
+  end
+
+  // Saturate the updated taps
+  logic [WORD_WIDTH-1:0] updated_word;
+
+  for (genvar tap = 0; tap < 2; tap++) begin : g_saturate
+    logic signed [TAP_WIDTH:0] tap_sum;
+
+    assign tap_sum = (TAP_WIDTH + 1)'($signed(hold_word[tap*TAP_WIDTH +: TAP_WIDTH]))
+                     + (TAP_WIDTH + 1)'(increment[tap]);
+
+    always_comb begin
+      if (tap_sum[TAP_WIDTH] != tap_sum[TAP_WIDTH-1]) begin
+        updated_word[tap*TAP_WIDTH +: TAP_WIDTH] = {tap_sum[TAP_WIDTH], {(TAP_WIDTH - 1){!tap_sum[TAP_WIDTH]}}};
+      end else begin
+        updated_word[tap*TAP_WIDTH +: TAP_WIDTH] = tap_sum[TAP_WIDTH-1:0];
+      end
+    end
+  end
+
+  // Write-back buffer, one gated entry per updated word
+  logic [WORD_WIDTH-1:0] buffer [WRITE_SLOTS];
+
+  for (genvar entry = 0; entry < WRITE_SLOTS; entry++) begin : g_buffer
+    logic entry_clk;
+
+    apec_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (finalize && (finish_index == 3'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [WORD_WIDTH-1:0] entry_word;
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= updated_word;
+    end
+
+    assign buffer[entry] = entry_word;
+  end
+
+  // Form the SRAM command
+  logic                  write_now;
+  logic                  update_read;
+  logic [5:0]            address_now;
+  logic [WORD_WIDTH-1:0] write_data_now;
+
+  assign write_now = is_zero || (is_write && pass_active && (update_active || clear_active));
+  assign update_read = is_read && pass_active && update_active && (word[2:0] == ~pass_k) && !odd_now;
+  assign address_now = is_write ? {~word[2:0], ~pass_k} : word;
+  assign write_data_now = (is_zero || clear_active) ? '0 : buffer[~word[2:0]];
+
+  logic                  sram_read;
+  logic                  sram_write;
+  logic [5:0]            sram_address;
+  logic [WORD_WIDTH-1:0] sram_write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_read <= 1'b0;
+      sram_write <= 1'b0;
+    end else begin
+      sram_read <= is_read;
+      sram_write <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sram_address <= address_now;
+    sram_write_data <= write_data_now;
+  end
+
+  // Tap SRAM
+  apec_sram_64x64 u_sram (
+    .clk        (clk),
+    .read       (sram_read),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data),
+    .read_data  (read_data)
+  );
+
+  // Follow the read through the SRAM
+  logic                      read_stage [3];
+  logic                      first_stage [3];
+  logic                      odd_stage [3];
+  logic                      update_stage [3];
+  logic [FILTER_X_WIDTH-1:0] x_stage [3];
+  logic                      first_now;
+
+  assign first_now = is_filter && (word == 6'(TAP_WORDS - 1)) && (FILTER_LANES == 2 || odd_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage <= '{default: 1'b0};
+      update_stage <= '{default: 1'b0};
+    end else begin
+      read_stage[0] <= is_read;
+      update_stage[0] <= update_read;
+      for (int s = 1; s < 3; s++) begin
+        read_stage[s] <= read_stage[s-1];
+        update_stage[s] <= update_stage[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_stage[0] <= first_now;
+    odd_stage[0] <= odd_now;
+    x_stage[0] <= pair[FILTER_X_WIDTH-1:0];
+    for (int s = 1; s < 3; s++) begin
+      first_stage[s] <= first_stage[s-1];
+      odd_stage[s] <= odd_stage[s-1];
+      x_stage[s] <= x_stage[s-1];
+    end
+  end
+
+  assign hold_load = update_stage[2];
+
+  // Filter MACs
+  logic filter_product_valid;
+  logic filter_product_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_product_valid <= 1'b0;
+    end else begin
+      filter_product_valid <= read_stage[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    filter_product_first <= first_stage[2];
+  end
+
+  for (genvar lane = 0; lane < FILTER_LANES; lane++) begin : g_filter
+    logic signed [SAMPLE_WIDTH-1:0]  x;
+    logic signed [COEF_WIDTH-1:0]    coefficient;
+    logic signed [PRODUCT_WIDTH-1:0] product;
+
+    assign x = x_stage[2][lane*SAMPLE_WIDTH +: SAMPLE_WIDTH];
+
+    if (FILTER_LANES == 1) begin : g_pick
+      assign coefficient = odd_stage[2] ? read_data[2*TAP_WIDTH-1 -: COEF_WIDTH] : read_data[TAP_WIDTH-1 -: COEF_WIDTH];
+    end else begin : g_fixed
+      assign coefficient = read_data[(lane+1)*TAP_WIDTH-1 -: COEF_WIDTH];
+    end
+
+    always_ff @(posedge clk) begin
+      product <= x * coefficient;
+    end
+
+    always_ff @(posedge clk) begin
+      if (filter_product_valid) begin
+        lane_sum[lane] <= filter_product_first ? LANE_SUM_WIDTH'(product) : lane_sum[lane] + LANE_SUM_WIDTH'(product);
+      end
+    end
+  end
+
+endmodule
