@@ -1,0 +1,295 @@
+// Error history and step vector
+
+module apec_error_history
+  import apec_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [RESIDUAL_WIDTH-1:0] residual_sample,
+  input  logic                      residual_valid,
+  input  logic                      residual_end,
+  input  logic [SOLVER_WIDTH-1:0]   solver_data,
+  input  logic [3:0]                solver_index,
+  input  logic                      solver_valid,
+  input  logic [MU_WIDTH-1:0]       config_step_size,
+  input  logic                      config_update,
+  input  logic                      config_clear,
+  input  logic                      swap,
+  output logic [3:0][Q_WIDTH-1:0]   step_vector,
+  output logic                      update_active,
+  output logic                      clear_active
+);
+
+  localparam int P_WORDS = SOLVER_WORDS - 1;
+  localparam int GAIN_PRODUCT_WIDTH = SOLVER_WIDTH + RESIDUAL_WIDTH;
+  localparam int GAIN_WIDTH = GAIN_PRODUCT_WIDTH + 2;
+  localparam int SCALED_WIDTH = GAIN_WIDTH + MU_WIDTH;
+  localparam int SHIFT_WIDTH = SCALED_WIDTH + Q_WIDTH;
+
+  // Residual history
+  logic                             history_clk;
+  logic signed [RESIDUAL_WIDTH-1:0] history [3];
+
+  apec_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (residual_valid),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history[0] <= residual_sample;
+    history[1] <= history[0];
+    history[2] <= history[1];
+  end
+
+  // Pending errors of the block, e(n0) first
+  logic                             error_clk;
+  logic signed [RESIDUAL_WIDTH-1:0] error [4];
+
+  apec_clock_gate u_error_gate (
+    .clk       (clk),
+    .enable    (residual_valid && residual_end),
+    .scan_en   (scan_en),
+    .gated_clk (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error[0] <= residual_sample;
+    error[1] <= history[0];
+    error[2] <= history[1];
+    error[3] <= history[2];
+  end
+
+  // Pending P words
+  logic signed [SOLVER_WIDTH-1:0] p_word [P_WORDS];
+
+  for (genvar index = 0; index < P_WORDS; index++) begin : g_p_word
+    logic word_clk;
+
+    apec_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (solver_valid && (solver_index == 4'(index))),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    logic [SOLVER_WIDTH-1:0] stored;
+
+    always_ff @(posedge word_clk) begin
+      stored <= solver_data;
+    end
+
+    assign p_word[index] = stored;
+  end
+
+  // Pending exponent and settings on the last solver word
+  logic                              last_word;
+  logic                              settings_clk;
+  logic signed [EXPONENT_WIDTH-1:0]  exponent;
+  logic        [MU_WIDTH-1:0]        step_size;
+  logic                              pending_update;
+  logic                              pending_clear;
+
+  assign last_word = solver_valid && (solver_index == 4'(SOLVER_WORDS - 1));
+
+  apec_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (last_word),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    exponent <= solver_data[EXPONENT_WIDTH-1:0];
+    step_size <= config_step_size;
+    pending_update <= config_update;
+    pending_clear <= config_clear;
+  end
+
+  // Step through the 16 products of G = P e
+  logic       gain_busy;
+  logic [3:0] gain_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_busy <= 1'b0;
+      gain_step <= '0;
+    end else if (last_word) begin
+      gain_busy <= 1'b1;
+      gain_step <= '0;
+    end else if (gain_busy) begin
+      gain_busy <= gain_step != 4'd15;
+      gain_step <= gain_step + 4'd1;
+    end
+  end
+
+  // Map (row, column) of the symmetric P to its word index
+  function automatic logic [3:0] p_index(input logic [1:0] row, input logic [1:0] column);
+    logic [1:0] low;
+    logic [1:0] high;
+    low = (row < column) ? row : column;
+    high = (row < column) ? column : row;
+    case (low)
+      2'd0: p_index = 4'(high);
+      2'd1: p_index = 4'd3 + 4'(high);
+      2'd2: p_index = 4'd5 + 4'(high);
+      default: p_index = 4'd9;
+    endcase
+  endfunction
+
+  // Select the operands
+  logic                             operand_valid;
+  logic [3:0]                       operand_step;
+  logic signed [SOLVER_WIDTH-1:0]   operand_p;
+  logic signed [RESIDUAL_WIDTH-1:0] operand_e;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_step <= '0;
+    end else begin
+      operand_valid <= gain_busy;
+      operand_step <= gain_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_p <= p_word[p_index(gain_step[3:2], gain_step[1:0])];
+    operand_e <= error[gain_step[1:0]];
+  end
+
+  // Multiply
+  logic                                 product_valid;
+  logic [3:0]                           product_step;
+  logic signed [GAIN_PRODUCT_WIDTH-1:0] product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_step <= '0;
+    end else begin
+      product_valid <= operand_valid;
+      product_step <= operand_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= operand_p * operand_e;
+  end
+
+  // Accumulate one row of G
+  logic                         gain_valid;
+  logic [1:0]                   gain_row;
+  logic signed [GAIN_WIDTH-1:0] gain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_valid <= 1'b0;
+      gain_row <= '0;
+    end else begin
+      gain_valid <= product_valid && (product_step[1:0] == 2'd3);
+      gain_row <= product_step[3:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      gain <= (product_step[1:0] == 2'd0 ? GAIN_WIDTH'(0) : gain) + GAIN_WIDTH'(product);
+    end
+  end
+
+  // Scale by the step code
+  logic                           scaled_valid;
+  logic [1:0]                     scaled_row;
+  logic signed [SCALED_WIDTH-1:0] scaled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_valid <= 1'b0;
+      scaled_row <= '0;
+    end else begin
+      scaled_valid <= gain_valid;
+      scaled_row <= gain_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scaled <= gain * $signed({1'b0, step_size});
+  end
+
+  // Shift by s - 4 and saturate
+  // The value is placed Q_WIDTH bits up so that one right shift covers left
+  // shifts too. A left shift of Q_WIDTH or more saturates any nonzero value,
+  // which is why the amount may be clamped at zero.
+  logic signed [EXPONENT_WIDTH+1:0] amount_signed;
+  logic [5:0]                       amount;
+  logic signed [SHIFT_WIDTH-1:0]    shifted;
+  logic signed [Q_WIDTH-1:0]        q_next;
+
+  assign amount_signed = (EXPONENT_WIDTH + 2)'(exponent) - (EXPONENT_WIDTH + 2)'(4) + (EXPONENT_WIDTH + 2)'(Q_WIDTH);
+  assign amount = amount_signed[EXPONENT_WIDTH+1] ? 6'd0 : amount_signed[5:0];
+  assign shifted = $signed({scaled, {Q_WIDTH{1'b0}}}) >>> amount;
+
+  logic [SHIFT_WIDTH-Q_WIDTH:0] upper;
+
+  assign upper = shifted[SHIFT_WIDTH-1:Q_WIDTH-1];
+
+  always_comb begin
+    if ((&upper) || !(|upper)) begin
+      q_next = shifted[Q_WIDTH-1:0];
+    end else begin
+      q_next = {upper[SHIFT_WIDTH-Q_WIDTH], {(Q_WIDTH - 1){!upper[SHIFT_WIDTH-Q_WIDTH]}}};
+    end
+  end
+
+  // Pending step vector
+  logic [Q_WIDTH-1:0] pending_q [4];
+
+  for (genvar row = 0; row < 4; row++) begin : g_pending_q
+    logic q_clk;
+
+    apec_clock_gate u_q_gate (
+      .clk       (clk),
+      .enable    (scaled_valid && (scaled_row == 2'(row))),
+      .scan_en   (scan_en),
+      .gated_clk (q_clk)
+    );
+
+    logic [Q_WIDTH-1:0] stored;
+
+    always_ff @(posedge q_clk) begin
+      stored <= q_next;
+    end
+
+    assign pending_q[row] = stored;
+  end
+
+  // Active set, taken over at the swap
+  logic active_clk;
+
+  apec_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (swap),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_active <= 1'b0;
+      clear_active <= 1'b0;
+    end else begin
+      update_active <= pending_update;
+      clear_active <= pending_clear;
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    for (int row = 0; row < 4; row++) begin
+      step_vector[row] <= pending_q[row];
+    end
+  end
+
+endmodule
