@@ -1,0 +1,6 @@
+`verilator_config
+// The package is shared with the spine, which uses the rest of its constants.
+lint_off -rule UNUSEDPARAM -file "*/apec_pkg.sv"
+// test_mode and scan_in are used only once scan chains are inserted.
+lint_off -rule UNUSEDSIGNAL -file "*/apec_channel.sv" -match "*'test_mode'*"
+lint_off -rule UNUSEDSIGNAL -file "*/apec_channel.sv" -match "*'scan_in'*"
