@@ -348,14 +348,60 @@ It stores the solver words in the same set, latches ``config_step_size``,
 computes within 30 cycles::
 
    G_j = sum over i = 0..3 of P_ji * e_i            exact, P_ji = P_ij
-   q_j = sat24(shift(G_j * c, s - 4))
+   v_j = G_j * c                                    exact
+   b   = bit length of max_j |v_j|
+   k   = max(s - 4, b - 23)
+   q_j = shift(v_j, k)
 
-where ``shift(v, k)`` is ``v >>> k`` for k >= 0 and ``v << -k`` otherwise, done
-exactly and then saturated. At the HEAD slot with swap = 1 (pass n0+4) the
+where ``shift(v, k)`` is ``v >>> k`` for k >= 0 and ``v << -k`` otherwise. The
+four words share one shift, so every q_j fits in 24 bits without saturation.
+When the largest word would overflow, all four are scaled down together and
+the update keeps the direction of P e with a smaller length. Saturating each
+word on its own turns the update away from P e on a nearly rank-one transmit
+signal, and the reference model's stability analysis then finds the loop
+unstable for every step code above 1 (see Stability). At the HEAD slot with swap = 1 (pass n0+4) the
 pending set becomes the active set, before the first window of that pass is
 caught. With the transmit stream saturated, that HEAD slot leaves the spine
 237 cycles after the LAST_END slot of pass n0, which leaves 7 cycles beyond
 the solver deadline and the 30 cycles of the step vector.
+
+Stability
+---------
+
+The update uses residuals that were filtered while the previous block's update
+was still being written, so the loop is stable for a smaller step than the
+textbook algorithm. The reference model's stability analysis
+(``model/stability.py``, 39 s on four processes) finds every step code up to
+``MU_MAX`` = 32 (mu = 1) stable on the inputs below, with the delta floor and
+the shared step-vector shift in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - check
+     - largest stable code (of 0 to 63)
+   * - one port at 1000 with 1100 on the fifth sample of each block, delta 1000
+     - linear loop, spectral radius per block below 1
+     - 46 (13 without the delta floor)
+   * - the same input, one residual disturbed
+     - bit-exact model
+     - 52
+   * - the same input with receive noise of 1, 8 and 32 LSB
+     - residual at most twice the noise
+     - 32 (every code tried) with the shared shift, 1 with words saturated one by one
+   * - tone on three ports
+     - linear loop
+     - 45
+   * - tone on three ports
+     - bit-exact model
+     - 41
+   * - band-limited noise on three ports
+     - bit-exact model
+     - 63
+
+On the first input the floor raises delta from 1000 to 2,052,500. Without it
+the model oscillates at full scale for every code.
 
 Tap update
 ----------

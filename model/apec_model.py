@@ -31,6 +31,7 @@ UPDATE_SHIFT = 12
 LAG_LIMIT = 1 << 33
 WORD_MAX = (1 << 23) - 1
 WORD_MIN = -(1 << 23)
+WORD_BITS = 24
 TAP_MAX = (1 << 31) - 1
 TAP_MIN = -(1 << 31)
 RESIDUAL_MAX = (1 << 15) - 1
@@ -193,16 +194,14 @@ def inverse_matrix(p):
 def step_vector(p, exponent, errors, step):
     # G = P e exactly, then scale by the step code
     full = inverse_matrix(p)
-    saturated = 0
-    q = []
-    for j in range(4):
-        g = sum(full[j][i] * errors[i] for i in range(4))
-        value = shift(g * step, exponent - 4)
-        if value > WORD_MAX or value < WORD_MIN:
-            saturated += 1
-            value = min(max(value, WORD_MIN), WORD_MAX)
-        q.append(value)
-    return q, saturated
+    scaled = [sum(full[j][i] * errors[i] for i in range(4)) * step for j in range(4)]
+
+    # Shift all four words by one amount, so that a large word is scaled down with the others
+    # instead of being clipped on its own, which would turn the update away from P e.
+    largest = max(abs(v) for v in scaled).bit_length()
+    amount = max(exponent - 4, largest - (WORD_BITS - 1))
+    q = [shift(v, amount) for v in scaled]
+    return q, int(amount > exponent - 4)
 
 
 def write_schedule(k):

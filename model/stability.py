@@ -32,7 +32,7 @@ ECHO_LENGTHS = {"tone": (1000, 1600), "noise": (6000, 2400)}
 GROWTH_LIMIT = 2.0
 NOISE_SIGMAS = (1, 8, 32)
 NOISE_BLOCKS = 300
-VARIANTS = ("as specified", "joint exponent", "floor shift 2")
+VARIANTS = ("as specified", "word saturation", "floor shift 2")
 
 prefixes = {}
 
@@ -170,16 +170,18 @@ def settled(middle, late, amplitude):
     return late <= 0.01 * amplitude + 1 / 16 or late < 0.8 * middle
 
 
-def joint_step_vector(p, exponent, errors, step):
-    # proposal: one exponent for all four words, so a clipped word never changes the direction
+def word_saturation_step_vector(p, exponent, errors, step):
+    # earlier rule: each word saturated on its own, which can turn the update direction
     full = am.inverse_matrix(p)
-    scaled = [sum(full[j][i] * errors[i] for i in range(4)) * step for j in range(4)]
-    shift = max(exponent - 4, max(abs(v) for v in scaled).bit_length() - 23)
-    return [am.shift(v, shift) for v in scaled], int(shift > exponent - 4)
+    q = []
+    for j in range(4):
+        value = am.shift(sum(full[j][i] * errors[i] for i in range(4)) * step, exponent - 4)
+        q.append(min(max(value, am.WORD_MIN), am.WORD_MAX))
+    return q, 0
 
 
 def select_variant(variant):
-    am.step_vector = joint_step_vector if variant == "joint exponent" else specified_step_vector
+    am.step_vector = word_saturation_step_vector if variant == "word saturation" else specified_step_vector
     am.DELTA_FLOOR_SHIFT = 2 if variant == "floor shift 2" else specified_floor_shift
 
 
