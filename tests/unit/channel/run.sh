@@ -49,7 +49,7 @@ verilator --binary --timing -j 4 -DFUNCTIONAL -Wno-fatal -Wno-WIDTH -Wno-MULTIDR
   --x-initial unique --x-assign unique --top-module channel_tb \
   -Mdir "$build/obj" -o channel_tb \
   "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-  tests/unit/channel/sg13g2_slgcp_1.sv rtl/apec_pkg.sv $partition tests/unit/channel/channel_tb.sv \
+  tests/unit/sg13g2_slgcp_1.v rtl/apec_pkg.sv $partition tests/unit/channel/channel_tb.sv \
   > "$build/verilate.log" 2>&1 || { cat "$build/verilate.log"; exit 1; }
 
 echo "run.sh: simulating, seed $seed"
