@@ -219,30 +219,113 @@ module apec_error_history
     scaled <= gain * $signed({1'b0, step_size});
   end
 
-  // Shift by s - 4 and saturate
-  // The value is placed Q_WIDTH bits up so that one right shift covers left
-  // shifts too. A left shift of Q_WIDTH or more saturates any nonzero value,
-  // which is why the amount may be clamped at zero.
-  logic signed [EXPONENT_WIDTH+1:0] amount_signed;
-  logic [5:0]                       amount;
-  logic signed [SHIFT_WIDTH-1:0]    shifted;
-  logic signed [Q_WIDTH-1:0]        q_next;
+  // Hold the four scaled rows
+  logic signed [SCALED_WIDTH-1:0] scaled_row_value [4];
 
-  assign amount_signed = (EXPONENT_WIDTH + 2)'(exponent) - (EXPONENT_WIDTH + 2)'(4) + (EXPONENT_WIDTH + 2)'(Q_WIDTH);
-  assign amount = amount_signed[EXPONENT_WIDTH+1] ? 6'd0 : amount_signed[5:0];
-  assign shifted = $signed({scaled, {Q_WIDTH{1'b0}}}) >>> amount;
+  for (genvar row = 0; row < 4; row++) begin : g_scaled_row
+    logic row_clk;
 
-  logic [SHIFT_WIDTH-Q_WIDTH:0] upper;
+    apec_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (scaled_valid && (scaled_row == 2'(row))),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
 
-  assign upper = shifted[SHIFT_WIDTH-1:Q_WIDTH-1];
+    logic [SCALED_WIDTH-1:0] stored;
 
-  always_comb begin
-    if ((&upper) || !(|upper)) begin
-      q_next = shifted[Q_WIDTH-1:0];
+    always_ff @(posedge row_clk) begin
+      stored <= scaled;
+    end
+
+    assign scaled_row_value[row] = stored;
+  end
+
+  // Collect the magnitude bits of the four rows
+  // The bit length of the largest magnitude equals that of the OR of all four.
+  logic [SCALED_WIDTH-1:0] magnitude;
+  logic [SCALED_WIDTH-1:0] magnitude_bits;
+  logic                    magnitude_done;
+
+  assign magnitude = scaled[SCALED_WIDTH-1] ? SCALED_WIDTH'(-scaled) : SCALED_WIDTH'(scaled);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_bits <= '0;
+      magnitude_done <= 1'b0;
     end else begin
-      q_next = {upper[SHIFT_WIDTH-Q_WIDTH], {(Q_WIDTH - 1){!upper[SHIFT_WIDTH-Q_WIDTH]}}};
+      magnitude_done <= scaled_valid && (scaled_row == 2'd3);
+      if (scaled_valid) begin
+        magnitude_bits <= (scaled_row == 2'd0 ? SCALED_WIDTH'(0) : magnitude_bits) | magnitude;
+      end
     end
   end
+
+  // Choose the shared shift, max(s - 4, bit length - 23)
+  logic [6:0]                       bit_length;
+  logic signed [EXPONENT_WIDTH+1:0] exponent_shift;
+  logic signed [EXPONENT_WIDTH+1:0] length_shift;
+  logic signed [EXPONENT_WIDTH+1:0] shared_shift;
+  logic                             shift_valid;
+
+  always_comb begin
+    bit_length = '0;
+    for (int bit_index = 0; bit_index < SCALED_WIDTH; bit_index++) begin
+      if (magnitude_bits[bit_index]) begin
+        bit_length = 7'(bit_index + 1);
+      end
+    end
+  end
+
+  assign exponent_shift = (EXPONENT_WIDTH + 2)'(exponent) - (EXPONENT_WIDTH + 2)'(4);
+  assign length_shift = (EXPONENT_WIDTH + 2)'(signed'({1'b0, bit_length})) - (EXPONENT_WIDTH + 2)'(Q_WIDTH - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+      shared_shift <= '0;
+    end else begin
+      shift_valid <= magnitude_done;
+      if (magnitude_done) begin
+        shared_shift <= (length_shift > exponent_shift) ? length_shift : exponent_shift;
+      end
+    end
+  end
+
+  // Shift the rows one by one
+  // The value is placed Q_WIDTH bits up so that one right shift covers left
+  // shifts too. The shared shift never leaves a word wider than Q_WIDTH bits.
+  logic       shifting;
+  logic [1:0] shift_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifting <= 1'b0;
+      shift_row <= '0;
+    end else if (shift_valid) begin
+      shifting <= 1'b1;
+      shift_row <= '0;
+    end else if (shifting) begin
+      shifting <= shift_row != 2'd3;
+      shift_row <= shift_row + 2'd1;
+    end
+  end
+
+  logic signed [EXPONENT_WIDTH+1:0] amount_signed;
+  logic [6:0]                       amount;
+  logic signed [SHIFT_WIDTH-1:0]    shifted;
+  logic [Q_WIDTH-1:0]               q_next;
+
+  assign amount_signed = shared_shift + (EXPONENT_WIDTH + 2)'(Q_WIDTH);
+  assign amount = amount_signed[EXPONENT_WIDTH+1] ? 7'd0 : 7'(amount_signed);
+  assign shifted = $signed({scaled_row_value[shift_row], {Q_WIDTH{1'b0}}}) >>> amount;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SHIFT_WIDTH-Q_WIDTH-1:0] shifted_upper;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign q_next = shifted[Q_WIDTH-1:0];
+  assign shifted_upper = shifted[SHIFT_WIDTH-1:Q_WIDTH];
 
   // Pending step vector
   logic [Q_WIDTH-1:0] pending_q [4];
@@ -252,7 +335,7 @@ module apec_error_history
 
     apec_clock_gate u_q_gate (
       .clk       (clk),
-      .enable    (scaled_valid && (scaled_row == 2'(row))),
+      .enable    (shifting && (shift_row == 2'(row))),
       .scan_en   (scan_en),
       .gated_clk (q_clk)
     );

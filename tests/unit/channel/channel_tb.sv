@@ -6,7 +6,7 @@ module channel_tb;
   localparam int PASSES = 104;
   localparam int JOBS = PASSES / BLOCK_SAMPLES;
   localparam int RESIDUAL_LATENCY = 10;
-  localparam int Q_LATENCY = 22;
+  localparam int Q_LATENCY = 28;
 
   localparam int MODE_NONE = 0;
   localparam int MODE_UPDATE = 1;
@@ -120,20 +120,28 @@ module channel_tb;
 
   // Step vector of a job from its residuals
   function automatic void reference_step_vector(int job, int n0);
+    longint scaled [4];
+    longint largest = 0;
+    int length = 0;
+    int shift;
     for (int row = 0; row < 4; row++) begin
       longint gain = 0;
-      longint scaled;
-      int shift;
       for (int column = 0; column < 4; column++) begin
         gain += job_p[job][row][column] * longint'(residuals[n0 - column]);
       end
-      scaled = gain * job_step[job];
-      shift = job_exponent[job] - 4;
-      scaled = shift >= 0 ? (scaled >>> shift) : (scaled <<< -shift);
-      job_q[job][row] = saturate(scaled, 24);
-      if (job_q[job][row] != scaled) begin
-        saturated_q++;
-      end
+      scaled[row] = gain * job_step[job];
+      largest |= scaled[row] < 0 ? -scaled[row] : scaled[row];
+    end
+    while (length < 63 && (largest >>> length) != 0) begin
+      length++;
+    end
+    shift = job_exponent[job] - 4;
+    if (length - 23 > shift) begin
+      shift = length - 23;
+      saturated_q++;
+    end
+    for (int row = 0; row < 4; row++) begin
+      job_q[job][row] = shift >= 0 ? (scaled[row] >>> shift) : (scaled[row] <<< -shift);
     end
   endfunction
 
@@ -428,7 +436,7 @@ module channel_tb;
     end
     $display("channel_tb: %0d saturated residuals, %0d saturated step words, largest tap %0d",
              saturated_residuals, saturated_q, largest_tap);
-    if (saturated_residuals == 0 || saturated_q == 0 || largest_tap < (longint'(1) <<< 24)) begin
+    if (saturated_residuals == 0 || saturated_q == 0 || largest_tap < (longint'(1) <<< 23)) begin
       $display("FAIL stimulus too weak to exercise saturation");
       errors++;
     end
