@@ -32,19 +32,36 @@
   ],
   "bench": {
     "top": "apec_tb",
-    "files": ["tb/apec_tb.sv"],
+    "files": ["tb/apec_ref_pkg.sv", "tb/apec_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=saturated",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=backpressure",
+      "+test=tx_gap",
+      "+test=config_positions",
+      "+test=delta_zero",
+      "+test=converge",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/apec_model.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "apec_channel"],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/apec/config.mk",
+    "config": "blocks/apec/setup.tcl",
     "sdc": ["constraints/apec/func.sdc"]
   },
-  "goal": {"figure": "bench_sample_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_sample_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

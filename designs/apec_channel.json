@@ -29,21 +29,39 @@
       "rtl/apec_solver.sv",
       "rtl/apec_residual_output.sv",
       "rtl/apec.sv",
+      "tb/apec_ref_pkg.sv",
       "tb/apec_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_channel0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=saturated",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=backpressure",
+      "+test=tx_gap",
+      "+test=config_positions",
+      "+test=delta_zero",
+      "+test=converge",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/apec_model.py",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/apec_channel/config.mk",
+    "config": "blocks/apec_channel/setup.tcl",
     "sdc": ["constraints/apec_channel/func.sdc"]
   },
-  "goal": {"figure": "macro_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "macro_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
