@@ -291,13 +291,23 @@ package apec_ref_pkg;
       end
       invert(gram, delta_live, solution, exponent);
 
+      // One shift serves all four words, so q keeps the direction of P e.
       for (int k = 0; k < RX_PORTS; k++) begin
+        longint scaled[4];
+        longint largest;
+        int amount;
+        largest = 0;
         for (int j = 0; j < 4; j++) begin
           longint sum;
           sum = 0;
           for (int i = 0; i < 4; i++) sum += solution[j][i] * recent[k][i];
-          pending_q[k][j] = saturate(shift(sum * step_live, exponent - 4), Q_WIDTH);
+          scaled[j] = sum * step_live;
+          if (scaled[j] > largest) largest = scaled[j];
+          if (-scaled[j] > largest) largest = -scaled[j];
         end
+        amount = exponent - 4;
+        if (bit_length(largest) - (Q_WIDTH - 1) > amount) amount = bit_length(largest) - (Q_WIDTH - 1);
+        for (int j = 0; j < 4; j++) pending_q[k][j] = shift(scaled[j], amount);
       end
       pending_valid = 1'b1;
       pending_start = count;
