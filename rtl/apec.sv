@@ -417,6 +417,8 @@ module apec
   );
 
   // check the solver deadline at the partition ports
+  // The assertions also watch the raw reset, because flops that start at random values can look
+  // like a failure before the synchronised reset has acted.
   logic       deadline_armed;
   logic [7:0] deadline_count;
   logic       job_accept;
@@ -439,15 +441,15 @@ module apec
     end
   end
 
-  solver_deadline: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  solver_deadline: assert property (@(posedge core_clk) disable iff (!(core_rst_n && core_rst_sync_n))
     !(deadline_armed && deadline_count >= 8'(SOLVER_DEADLINE - 1)))
     else $error("solver index %0d not driven within %0d cycles of x(n0)", SOLVER_WORDS - 1, SOLVER_DEADLINE - 1);
 
-  residual_lockstep: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  residual_lockstep: assert property (@(posedge core_clk) disable iff (!(core_rst_n && core_rst_sync_n))
     residual_valid == '0 || residual_valid == '1)
     else $error("partition residuals out of step");
 
-  solver_idle_at_start: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  solver_idle_at_start: assert property (@(posedge core_clk) disable iff (!(core_rst_n && core_rst_sync_n))
     !(solver_start && solver_busy))
     else $error("solver job started while the solver is busy");
 

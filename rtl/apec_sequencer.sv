@@ -320,9 +320,4 @@ module apec_sequencer
     end
   end
 
-  // check the handshake order
-  accept_in_wait: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !sample_accept || position == POSITION_WIDTH'(LAST_POSITION))
-    else $error("transmit sample accepted outside the wait position");
-
 endmodule

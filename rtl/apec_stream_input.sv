@@ -26,6 +26,10 @@ module apec_stream_input
 
   logic                              sample_load;
   logic                              config_load;
+  logic                              sample_enable;
+  logic                              config_enable;
+  logic                              staging_enable;
+  logic                              live_enable;
   logic                              sample_clk;
   logic                              config_clk;
   logic [SAMPLE_WIDTH*TX_PORTS-1:0]  previous_sample;
@@ -50,10 +54,17 @@ module apec_stream_input
   assign sample_load = tx_tvalid & tx_tready & ~tx_tuser;
   assign config_load = tx_tvalid & tx_tready & tx_tuser;
 
+  // Keep every gate open during reset so that the reset value is also clocked in. A simulation that
+  // starts with the reset already low has no reset edge, and would leave these flops at random values.
+  assign sample_enable = sample_load | ~rst_n;
+  assign config_enable = config_load | ~rst_n;
+  assign staging_enable = config_valid | ~rst_n;
+  assign live_enable = commit | ~rst_n;
+
   // hold the last two transmit samples
   apec_clock_gate u_sample_gate (
     .clk       (core_clk),
-    .enable    (sample_load),
+    .enable    (sample_enable),
     .scan_en   (scan_en),
     .gated_clk (sample_clk)
   );
@@ -87,7 +98,7 @@ module apec_stream_input
   // register the configuration word
   apec_clock_gate u_config_gate (
     .clk       (core_clk),
-    .enable    (config_load),
+    .enable    (config_enable),
     .scan_en   (scan_en),
     .gated_clk (config_clk)
   );
@@ -141,7 +152,7 @@ module apec_stream_input
   // stage every word and commit the packet on its last word
   apec_clock_gate u_staging_gate (
     .clk       (core_clk),
-    .enable    (config_valid),
+    .enable    (staging_enable),
     .scan_en   (scan_en),
     .gated_clk (staging_clk)
   );
@@ -162,7 +173,7 @@ module apec_stream_input
 
   apec_clock_gate u_live_gate (
     .clk       (core_clk),
-    .enable    (commit),
+    .enable    (live_enable),
     .scan_en   (scan_en),
     .gated_clk (live_clk)
   );

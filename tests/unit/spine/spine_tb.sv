@@ -159,7 +159,7 @@ module spine_tb;
       end
       #0.5 load_tx_word();
     end
-    if (tx_tready && ready_first < 0) begin
+    if (core_rst_n && tx_tready && ready_first < 0) begin
       ready_first = cycle;
     end
   end
@@ -185,7 +185,7 @@ module spine_tb;
 
   // check every residual against the paired receive sample
   always @(posedge core_clk) begin
-    if (res_tvalid && res_tready) begin
+    if (core_rst_n && res_tvalid && res_tready) begin
       longint tx_cycle;
       real    tx_at;
       tx_cycle = accept_cycle.pop_front();
