@@ -75,7 +75,6 @@ module apec_sequencer
   logic                       sample_handshake;
   logic                       ready_window;
   logic                       rx_active;
-  logic                       rx_active_previous;
   logic                       sample_pop;
   logic                       flush_start;
   logic [$clog2(FIFO_DEPTH):0] flush_remaining;
@@ -222,16 +221,14 @@ module apec_sequencer
   always_ff @(posedge core_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       rx_active <= 1'b0;
-      rx_active_previous <= 1'b0;
     end else begin
       rx_active <= rx_active | fifo_not_empty;
-      rx_active_previous <= rx_active;
     end
   end
 
-  // Pop against the value of rx_active at the handshake, so that an entry that arrives after the
-  // handshake pairs with the next transmit sample.
-  assign sample_pop = sample_accept & rx_active_previous & rx_active;
+  // Pop in the handshake cycle itself, so that a read-side reset that asserts just after the
+  // handshake cannot take the entry away from the sample.
+  assign sample_pop = sample_handshake & rx_active;
   assign fifo_pop = sample_pop | flushing;
 
   // flush a full FIFO while no transmit sample is offered
@@ -250,7 +247,7 @@ module apec_sequencer
       end
       if (flush_start) begin
         restart <= 1'b1;
-      end else if (sample_accept) begin
+      end else if (sample_handshake) begin
         restart <= 1'b0;
       end
     end
@@ -264,8 +261,8 @@ module apec_sequencer
       flag_valid <= 1'b0;
       flag_block_end <= 1'b0;
     end else begin
-      flag_valid <= sample_accept;
-      if (sample_accept) begin
+      flag_valid <= sample_handshake;
+      if (sample_handshake) begin
         desired <= sample_pop ? fifo_entry[SAMPLE_WIDTH*RX_PORTS-1:0] : '0;
         flag <= ~sample_pop | fifo_entry[SAMPLE_WIDTH*RX_PORTS] | restart;
         flag_block_end <= block_end;
