@@ -150,8 +150,12 @@ module apec_tb;
     return sum - 6.0;
   endfunction
 
+  // Copy $realtime to a real first, because Verilator rounds it to the time
+  // unit when it appears straight in an expression.
   function automatic longint time_ps();
-    return longint'($realtime * 1000.0);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -159,11 +163,11 @@ module apec_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= error_limit) $display("[%0t] ERROR %s", $time, message);
+    if (errors <= error_limit) $display("[%0.3f us] ERROR %s", real'(time_ps()) / 1.0e6, message);
   endfunction
 
   function automatic void note(string message);
-    $display("[%0.1f us] %s: %s", $realtime / 1000.0, test_name, message);
+    $display("[%0.1f us] %s: %s", real'(time_ps()) / 1.0e6, test_name, message);
   endfunction
 
   // -------------------------------------------------------------------------
