@@ -1,0 +1,40 @@
+# apec_channel set-up
+
+# synthesis
+set synth_keep_modules {apec_tap_slice* apec_combine* apec_error_history*}
+set synth_blackboxes {}
+set synth_period_ps 7142
+set block_lefs {}
+
+# floorplan
+# Synthesis gives 545,170 um2 of cells without its buffers. Scan adds 14.5 um2 to each of the
+# 4,863 flops (70,590 um2), and repair and the clock tree are taken as another 15% (92,360 um2).
+# With the three tap SRAMs (151,470 um2) at 56%, the core needs 1,535,000 um2, which is
+# 3,054 sites by 277 rows (1,465.92 x 1,047.06 um) at 1.40:1.
+set core_width [expr {3054 * 0.48}]
+set core_height [expr {277 * 3.78}]
+set core_margin_x 10.08
+set core_margin_y 11.34
+set tap_sram RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_halo 10.0
+set pin_layer Metal3
+set target_utilization 0.56
+
+# scan
+set scan_chains 4
+set scan_chain_ports {core_clk {0 1 2 3}}
+set scan_sync_pattern {*stage1*}
+
+# power grid
+set grid_pin_layer TopMetal1
+set grid_top_layer TopMetal1
+set strap_width 2.2
+set strap_spacing 4.0
+set strap_pitch 75.6
+set strap_offset 13.6
+set partition_masters {}
+
+# placement
+set place_density 0.62
+set flow_free_ports {scan_en test_mode}
+set flow_test_clock core_clk
