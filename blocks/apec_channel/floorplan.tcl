@@ -1,0 +1,84 @@
+# apec_channel floorplan
+
+# Find the core
+set block_db [ord::get_db_block]
+set core [$block_db getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set band_height [expr {($core_top - $core_bottom) / 3.0}]
+set row_height 3.78
+
+# Place the tap SRAMs
+# Each SRAM sits at the top of its band, flush with the west edge, so that its pin edge (south)
+# faces the band of slice logic below it. Slice p takes band p, counted from the south.
+set srams {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_sram} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] != 3} {
+  error "floorplan: expected 3 instances of $tap_sram, found [llength $srams]"
+}
+set sram_height [ord::dbu_to_microns [[[$block_db findInst [lindex $srams 0]] getMaster] getHeight]]
+foreach name $srams band {0 1 2} {
+  set top [expr {$core_bottom + ($band + 1) * $band_height}]
+  set rows [expr {int(floor(($top - $sram_height - $core_bottom) / $row_height))}]
+  set y [expr {$core_bottom + $rows * $row_height}]
+  place_macro -macro_name $name -location [list $core_left $y] -orientation R0 -exact
+  puts "floorplan: $name in band $band at ($core_left, $y)"
+}
+
+# Keep rows clear of the SRAMs
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Collect ports by name
+proc ports_matching {args} {
+  set names {}
+  foreach pattern $args {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  if {$names eq ""} {
+    error "floorplan: no port matches $args"
+  }
+  return [lsort -dictionary $names]
+}
+
+proc east_region {from to} {
+  return "right:[format %.2f $from]-[format %.2f $to]"
+}
+
+# Put every signal pin on the east edge, which faces the spine
+# Each slice's regressor pair sits level with its own band. The slot code, word index, clock and
+# reset feed all three slices, so they sit at the middle of the edge.
+set pin_margin 12.0
+foreach band {0 1 2} {
+  set low [expr {$core_bottom + $band * $band_height}]
+  set bits {}
+  for {set bit [expr {24 * $band}]} {$bit < 24 * ($band + 1)} {incr bit} {
+    lappend bits {*}[ports_matching regressor_data\[$bit\]]
+  }
+  set_io_pin_constraint -region [east_region [expr {$low + 0.3 * $band_height}] \
+    [expr {$low + 0.7 * $band_height}]] -pin_names $bits -group -order
+}
+set middle [expr {$core_bottom + 1.5 * $band_height}]
+set_io_pin_constraint -region [east_region [expr {$middle - 0.5 * $band_height + $pin_margin}] \
+  [expr {$middle - 0.2 * $band_height}]] \
+  -pin_names [ports_matching core_clk core_rst_n regressor_word* regressor_slot*] -group -order
+set_io_pin_constraint -region [east_region [expr {$middle + 0.2 * $band_height}] \
+  [expr {$middle + 0.5 * $band_height - $pin_margin}]] \
+  -pin_names [ports_matching solver_* config_*] -group -order
+
+# Put the stream pins at the south end and the test pins at the north end
+set_io_pin_constraint -region [east_region [expr {$core_bottom + $pin_margin}] \
+  [expr {$core_bottom + 0.3 * $band_height}]] \
+  -pin_names [ports_matching desired_* residual_*] -group -order
+set_io_pin_constraint -region [east_region [expr {$core_top - 0.3 * $band_height}] \
+  [expr {$core_top - $pin_margin}]] \
+  -pin_names [ports_matching scan_* test_mode] -group -order
+
+place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks

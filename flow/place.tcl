@@ -1,0 +1,66 @@
+# Placement
+
+source flow/open.tcl
+stage_start place
+open_database $out/3_1_global_place.odb
+read_constraints
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design -match_cell_footprint
+global_connect
+
+# Repair setup
+repair_timing -setup -match_cell_footprint -repair_tns 0
+global_connect
+
+# Legalize
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at both corners
+report_timing_summary $out/reports/place_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $out/reports/place_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  > $out/reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_electrical.txt
+
+# Report size
+set block_db [ord::get_db_block]
+set cells 0
+set buffers 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    incr buffers
+  }
+}
+set core [$block_db getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set channel [open $out/reports/place_size.txt w]
+puts $channel "cells $cells"
+puts $channel "buffers $buffers"
+puts $channel "cells_without_buffers [expr {$cells - $buffers}]"
+puts $channel "cell_area_um2 [format %.1f $cell_area]"
+puts $channel "macro_area_um2 [format %.1f $macro_area]"
+puts $channel "utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]"
+close $channel
+puts [exec cat $out/reports/place_size.txt]
+
+write_stage $out/3_place.odb
+write_def $out/3_place.def
+stage_end

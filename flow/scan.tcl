@@ -1,0 +1,176 @@
+# Scan chain stitching
+
+set block_db [ord::get_db_block]
+
+# Trace a clock pin back to its port
+# Clock gates and buffers are passed through, so a gated register counts in the domain of its root.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block_db "scan_[$inst getName]"]
+    $q connect $net
+  }
+  return $net
+}
+
+# Find the tied pin that stands for a scan output
+# The RTL ties scan_out low, and buffer_ports may have put a buffer between the tie and the port.
+proc tied_scan_output {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $::tie_low 0]} {
+      return [list bterm $bterm $inst]
+    }
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      foreach source [[$input getNet] getITerms] {
+        if {[$source isOutputSignal] && [[[$source getInst] getMaster] getName] eq [lindex $::tie_low 0]} {
+          return [list iterm $input [$source getInst]]
+        }
+      }
+    }
+  }
+  error "scan: $::block port [$bterm getName] is not tied low"
+}
+
+# Drive a scan output through a port buffer placed at its pin
+proc buffer_scan_output {port net index} {
+  set master [[ord::get_db] findMaster $::port_driver]
+  set buffer [odb::dbInst_create $::block_db $master scan_out_buffer_$index]
+  set output [odb::dbNet_create $::block_db scan_out_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {min([$box xMin], [[$::block_db getCoreArea] xMax] - [$master getWidth])}]
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Sort scan flops into domains
+set domains [dict create]
+foreach inst [$block_db getInsts] {
+  if {![string match ${scan_flop}* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $scan_chain_ports $port]} {
+    error "scan: [$inst getName] is clocked from '$port', which has no chains"
+  }
+  dict lappend domains $port $inst
+}
+
+# Order each domain along a serpentine and cut it into balanced chains
+set stripe [ord::microns_to_dbu 20.0]
+set scan_enable [[$block_db findBTerm scan_en] getNet]
+set report [open $out/reports/scan_chains.txt w]
+puts $report [format "%-6s %-10s %6s  %s" chain domain flops "first ... last"]
+dict for {domain flops} $domains {
+  set keyed {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    set row [expr {$y / $stripe}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  set ports [dict get $scan_chain_ports $domain]
+  set count [llength $ports]
+  set total [llength $ordered]
+  set start 0
+  set chain 0
+  foreach index $ports {
+    set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+    incr chain
+
+    # Keep a synchroniser's first stage off the chain's end, since its capture is not repeatable
+    set last [lindex $members end]
+    if {[string match $scan_sync_pattern [[output_net $last] getName]]} {
+      for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
+        set candidate [lindex $members $k]
+        if {![string match $scan_sync_pattern [[output_net $candidate] getName]]} {
+          set members [lreplace $members $k $k $last]
+          set members [lreplace $members end end $candidate]
+          break
+        }
+      }
+    }
+
+    # Stitch the chain
+    set previous [[$block_db findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $members {
+      set sce [$inst findITerm SCE]
+      $sce disconnect
+      $sce connect $scan_enable
+      set scd [$inst findITerm SCD]
+      $scd disconnect
+      $scd connect $previous
+      set previous [output_net $inst]
+    }
+    set port [$block_db findBTerm "scan_out\[$index\]"]
+    lassign [tied_scan_output $port] kind pin tie
+    $pin disconnect
+    if {$kind eq "bterm"} {
+      set previous [buffer_scan_output $port $previous $index]
+    }
+    $pin connect $previous
+    set tie_net [[$tie findITerm [lindex $tie_low 1]] getNet]
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+    puts $report [format "%-6d %-10s %6d  %s ... %s" $index $domain [llength $members] \
+      [[lindex $members 0] getName] [[lindex $members end] getName]]
+    puts "scan: chain $index ($domain) has [llength $members] flops"
+  }
+}
+close $report
