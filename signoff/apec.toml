@@ -38,12 +38,12 @@ reason = "the scan flip-flops are swapped in and stitched during placement, and 
 # receive FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray*", "u_rx_fifo.read_gray*"]
-reason = "Gray-coded FIFO pointers, each through a two-flop apec_sync in the other clock domain"
+from = ["u_rx_fifo.u_write_pointer_sync.async_in*", "u_rx_fifo.read_gray[*"]
+reason = "Gray-coded FIFO pointers, each through a two-flop apec_sync in the other clock domain (synthesis names the write pointer after the synchroniser input it drives)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo.storage*"]
+from = ["u_rx_fifo.g_entry*"]
 reason = "a FIFO word is read only after the synchronised write pointer shows it written"
 
 # resets

@@ -74,14 +74,17 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 
 # receive FIFO crossing
-# adc_clk and core_clk are asynchronous. The write pointer is Gray-coded and passes two core_clk flip-flops before
-# it shows a word as written, so a word and a pointer that settle within one core period are stable when read.
-# Bound the pointer and data paths to that period with clock latency ignored, and drop their hold checks.
-set write_side [get_cells {u_rx_fifo.write_gray* u_rx_fifo.storage*}]
-set_max_delay 7.142 -ignore_clock_latency -from $write_side -to [get_clocks core_clk]
-set_false_path -hold -from $write_side -to [get_clocks core_clk]
-
-# The read pointer is Gray-coded and passes two adc_clk flip-flops, so the same bound keeps its bits within one core period.
-set read_side [get_cells u_rx_fifo.read_gray*]
-set_max_delay 7.142 -ignore_clock_latency -from $read_side -to [get_clocks adc_clk]
-set_false_path -hold -from $read_side -to [get_clocks adc_clk]
+# adc_clk and core_clk are asynchronous. Each FIFO pointer is Gray-coded and enters the other domain through
+# an apec_sync, and a word is read only after the synchronised write pointer shows it written, two core_clk
+# edges after the pointer arrives. Bound the pointer and word paths to one core period with clock latency
+# ignored, which keeps the pointer bits within a period of each other and every word settled before it is
+# read, and drop only their hold checks.
+set write_pointer_sync [get_cells u_rx_fifo.u_write_pointer_sync.stage1*]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks adc_clk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks adc_clk] -to $write_pointer_sync
+set entries [get_cells u_rx_fifo.g_entry*.entry*]
+set_max_delay 7.142 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
+set_false_path -hold -from $entries -to [get_clocks core_clk]
+set read_pointer_sync [get_cells u_rx_fifo.u_read_pointer_sync.stage1*]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync

@@ -55,11 +55,15 @@ set_max_delay 30.0 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 
 # receive FIFO crossing
-# The tester runs the two clocks independently, and the FIFO's functional paths stay timed through the scan
-# flip-flops' data pins. Keep the functional bound of one core period on them, with clock latency ignored, and drop their hold checks.
-set write_side [get_cells {u_rx_fifo.write_gray* u_rx_fifo.storage*}]
-set_max_delay 7.142 -ignore_clock_latency -from $write_side -to [get_clocks core_clk]
-set_false_path -hold -from $write_side -to [get_clocks core_clk]
-set read_side [get_cells u_rx_fifo.read_gray*]
-set_max_delay 7.142 -ignore_clock_latency -from $read_side -to [get_clocks adc_clk]
-set_false_path -hold -from $read_side -to [get_clocks adc_clk]
+# The two shift clocks are not balanced against each other, and the FIFO's functional paths stay timed
+# through the scan flip-flops' data pins. Keep the functional bound of one core period on them, with clock
+# latency ignored, and drop only their hold checks.
+set write_pointer_sync [get_cells u_rx_fifo.u_write_pointer_sync.stage1*]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks adc_clk] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks adc_clk] -to $write_pointer_sync
+set entries [get_cells u_rx_fifo.g_entry*.entry*]
+set_max_delay 7.142 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
+set_false_path -hold -from $entries -to [get_clocks core_clk]
+set read_pointer_sync [get_cells u_rx_fifo.u_read_pointer_sync.stage1*]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
