@@ -352,9 +352,10 @@ module apec_error_history
   // Active set, taken over at the swap
   logic active_clk;
 
+  // Open the gate in reset, so that the reset flops behind it see a clock edge in a simulation that starts in reset.
   apec_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (swap),
+    .enable    (swap || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );

@@ -61,9 +61,10 @@ module apec_gram
   logic sample_clk;
   logic [WORD-1:0] sample_new;
 
+  // Open the gate in reset, so that the reset flops behind it see a clock edge in a simulation that starts in reset.
   apec_clock_gate u_sample_gate (
     .clk       (core_clk),
-    .enable    (sample_valid),
+    .enable    (sample_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (sample_clk)
   );
@@ -225,7 +226,7 @@ module apec_gram
 
   apec_clock_gate u_lag_gate (
     .clk       (core_clk),
-    .enable    (commit),
+    .enable    (commit || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (lag_clk)
   );

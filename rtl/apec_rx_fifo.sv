@@ -102,9 +102,10 @@ module apec_rx_fifo
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     logic entry_clk;
 
+    // Open the gate in reset, so that the reset flops behind it see a clock edge in a simulation that starts in reset.
     apec_clock_gate u_entry_gate (
       .clk       (adc_clk),
-      .enable    (write_entry & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i))),
+      .enable    ((write_entry & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i))) | !write_rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -242,9 +242,10 @@ module apec_solver
   logic [ENTRIES-1:0][LAG_WIDTH-1:0] entry_copy;
   logic [DELTA_WIDTH-1:0] delta_copy;
 
+  // Open the gate in reset, so that the reset flops behind it see a clock edge in a simulation that starts in reset.
   apec_clock_gate u_copy_gate (
     .clk       (core_clk),
-    .enable    (start),
+    .enable    (start || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
   );
@@ -385,7 +386,7 @@ module apec_solver
 
     apec_clock_gate u_gate (
       .clk       (core_clk),
-      .enable    (value_load[i]),
+      .enable    (value_load[i] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (register_clk)
     );
