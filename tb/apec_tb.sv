@@ -108,7 +108,6 @@ module apec_tb;
 
   // counters and results
   longint core_cycle = 0;
-  longint adc_cycle = 0;
   int errors = 0;
   int residuals = 0;
   int flagged_absent = 0;
@@ -116,12 +115,12 @@ module apec_tb;
   int flagged_restart = 0;
   int vector_checked = 0;
   int max_latency = 0;
+  int first_cycle_receives = 0;
   longint last_core_edge_ps = 0;
   longint last_adc_edge_ps = 0;
 
   apec_reference model = new();
 
-  // -------------------------------------------------------------------------
   // pseudo-random numbers
 
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -158,7 +157,6 @@ module apec_tb;
     return longint'(now * 1000.0);
   endfunction
 
-  // -------------------------------------------------------------------------
   // reporting
 
   function automatic void fail(string message);
@@ -170,7 +168,6 @@ module apec_tb;
     $display("[%0.1f us] %s: %s", real'(time_ps()) / 1.0e6, test_name, message);
   endfunction
 
-  // -------------------------------------------------------------------------
   // vectors
 
   logic [37:0] vector_tx[VECTOR_DEPTH];
@@ -220,7 +217,6 @@ module apec_tb;
                    vector_samples, vector_residuals));
   endtask
 
-  // -------------------------------------------------------------------------
   // stimulus signals
 
   signal_t tx_signal = SIGNAL_RANDOM;
@@ -329,7 +325,6 @@ module apec_tb;
     return word;
   endfunction
 
-  // -------------------------------------------------------------------------
   // transmit source
 
   bit tx_source_on = 1'b0;
@@ -392,7 +387,6 @@ module apec_tb;
     foreach (words[i]) tx_inserts[key].push_back(words[i]);
   endfunction
 
-  // -------------------------------------------------------------------------
   // receive converter
 
   bit rx_on = 1'b0;
@@ -421,7 +415,6 @@ module apec_tb;
     return stop - epoch_base[which];
   endfunction
 
-  // -------------------------------------------------------------------------
   // scoreboard state
 
   transmit_t tx_events[$];
@@ -456,7 +449,6 @@ module apec_tb;
   real energy_residual = 0.0;
   int energy_count = 0;
 
-  // -------------------------------------------------------------------------
   // clocks
 
   task automatic run_core_clock();
@@ -499,7 +491,6 @@ module apec_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------
   // resets
 
   task automatic assert_resets(bit core, bit adc);
@@ -544,7 +535,6 @@ module apec_tb;
     return RESET_ADC_PERIODS * real'(ADC_PERIOD_PS) / 1000.0 + 0.5;
   endfunction
 
-  // -------------------------------------------------------------------------
   // core domain: ports, monitors and drivers
 
   always @(posedge core_clk) core_step();
@@ -648,7 +638,6 @@ module apec_tb;
     tx_events.push_back(event_entry);
   endtask
 
-  // -------------------------------------------------------------------------
   // receive flush prediction
 
   // Entries of the current epoch the core has not taken, counting only
@@ -697,7 +686,6 @@ module apec_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------
   // residual monitor and checks
 
   task automatic monitor_residual(longint now);
@@ -899,7 +887,6 @@ module apec_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------
   // adc domain: converter and receive monitor
 
   always @(posedge adc_clk) adc_step();
@@ -907,12 +894,17 @@ module apec_tb;
   task automatic adc_step();
     longint now;
     bit expect_ready;
-    adc_cycle++;
+    bit just_ready;
     now = time_ps();
 
     // ready two edges after the later release, low in either reset
-    if (!adc_rst_n || !core_rst_n) adc_edges_since_release = 0;
-    else if (adc_edges_since_release < READY_EDGES) adc_edges_since_release++;
+    just_ready = 1'b0;
+    if (!adc_rst_n || !core_rst_n) begin
+      adc_edges_since_release = 0;
+    end else if (adc_edges_since_release < READY_EDGES) begin
+      adc_edges_since_release++;
+      just_ready = adc_edges_since_release == READY_EDGES;
+    end
     expect_ready = adc_edges_since_release >= READY_EDGES;
     if (reset_acted && rx_tready !== expect_ready) begin
       fail($sformatf("rx_tready is %b, expected %b (%0d adc edges after the reset release)", rx_tready, expect_ready,
@@ -921,6 +913,10 @@ module apec_tb;
 
     // receive handshake
     if (rx_presenting && rx_tready) begin
+      if (just_ready) begin
+        rx_countdown = RX_INTERVAL;
+        first_cycle_receives++;
+      end
       rx_log_value.push_back(rx_current);
       rx_log_at.push_back(now);
       rx_log_left.push_back(64'h7FFF_FFFF_FFFF_FFFF);
@@ -929,9 +925,14 @@ module apec_tb;
       rx_presenting = 1'b0;
     end
 
-    // The converter never waits. A sample offered in reset is replaced by
-    // the next one, and the one on offer when the reset ends is taken in the
-    // first ready cycle.
+    // The converter never waits, but it keeps a sample on offer through a
+    // reset so that one is taken in the first ready cycle, and its cadence
+    // restarts from there.
+    if (rx_on && !rx_presenting && adc_edges_since_release < READY_EDGES) begin
+      rx_current = receive_value(rx_generated);
+      rx_generated++;
+      rx_presenting = 1'b1;
+    end
     rx_countdown--;
     if (rx_countdown <= 0) begin
       rx_countdown = RX_INTERVAL;
@@ -950,7 +951,6 @@ module apec_tb;
     return epoch_size(epoch) - ((pair_epoch == epoch) ? pair_next : 0) - samples_in_flight;
   endfunction
 
-  // -------------------------------------------------------------------------
   // sequencing helpers
 
   task automatic cycles(int count);
@@ -1027,7 +1027,6 @@ module apec_tb;
     return 10.0 * $log10(energy_desired / energy_residual);
   endfunction
 
-  // -------------------------------------------------------------------------
   // tests
 
   // Workload: vectors, then sustained band-limited echo, receive saturated.
@@ -1477,12 +1476,12 @@ module apec_tb;
     drain();
   endtask
 
-  // -------------------------------------------------------------------------
   // run
 
   task automatic finish_run();
     note($sformatf("%0d residuals (%0d without receive sample, %0d lost, %0d after a flush), %0d vector residuals, max latency %0d cycles",
                    residuals, flagged_absent, flagged_lost, flagged_restart, vector_checked, max_latency));
+    note($sformatf("%0d receive samples taken in the first ready cycle after a reset", first_cycle_receives));
     if (residuals == 0) fail("no residual was checked");
     if (errors > error_limit) $display("%0d further errors not shown", errors - error_limit);
     if (errors == 0) $display("BENCH PASS");
