@@ -7,6 +7,7 @@ set floorplan_db [expr {[info exists env(FLOORPLAN_DB)] ? $env(FLOORPLAN_DB) : "
 set placed_db [expr {[info exists env(PLACED_DB)] ? $env(PLACED_DB) : "$out/3_place.odb"}]
 source $tech/setup.tcl
 source blocks/$block/setup.tcl
+set top [expr {$block eq "apec"}]
 
 set passed 0
 set failed 0
@@ -34,7 +35,6 @@ proc is_physical {master} {
     [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]}]
 }
 
-# Layer order from Metal1 upwards
 proc layer_level {name} {
   set layer [[[ord::get_db] getTech] findLayer $name]
   if {$layer eq "NULL"} {
@@ -43,13 +43,110 @@ proc layer_level {name} {
   return [$layer getRoutingLevel]
 }
 
+# Step back from a net through buffers, inverters and clock gates to the flip-flop, macro or port
+# that drives it. With gates set, a clock gate is passed from GCLK to CLK.
+proc net_driver {net {gates 0}} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set source ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set source $other
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      return [list flop $inst]
+    }
+    if {[[$inst getMaster] isBlock]} {
+      return [list macro $inst [[$source getMTerm] getName]]
+    }
+    if {$gates && [[$source getMTerm] getName] eq "GCLK"} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [list cell $inst]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc driver_of {iterm {gates 0}} {
+  return [net_driver [$iterm getNet] $gates]
+}
+
+# Name the side of a macro that carries its signal pins, and the side where the logic on its
+# data and address nets sits. The clock and other wide nets reach the whole block, and tie cells
+# go anywhere, so both are left out.
+proc macro_sides {macro} {
+  set box [$macro getBBox]
+  set low 0
+  set high 0
+  set sum 0.0
+  set count 0
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+      incr low
+    } else {
+      incr high
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $macro && ![[$inst getMaster] isBlock] && ![string match *tie* [[$inst getMaster] getName]]} {
+        set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+        incr count
+      }
+    }
+  }
+  set logic none
+  if {$count > 0} {
+    set y [expr {$sum / $count}]
+    set logic [expr {$y < [$box yMin] ? "south" : ($y > [$box yMax] ? "north" : "level")}]
+  }
+  return [list [expr {$low > $high ? "south" : "north"}] $logic]
+}
+
 # Plan targets
-set plan_scan_chains 4
+set plan_top_signal Metal5
 set plan_utilization 0.56
 set utilization_margin 0.02
 set plan_aspect 1.4
 set aspect_margin 0.05
-set plan_top_signal Metal5
+set plan_plain_channel 30.0
+set plan_spine_channel 100.0
+set plan_balance 0.10
+if {$top} {
+  set plan_chains [dict create core_clk 4 adc_clk 1]
+  set plan_srams 3
+  set sram_master $history_sram
+} else {
+  set plan_chains [dict create core_clk 4]
+  set plan_srams 3
+  set sram_master $tap_sram
+}
 
 # Read the placed design
 puts "check_floorplan: reading $placed_db"
@@ -67,142 +164,177 @@ verdict settings/signal_layers [expr {[layer_level $lowest_signal] >= [layer_lev
   "signals route on $lowest_signal to $highest_signal (Metal1 to $plan_top_signal allowed)"
 verdict settings/pin_layer [expr {[layer_level $pin_layer] >= [layer_level $lowest_signal] &&
   [layer_level $pin_layer] <= [layer_level $highest_signal]}] "pins on $pin_layer"
-verdict settings/utilization [expr {abs($target_utilization - $plan_utilization) < 1e-6}] \
-  "target_utilization is $target_utilization (plan $plan_utilization)"
-verdict settings/scan_chains [expr {$scan_chains == $plan_scan_chains}] \
-  "scan_chains is $scan_chains (plan $plan_scan_chains)"
+set planned_chains [tcl::mathop::+ {*}[dict values $plan_chains]]
+verdict settings/scan_chains [expr {$scan_chains == $planned_chains}] \
+  "scan_chains is $scan_chains (plan $planned_chains)"
 verdict settings/halo [expr {$sram_halo > 0}] "SRAM halo is $sram_halo um"
-
-# Read the floorplan into a database of its own
-# Open it beside the placed design, because OpenROAD can't replace the database of a session.
-puts "check_floorplan: reading $floorplan_db"
-set floorplan [odb::dbDatabase_create]
-odb::read_db $floorplan $floorplan_db
-set floorplan_block [[$floorplan getChip] getBlock]
-set floorplan_core [$floorplan_block getCoreArea]
-set core_width_um [microns [$floorplan_core dx]]
-set core_height_um [microns [$floorplan_core dy]]
-set core_area [expr {$core_width_um * $core_height_um}]
+if {!$top} {
+  verdict settings/utilization [expr {abs($target_utilization - $plan_utilization) < 1e-6}] \
+    "target_utilization is $target_utilization (plan $plan_utilization)"
+}
 
 # Measure utilization at the floorplan
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$floorplan_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [area_of $master]}]
-  } elseif {![is_physical $master]} {
-    set cell_area [expr {$cell_area + [area_of $master]}]
+# Open the floorplan beside the placed design, because OpenROAD can't replace a session's database.
+if {!$top} {
+  puts "check_floorplan: reading $floorplan_db"
+  set floorplan [odb::dbDatabase_create]
+  odb::read_db $floorplan $floorplan_db
+  set floorplan_block [[$floorplan getChip] getBlock]
+  set floorplan_core [$floorplan_block getCoreArea]
+  set core_width [microns [$floorplan_core dx]]
+  set core_height [microns [$floorplan_core dy]]
+  set core_area [expr {$core_width * $core_height}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [area_of $master]}]
+    } elseif {![is_physical $master]} {
+      set cell_area [expr {$cell_area + [area_of $master]}]
+    }
   }
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  verdict floorplan/utilization [expr {abs($utilization - $plan_utilization) <= $utilization_margin + 1e-9}] \
+    [format "%.1f%% of the %.0f um2 core (%.0f um2 cells, %.0f um2 SRAM), target %.0f +- %.0f points" \
+    [expr {100 * $utilization}] $core_area $cell_area $macro_area [expr {100 * $plan_utilization}] \
+    [expr {100 * $utilization_margin}]]
+  set aspect [expr {$core_width / $core_height}]
+  verdict floorplan/aspect [expr {abs($aspect - $plan_aspect) <= $aspect_margin}] \
+    [format "core %.2f x %.2f um, %.3f:1 (target %.1f:1)" $core_width $core_height $aspect $plan_aspect]
 }
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict floorplan/utilization [expr {abs($utilization - $plan_utilization) <= $utilization_margin + 1e-9}] \
-  [format "%.1f%% of the %.0f um2 core (%.0f um2 cells, %.0f um2 SRAM), target %.0f +- %.0f points" \
-  [expr {100 * $utilization}] $core_area $cell_area $macro_area [expr {100 * $plan_utilization}] \
-  [expr {100 * $utilization_margin}]]
 
-set aspect [expr {$core_width_um / $core_height_um}]
-verdict floorplan/aspect [expr {abs($aspect - $plan_aspect) <= $aspect_margin}] \
-  [format "core %.2f x %.2f um, %.3f:1 (target %.1f:1)" $core_width_um $core_height_um $aspect $plan_aspect]
-
+# Sort the instances
 set srams {}
+set partitions {}
 set cells {}
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq $tap_sram} {
+  if {[$master getName] eq $sram_master} {
     lappend srams $inst
+  } elseif {$top && [$master getName] eq $partition_master} {
+    lappend partitions $inst
   } elseif {![$master isBlock] && ![is_physical $master]} {
     lappend cells $inst
   }
 }
-verdict placement/srams [expr {[llength $srams] == 3}] "[llength $srams] instances of $tap_sram (plan 3)"
+verdict placement/srams [expr {[llength $srams] == $plan_srams}] \
+  "[llength $srams] instances of $sram_master (plan $plan_srams)"
 
-# Check every cell is placed
+# Check every instance is placed
 set unplaced 0
-foreach inst [concat $srams $cells] {
+set all [concat $srams $partitions $cells]
+foreach inst $all {
   if {![$inst isPlaced]} {
     incr unplaced
   }
 }
-verdict placement/placed [expr {$unplaced == 0}] "$unplaced of [llength [concat $srams $cells]] instances unplaced"
+verdict placement/placed [expr {$unplaced == 0}] "$unplaced of [llength $all] instances unplaced"
 
-# Check the keep-out around each SRAM
+# Check the keep-outs
 set halo [ord::microns_to_dbu $sram_halo]
 set intruders {}
-foreach sram $srams {
-  set box [$sram getBBox]
-  set left [expr {[$box xMin] - $halo}]
-  set right [expr {[$box xMax] + $halo}]
-  set bottom [expr {[$box yMin] - $halo}]
-  set top [expr {[$box yMax] + $halo}]
+foreach macro [concat $srams $partitions] {
+  set box [$macro getBBox]
+  set margin [expr {[[$macro getMaster] getName] eq $sram_master ? $halo : 0}]
+  set left [expr {[$box xMin] - $margin}]
+  set right [expr {[$box xMax] + $margin}]
+  set bottom [expr {[$box yMin] - $margin}]
+  set top_edge [expr {[$box yMax] + $margin}]
   foreach inst $cells {
     set cell [$inst getBBox]
-    if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
-      lappend intruders "[$inst getName] near [$sram getName]"
+    if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top_edge} {
+      lappend intruders "[$inst getName] in [$macro getName]"
     }
   }
 }
 verdict placement/keepout [expr {[llength $intruders] == 0}] \
-  "[llength $intruders] cells inside the $sram_halo um halo of an SRAM [lrange $intruders 0 2]"
+  "[llength $intruders] cells inside an SRAM's $sram_halo um halo or a partition [lrange $intruders 0 2]"
 
-# Check the SRAMs lie flush with the far edge, one per band, pins facing their own logic
-set band_height [expr {[$core dy] / 3.0}]
-set bands {}
-foreach sram $srams {
-  set name [$sram getName]
-  set box [$sram getBBox]
-  set orient [$sram getOrient]
-  verdict macro/$name/west [expr {[$box xMin] == [$core xMin]}] \
-    "left edge at [microns [$box xMin]] um, core edge at [microns [$core xMin]] um"
-  set band [expr {int(([$box yMin] - [$core yMin]) / $band_height)}]
-  lappend bands $band
-  set inside [expr {[$box yMax] <= [$core yMin] + ($band + 1) * $band_height + 1}]
-  verdict macro/$name/band [expr {$band >= 0 && $band < 3 && $inside}] "in band $band of 3"
-
-  # Find the side that carries the signal pins
-  set pin_low 0
-  set pin_high 0
-  foreach iterm [$sram getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
-      incr pin_low
-    } else {
-      incr pin_high
-    }
+# Check the tap SRAMs
+# Each lies flush with the west edge, away from the spine, in a band of its own, with its pin edge
+# facing the slice logic of that band.
+if {!$top} {
+  set band_height [expr {[$core dy] / 3.0}]
+  set bands {}
+  foreach sram $srams {
+    set name [$sram getName]
+    set box [$sram getBBox]
+    verdict macro/$name/west [expr {[$box xMin] == [$core xMin]}] \
+      "left edge at [microns [$box xMin]] um, core edge at [microns [$core xMin]] um"
+    set band [expr {int(([$box yMin] - [$core yMin]) / $band_height)}]
+    lappend bands $band
+    set inside [expr {[$box yMax] <= [$core yMin] + ($band + 1) * $band_height + 1}]
+    verdict macro/$name/band [expr {$band >= 0 && $band < 3 && $inside}] "in band $band of 3"
+    lassign [macro_sides $sram] pin_side logic_side
+    verdict macro/$name/orientation [expr {[$sram getOrient] in {R0 MX} && $pin_side eq $logic_side}] \
+      "[$sram getOrient], pins on its $pin_side edge, its logic to the $logic_side"
   }
-  set pin_side [expr {$pin_low > $pin_high ? "south" : "north"}]
+  verdict macro/bands [expr {[llength [lsort -unique $bands]] == [llength $srams]}] "SRAM bands $bands"
+}
 
-  # Find where the logic on its data and address nets sits
-  # Leave out the clock and other wide nets, which reach the whole block, and the tie cells.
-  set sum 0.0
-  set count 0
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {$inst ne $sram && ![[$inst getMaster] isBlock] && ![string match *tie* [[$inst getMaster] getName]]} {
-        set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
-        incr count
+# Check the partitions
+# The left pair stands R0 and the right pair MY, every partition's pins lie on its edge next to
+# the spine, and the two partitions of a side are stacked with a plain channel between them.
+if {$top} {
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set columns [dict create west {} east {}]
+  foreach partition $partitions {
+    set name [$partition getName]
+    set box [$partition getBBox]
+    set side [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "west" : "east"}]
+    dict lappend columns $side $partition
+    set wanted [expr {$side eq "west" ? "R0" : "MY"}]
+    verdict partition/$name/orientation [expr {[$partition getOrient] eq $wanted}] \
+      "[$partition getOrient] on the $side side (plan $wanted)"
+    set inner [expr {$side eq "west" ? [$box xMax] : [$box xMin]}]
+    set away {}
+    set pins 0
+    foreach iterm [$partition getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      set pin_box [$iterm getBBox]
+      if {[$pin_box xMin] != $inner && [$pin_box xMax] != $inner} {
+        lappend away [[$iterm getMTerm] getName]
       }
     }
+    verdict partition/$name/pins [expr {$pins > 0 && [llength $away] == 0}] \
+      "[llength $away] of $pins signal pins away from the spine [lrange $away 0 3]"
   }
-  set logic_side none
-  if {$count > 0} {
-    set logic_y [expr {$sum / $count}]
-    set logic_side [expr {$logic_y < [$box yMin] ? "south" : ($logic_y > [$box yMax] ? "north" : "level")}]
+  dict for {side column} $columns {
+    set column [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column]
+    if {[llength $column] != 2} {
+      verdict partition/$side/stack 0 "[llength $column] partitions on the $side side (plan 2)"
+      continue
+    }
+    lassign $column lower upper
+    set gap [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    verdict partition/$side/channel [expr {$gap >= 0 && $gap <= $plan_plain_channel}] \
+      "plain channel of $gap um (at most $plan_plain_channel)"
   }
-  verdict macro/$name/orientation [expr {$orient in {R0 MX} && $pin_side eq $logic_side}] \
-    "$orient, pins on its $pin_side edge, its logic to the $logic_side"
-}
-verdict macro/bands [expr {[llength [lsort -unique $bands]] == [llength $srams]}] "SRAM bands $bands"
 
-# Check every signal pin is on the spine-facing edge
+  # Check the history stack
+  # Nothing crosses the stack north to south, so every such net passes in the channels beside it.
+  set stack_left [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]]
+  set stack_right [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] xMax}]]
+  set west_edge [tcl::mathfunc::max {*}[lmap partition [dict get $columns west] {[$partition getBBox] xMax}]]
+  set east_edge [tcl::mathfunc::min {*}[lmap partition [dict get $columns east] {[$partition getBBox] xMin}]]
+  set west_channel [microns [expr {$stack_left - $west_edge}]]
+  set east_channel [microns [expr {$east_edge - $stack_right}]]
+  verdict spine/channels [expr {$west_channel >= $plan_spine_channel && $east_channel >= $plan_spine_channel}] \
+    "channels of $west_channel and $east_channel um beside the history stack (at least $plan_spine_channel)"
+  foreach sram $srams {
+    lassign [macro_sides $sram] pin_side logic_side
+    verdict macro/[$sram getName]/orientation [expr {[$sram getOrient] in {R0 MX} && $pin_side eq $logic_side}] \
+      "[$sram getOrient], pins on its $pin_side edge, its capture logic to the $logic_side"
+  }
+}
+
+# Check the pin edges
+# The partition's pins all face the spine. At the top the streams enter on the south edge and
+# the residual leaves on the north.
 set stray {}
 set high_pins {}
 set signal_pins 0
@@ -211,19 +343,27 @@ foreach bterm [$block_db getBTerms] {
     continue
   }
   incr signal_pins
+  set name [$bterm getName]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box xMax] != [$die xMax]} {
-        lappend stray [$bterm getName]
+      if {$top} {
+        set wrong [expr {([string match tx_* $name] || [string match rx_* $name]) && [$box yMin] != [$die yMin] ||
+          [string match res_* $name] && [$box yMax] != [$die yMax]}]
+      } else {
+        set wrong [expr {[$box xMax] != [$die xMax]}]
+      }
+      if {$wrong} {
+        lappend stray $name
       }
       if {[[$box getTechLayer] getRoutingLevel] > [layer_level $highest_signal]} {
-        lappend high_pins [$bterm getName]
+        lappend high_pins $name
       }
     }
   }
 }
-verdict pins/east [expr {$signal_pins > 0 && [llength $stray] == 0}] \
-  "[llength $stray] of $signal_pins signal pins off the east edge [lrange $stray 0 4]"
+set edges [expr {$top ? "stream pins off the south edge or residual pins off the north" : "signal pins off the east edge"}]
+verdict pins/edges [expr {$signal_pins > 0 && [llength $stray] == 0}] \
+  "[llength $stray] of $signal_pins $edges [lrange $stray 0 4]"
 verdict pins/layers [expr {[llength $high_pins] == 0}] \
   "[llength $high_pins] signal pins above $highest_signal [lrange $high_pins 0 4]"
 
@@ -243,46 +383,7 @@ foreach net [$block_db getNets] {
 verdict routing/layers [expr {[llength $high_wires] == 0}] \
   "[llength $high_wires] signal nets wired above $highest_signal [lrange $high_wires 0 4]"
 
-# Trace a pin back through buffers to the flip-flop or port that drives it
-proc driver_of {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set source ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set source $other
-      }
-    }
-    if {$source eq ""} {
-      return ""
-    }
-    set inst [$source getInst]
-    if {[$inst findITerm SCD] ne "NULL"} {
-      return [list flop $inst]
-    }
-    set inputs {}
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        lappend inputs $input
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return [list cell $inst]
-    }
-    set iterm [lindex $inputs 0]
-  }
-  return ""
-}
-
-# Follow each chain from its scan input
+# Find the scan flip-flops
 set flops {}
 set plain {}
 foreach inst $cells {
@@ -296,22 +397,25 @@ foreach inst $cells {
 verdict scan/full [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
   "[llength $flops] scan flip-flops, [llength $plain] plain ones [lrange $plain 0 2]"
 
+# Follow each chain from its scan input
 set next [dict create]
 set heads {}
 foreach flop $flops {
-  set source [driver_of [$flop findITerm SCD]]
-  lassign $source kind name
+  lassign [driver_of [$flop findITerm SCD]] kind source
   if {$kind eq "flop"} {
-    dict lappend next [$name getName] $flop
-  } elseif {$kind eq "port" && [string match scan_in* $name]} {
-    lappend heads [list $name $flop]
+    dict lappend next [$source getName] $flop
+  } elseif {$kind eq "port" && [string match scan_in* $source]} {
+    lappend heads [list $source $flop]
   }
 }
-set lengths {}
+set chains [dict create]
+set chained 0
 set broken {}
+set mixed {}
 foreach head [lsort -dictionary -index 0 $heads] {
   lassign $head port flop
-  set length 1
+  set clock [lindex [driver_of [$flop findITerm CLK] 1] 1]
+  set members [list $flop]
   while {[dict exists $next [$flop getName]]} {
     set following [dict get $next [$flop getName]]
     if {[llength $following] != 1} {
@@ -319,33 +423,77 @@ foreach head [lsort -dictionary -index 0 $heads] {
       break
     }
     set flop [lindex $following 0]
-    incr length
+    lappend members $flop
   }
-  lappend lengths $length
-  puts "check_floorplan: chain from $port has $length flip-flops"
+  foreach member $members {
+    if {[lindex [driver_of [$member findITerm CLK] 1] 1] ne $clock} {
+      lappend mixed "$port at [$member getName]"
+      break
+    }
+  }
+  dict lappend chains $clock [llength $members]
+  incr chained [llength $members]
+  puts "check_floorplan: chain from $port on $clock has [llength $members] flip-flops"
 }
 set outputs 0
 foreach bterm [$block_db getBTerms] {
-  if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    foreach other [[$bterm getNet] getITerms] {
-      if {[$other isOutputSignal] && [lindex [driver_of $other] 0] eq "flop"} {
-        incr outputs
+  if {[string match scan_out* [$bterm getName]] && [lindex [net_driver [$bterm getNet]] 0] eq "flop"} {
+    incr outputs
+  }
+}
+set found [lmap clock [dict keys $plan_chains] {expr {[dict exists $chains $clock] ? [llength [dict get $chains $clock]] : 0}}]
+verdict scan/chains [expr {$found eq [dict values $plan_chains] && [llength $heads] == $planned_chains &&
+  $outputs == $planned_chains}] \
+  "[llength $heads] chains on [dict keys $plan_chains] ($found, plan [dict values $plan_chains]), $outputs reach scan_out"
+verdict scan/complete [expr {$chained == [llength $flops] && [llength $broken] == 0}] \
+  "$chained of [llength $flops] scan flip-flops on a chain [lrange $broken 0 1]"
+verdict scan/domains [expr {[llength $mixed] == 0}] "[llength $mixed] chains mix clocks [lrange $mixed 0 1]"
+dict for {clock lengths} $chains {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  verdict scan/balance/$clock [expr {$longest <= (1.0 + $plan_balance) * $shortest}] \
+    "chains of $shortest to $longest flip-flops (within [expr {round(100 * $plan_balance)}]%)"
+}
+
+# Check no chain leaves a synchroniser's first stage for anything but its second
+# A scan path out of the first stage would load it, and the crossing check reads that as a broken synchroniser.
+if {[info exists scan_sync_pattern]} {
+  set loose {}
+  foreach flop $flops {
+    if {![string match $scan_sync_pattern [$flop getName]]} {
+      continue
+    }
+    set following [expr {[dict exists $next [$flop getName]] ? [dict get $next [$flop getName]] : {}}]
+    set functional [lmap successor $following {
+      expr {[lindex [driver_of [$successor findITerm D]] 1] eq $flop}
+    }]
+    if {[llength $following] == 0 || 0 in $functional} {
+      lappend loose [$flop getName]
+    }
+  }
+  verdict scan/synchronisers [expr {[llength $loose] == 0}] \
+    "[llength $loose] first stages lead their chain elsewhere or end it [lrange $loose 0 2]"
+}
+
+# Check the partitions' chains pass through the top
+# Partition k carries the top's chains 4k to 4k+3.
+if {$top} {
+  set unjoined {}
+  foreach partition $partitions {
+    regexp {(\d+)$} [$partition getName] -> number
+    for {set chain 0} {$chain < 4} {incr chain} {
+      set port [expr {4 * $number + $chain}]
+      if {[driver_of [$partition findITerm "scan_in\[$chain\]"]] ne [list port "scan_in\[$port\]"]} {
+        lappend unjoined "[$partition getName]/scan_in\[$chain\]"
+      }
+      set output [$block_db findBTerm "scan_out\[$port\]"]
+      if {[net_driver [$output getNet]] ne [list macro $partition "scan_out\[$chain\]"]} {
+        lappend unjoined "[$partition getName]/scan_out\[$chain\]"
       }
     }
   }
-}
-set chained [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
-verdict scan/chains [expr {[llength $lengths] == $plan_scan_chains && $outputs == $plan_scan_chains}] \
-  "[llength $lengths] chains from scan_in, $outputs reach scan_out (plan $plan_scan_chains)"
-verdict scan/complete [expr {$chained == [llength $flops] && [llength $broken] == 0}] \
-  "$chained of [llength $flops] scan flip-flops on a chain [lrange $broken 0 1]"
-if {[llength $lengths]} {
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set longest [tcl::mathfunc::max {*}$lengths]
-  verdict scan/balance [expr {$longest <= 1.1 * $shortest}] \
-    "chains of $shortest to $longest flip-flops (within 10%)"
-} else {
-  verdict scan/balance 0 "no chain found"
+  verdict scan/partitions [expr {[llength $unjoined] == 0}] \
+    "[llength $unjoined] partition scan pins not joined to their top ports [lrange $unjoined 0 3]"
 }
 
 puts "check_floorplan: $passed passed, $failed failed"
