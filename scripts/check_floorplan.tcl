@@ -232,7 +232,21 @@ foreach inst $all {
 verdict placement/placed [expr {$unplaced == 0}] "$unplaced of [llength $all] instances unplaced"
 
 # Check the keep-outs
+# Rows are cut around every SRAM, so the rows hold the halo at any stage. Cells are held to it only
+# once they are legalised, since global placement still overlaps macros.
 set halo [ord::microns_to_dbu $sram_halo]
+set row_heights {}
+foreach row [$block_db getRows] {
+  dict set row_heights [lindex [$row getOrigin] 1] 1
+}
+set legal 1
+foreach inst $cells {
+  if {![dict exists $row_heights [lindex [$inst getLocation] 1]]} {
+    set legal 0
+    break
+  }
+}
+set row_intruders {}
 set intruders {}
 foreach macro [concat $srams $partitions] {
   set box [$macro getBBox]
@@ -241,6 +255,15 @@ foreach macro [concat $srams $partitions] {
   set right [expr {[$box xMax] + $margin}]
   set bottom [expr {[$box yMin] - $margin}]
   set top_edge [expr {[$box yMax] + $margin}]
+  foreach row [$block_db getRows] {
+    set area [$row getBBox]
+    if {[$area xMax] > $left && [$area xMin] < $right && [$area yMax] > $bottom && [$area yMin] < $top_edge} {
+      lappend row_intruders "[$row getName] under [$macro getName]"
+    }
+  }
+  if {!$legal} {
+    continue
+  }
   foreach inst $cells {
     set cell [$inst getBBox]
     if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top_edge} {
@@ -248,8 +271,14 @@ foreach macro [concat $srams $partitions] {
     }
   }
 }
-verdict placement/keepout [expr {[llength $intruders] == 0}] \
-  "[llength $intruders] cells inside an SRAM's $sram_halo um halo or a partition [lrange $intruders 0 2]"
+verdict placement/keepout_rows [expr {[llength $row_intruders] == 0}] \
+  "[llength $row_intruders] rows inside an SRAM's $sram_halo um halo or a partition [lrange $row_intruders 0 2]"
+if {$legal} {
+  verdict placement/keepout_cells [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] cells inside an SRAM's $sram_halo um halo or a partition [lrange $intruders 0 2]"
+} else {
+  puts "check_floorplan: cells are not legalised yet, so only the rows are held to the keep-outs"
+}
 
 # Check the tap SRAMs
 # Each lies flush with the west edge, away from the spine, in a band of its own, with its pin edge
