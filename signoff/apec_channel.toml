@@ -45,6 +45,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# test controls
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the top's scan interface, but it has no reset synchroniser for test_mode to bypass"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
