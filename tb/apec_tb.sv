@@ -730,6 +730,13 @@ module apec_tb;
     return count;
   endfunction
 
+  // A sample can be lost only if the write side may have seen a full FIFO,
+  // or if the sample before it was lost too.
+  function automatic bit could_be_lost(int flat);
+    if (unread_before(flat, rx_log_at[flat] - 4 * ADC_PERIOD_PS, 1'b0) >= FIFO_DEPTH) return 1'b1;
+    return flat > epoch_base[pair_epoch] && rx_log_lost[flat - 1];
+  endfunction
+
   task automatic check_residual(logic [64:0] observed, longint now);
     transmit_t sample;
     bit flag;
@@ -791,14 +798,20 @@ module apec_tb;
           end
           if (rx_log_at[flat] > start) start = rx_log_at[flat];
         end else if (sample.restart) begin
-          either = 1'b1;
+          // The first residual after a flush keeps its receive sample unless
+          // that entry may have been lost.
           flagged_restart++;
+          if (could_be_lost(flat)) begin
+            either = 1'b1;
+          end else begin
+            use_receive = 1'b1;
+            rx_log_real[flat] = 1'b1;
+          end
           if (rx_log_at[flat] > start) start = rx_log_at[flat];
         end else begin
           flagged_lost++;
           rx_log_lost[flat] = 1'b1;
-          if (unread_before(flat, rx_log_at[flat] - 4 * ADC_PERIOD_PS, 1'b0) < FIFO_DEPTH &&
-              !(pair_next > 0 && rx_log_lost[flat - 1])) begin
+          if (!could_be_lost(flat)) begin
             fail($sformatf("sample %0d: receive entry %0d flagged lost without a FIFO overflow (accepted %0d ps before the last reset)",
                            sample.number, pair_next, last_reset_ps - sample.at));
           end
@@ -1489,6 +1502,22 @@ module apec_tb;
     $finish;
   endtask
 
+  function automatic string purpose(string name);
+    case (name)
+      "workload": return "sustained vector and echo traffic with the receive side saturated";
+      "saturated": return "tx always valid, a late converter with gaps, then 76-cycle passes";
+      "resets": return "each reset alone and both together in mid-traffic, with tap clears";
+      "reset_sweep": return "minimum-length resets across a sample period and around a FIFO read";
+      "backpressure": return "res_tready held low with a converter that never waits";
+      "tx_gap": return "transmit gaps that fill the receive FIFO";
+      "config_positions": return "step words and tap clears at each block position";
+      "delta_zero": return "smallest delta with silent, constant and alternating transmit";
+      "converge": return "convergence at MU_MAX on two tones";
+      "mixed": return "random packets, gaps, back-pressure and resets";
+      default: return "";
+    endcase
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1499,6 +1528,7 @@ module apec_tb;
     void'(random_bits());
     adc_phase_ps = 150 + longint'(random_bits() % 64'd28000);
     epoch_base.push_back(0);
+    note(purpose(test_name));
     note($sformatf("seed %0d, core_clk %0.3f ns, adc_clk 28.571 ns at phase %0d ps", seed, core_period, adc_phase_ps));
     fork
       run_core_clock();
