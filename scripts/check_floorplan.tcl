@@ -115,7 +115,8 @@ proc macro_sides {macro} {
     }
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {$inst ne $macro && ![[$inst getMaster] isBlock] && ![string match *tie* [[$inst getMaster] getName]]} {
+      if {$inst ne $macro && [$inst isPlaced] && ![[$inst getMaster] isBlock] &&
+          ![string match *tie* [[$inst getMaster] getName]]} {
         set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
         incr count
       }
@@ -438,6 +439,7 @@ foreach flop $flops {
   }
 }
 set chains [dict create]
+set on_chain [dict create]
 set chained 0
 set broken {}
 set mixed {}
@@ -453,6 +455,9 @@ foreach head [lsort -dictionary -index 0 $heads] {
     }
     set flop [lindex $following 0]
     lappend members $flop
+  }
+  foreach member $members {
+    dict set on_chain [$member getName] 1
   }
   foreach member $members {
     if {[lindex [driver_of [$member findITerm CLK] 1] 1] ne $clock} {
@@ -489,7 +494,7 @@ dict for {clock lengths} $chains {
 if {[info exists scan_sync_pattern]} {
   set loose {}
   foreach flop $flops {
-    if {![string match $scan_sync_pattern [$flop getName]]} {
+    if {![string match $scan_sync_pattern [$flop getName]] || ![dict exists $on_chain [$flop getName]]} {
       continue
     }
     set following [expr {[dict exists $next [$flop getName]] ? [dict get $next [$flop getName]] : {}}]
