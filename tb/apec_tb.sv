@@ -1494,7 +1494,7 @@ module apec_tb;
   task automatic finish_run();
     note($sformatf("%0d residuals (%0d without receive sample, %0d lost, %0d after a flush), %0d vector residuals, max latency %0d cycles",
                    residuals, flagged_absent, flagged_lost, flagged_restart, vector_checked, max_latency));
-    note($sformatf("%0d receive samples taken in the first ready cycle after a reset", first_cycle_receives));
+    note($sformatf("receive samples taken in the first ready cycle after a reset: %0d", first_cycle_receives));
     if (residuals == 0) fail("no residual was checked");
     if (errors > error_limit) $display("%0d further errors not shown", errors - error_limit);
     if (errors == 0) $display("BENCH PASS");
