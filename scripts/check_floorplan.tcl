@@ -11,6 +11,7 @@ set top [expr {$block eq "apec"}]
 
 set passed 0
 set failed 0
+set failures {}
 
 proc verdict {name ok text} {
   if {$ok} {
@@ -18,6 +19,7 @@ proc verdict {name ok text} {
     puts "check_floorplan: PASS $name: $text"
   } else {
     incr ::failed
+    lappend ::failures $name
     puts "check_floorplan: FAIL $name: $text"
   }
 }
@@ -530,6 +532,33 @@ if {$top} {
     "[llength $unjoined] partition scan pins not joined to their top ports [lrange $unjoined 0 3]"
 }
 
+# Compare the failures with the pending list
+# A row keyed check_floorplan keeps open the items that its reason names, and must name one that fails.
+set open_items {}
+set pending_reason ""
+if {[file readable signoff/pending]} {
+  set channel [open signoff/pending r]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "check_floorplan"} {
+      set pending_reason [string trim [string range [string trim $line] [string length check_floorplan] end]]
+    }
+  }
+  close $channel
+}
+foreach name $failures {
+  if {[string first "$block $name " "$pending_reason "] >= 0} {
+    lappend open_items $name
+    puts "check_floorplan: OPEN $name stands in signoff/pending"
+  }
+}
+if {$pending_reason ne "" && [string first "$block " $pending_reason] >= 0 && ![llength $open_items]} {
+  incr failed
+  puts "check_floorplan: FAIL pending: the row in signoff/pending names no failing item of $block, so remove it"
+}
+set failed [expr {$failed - [llength $open_items]}]
+if {[llength $open_items]} {
+  puts "check_floorplan: [llength $open_items] open in signoff/pending"
+}
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {
   exit 1
