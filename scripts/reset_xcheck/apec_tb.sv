@@ -36,6 +36,7 @@ module reset_xcheck_tb;
   logic ready_seen = 1'b0;
   int   samples = 0;
   int   unknowns = 0;
+  string sdf_file;
 
   // Test with a reduction, because Icarus reads $isunknown of a concatenation of variables as 1.
   function automatic logic unknown(input logic [63:0] value);
@@ -64,6 +65,14 @@ module reset_xcheck_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+
+  // Annotate the flop delays
+  // Icarus lets a flop behind a longer clock path capture its neighbour's new value unless the
+  // flop outputs have a delay.
+  initial begin
+    if ($value$plusargs("sdf=%s", sdf_file))
+      $sdf_annotate(sdf_file, dut);
+  end
 
   // Start both clocks from X
   initial begin
