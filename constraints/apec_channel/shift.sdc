@@ -22,7 +22,7 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
-# shift budgets
+# every port
 # Give every port the top's 10 ns shift budget plus 2 ns for the top-level route to the partition edge.
 set shift_inputs [get_ports {core_rst_n regressor_* desired_* solver_* config_* scan_in*}]
 set_input_delay {*}$core_edge -max 12.0 $shift_inputs
