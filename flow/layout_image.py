@@ -8,7 +8,8 @@ import pya
 kit_tech = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech")
 def_file = os.environ["DEF_FILE"]
 image_file = os.environ["IMAGE_FILE"]
-lef_files = os.environ["LEF_FILES"].split()
+# The LEF reader resolves relative paths from the folder of the DEF.
+lef_files = [os.path.abspath(path) for path in os.environ["LEF_FILES"].split()]
 width = int(os.environ.get("IMAGE_WIDTH", "1200"))
 
 # Read the DEF with its LEFs
@@ -33,7 +34,7 @@ print(f"image: read {def_file}, {box.width():.1f} x {box.height():.1f} um")
 view.clear_layers()
 shown = [
     ("cells", 8, 2, 0x3050c0, 0x3050c0, 0),
-    ("SRAM", 50, 4, 0x606060, 0xa0a0a0, 0),
+    ("macro blockage", 50, 4, 0x606060, 0xa0a0a0, 0),
     ("Metal5 grid", 67, 0, 0x20a020, 0x20a020, 0),
     ("TopMetal1 grid", 126, 0, 0xff8000, 0xff8000, 0),
     ("TopMetal2 grid", 134, 0, 0xd020d0, 0xd020d0, 0),

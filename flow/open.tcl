@@ -49,13 +49,12 @@ proc read_constraints {{free_test_ports 1}} {
   tee -variable ::sdc_messages [list read_sdc $::env(SDC_FILE)]
   set ::sdc_warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $::sdc_messages]
 
-  # Free the test controls, so that repair buffers the scan enable and sees the shift paths too.
-  # They get a quarter of the core period as their budget, since the SDC only holds them constant.
+  # Free the scan enable, so that repair buffers its net and sees the shift paths too. The enable
+  # itself is left untimed here, because the shift mode's own SDC times it at sign-off.
   set test_ports [get_ports -quiet $::flow_free_ports]
   if {$free_test_ports && [llength $test_ports]} {
     unset_case_analysis $test_ports
-    set period [get_property [get_clocks $::flow_test_clock] period]
-    set_input_delay -clock $::flow_test_clock [expr {0.25 * $period}] $test_ports
+    set_false_path -from $test_ports
   }
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05

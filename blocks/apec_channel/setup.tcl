@@ -7,12 +7,12 @@ set synth_period_ps 7142
 set block_lefs {}
 
 # floorplan
-# Synthesis gives 545,170 um2 of cells without its buffers. Scan adds 14.5 um2 to each of the
-# 4,863 flops (70,590 um2), and repair and the clock tree are taken as another 15% (92,360 um2).
-# With the three tap SRAMs (151,470 um2) at 56%, the core needs 1,535,000 um2, which is
-# 3,054 sites by 277 rows (1,465.92 x 1,047.06 um) at 1.40:1.
-set core_width [expr {3054 * 0.48}]
-set core_height [expr {277 * 3.78}]
+# Synthesis gives 549,960 um2 of cells without its buffers. Scan adds 14.5 um2 to each of the
+# 5,115 flops (74,250 um2), and tie cells, repair and the clock tree are taken as another 15%
+# (93,630 um2). With the three tap SRAMs (151,470 um2) at 56%, the core needs 1,552,300 um2,
+# which is 3,071 sites by 279 rows (1,474.08 x 1,054.62 um) at 1.40:1.
+set core_width [expr {3071 * 0.48}]
+set core_height [expr {279 * 3.78}]
 set core_margin_x 10.08
 set core_margin_y 11.34
 set tap_sram RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -23,7 +23,7 @@ set target_utilization 0.56
 # scan
 set scan_chains 4
 set scan_chain_ports {core_clk {0 1 2 3}}
-set scan_sync_pattern {*stage1*}
+set scan_sync_first_stage {*.stage1*}
 
 # power grid
 set grid_pin_layer TopMetal1
@@ -36,5 +36,4 @@ set partition_masters {}
 
 # placement
 set place_density 0.62
-set flow_free_ports {scan_en test_mode}
-set flow_test_clock core_clk
+set flow_free_ports {scan_en}
