@@ -117,7 +117,7 @@ $(OUT_DIR)/3_place.odb: $(STAMPS)/place
 $(OUT_DIR)/reports/3_place.png: flow/layout_image.py $(OUT_DIR)/3_place.odb
 	DEF_FILE=$(OUT_DIR)/3_place.def IMAGE_FILE=$@ \
 	  LEF_FILES="$(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	  $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	  $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(PARTITION_LEFS)" \
 	  klayout -zz -r flow/layout_image.py
 
 # Abstract of a partition for the top

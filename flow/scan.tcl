@@ -110,8 +110,34 @@ set scan_enable [[$block_db findBTerm scan_en] getNet]
 set report [open $out/reports/scan_chains.txt w]
 puts $report [format "%-6s %-10s %6s  %s" chain domain flops "first ... last"]
 dict for {domain flops} $domains {
+
+  # Pair each synchroniser's first stage with its second
+  # The first stage may drive nothing but the second, so the second always follows it. The second
+  # is found as the flop that the first one's output feeds, since synthesis names it after its net.
+  set followers [dict create]
+  foreach inst $flops {
+    if {![string match $scan_sync_first_stage [$inst getName]]} {
+      continue
+    }
+    set second ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] in $flops} {
+        set second [$iterm getInst]
+      }
+    }
+    if {$second eq ""} {
+      error "scan: [$inst getName] feeds no second stage"
+    }
+    dict set followers [$inst getName] $second
+  }
+  set seconds [lmap follower [dict values $followers] {$follower getName}]
+
+  # Order the flops along a serpentine of 20 um stripes
   set keyed {}
   foreach inst $flops {
+    if {[$inst getName] in $seconds} {
+      continue
+    }
     lassign [location $inst] x y
     set row [expr {$y / $stripe}]
     set key [expr {$row % 2 ? -$x : $x}]
@@ -119,8 +145,14 @@ dict for {domain flops} $domains {
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+    set inst [lindex $item 2]
+    lappend ordered $inst
+    if {[dict exists $followers [$inst getName]]} {
+      lappend ordered [dict get $followers [$inst getName]]
+    }
   }
+
+  # Cut the order into balanced chains, never between the two stages of a synchroniser
   set ports [dict get $scan_chain_ports $domain]
   set count [llength $ports]
   set total [llength $ordered]
@@ -128,22 +160,13 @@ dict for {domain flops} $domains {
   set chain 0
   foreach index $ports {
     set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
-    set members [lrange $ordered $start [expr {$start + $length - 1}]]
-    incr start $length
-    incr chain
-
-    # Keep a synchroniser's first stage off the chain's end, since its capture is not repeatable
-    set last [lindex $members end]
-    if {[string match $scan_sync_pattern [[output_net $last] getName]]} {
-      for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
-        set candidate [lindex $members $k]
-        if {![string match $scan_sync_pattern [[output_net $candidate] getName]]} {
-          set members [lreplace $members $k $k $last]
-          set members [lreplace $members end end $candidate]
-          break
-        }
-      }
+    set end [expr {$start + $length - 1}]
+    if {[dict exists $followers [[lindex $ordered $end] getName]]} {
+      incr end
     }
+    set members [lrange $ordered $start $end]
+    set start [expr {$end + 1}]
+    incr chain
 
     # Stitch the chain
     set previous [[$block_db findBTerm "scan_in\[$index\]"] getNet]

@@ -84,6 +84,14 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$min_buffer
 opt_clean -purge
 
+# Drop parameters from hardened blocks, which their abstracts don't take
+foreach module $synth_blackboxes {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline -line {^\s*parameter\s+\\(\S+)} $dump] {
+    setparam -unset $name t:$module
+  }
+}
+
 # Check and report
 tee -o $out/reports/synth_check.txt check -assert -mapped
 tee -o $out/reports/synth_stat.txt stat {*}$liberty_args -top $block
