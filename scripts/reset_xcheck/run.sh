@@ -12,20 +12,25 @@ netlist=$2
 shift 2
 more=("$@")
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
-out=build/reset_xcheck/$block
-mkdir -p "$out"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-srams="RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist"
-bench=scripts/reset_xcheck/${block}_tb.sv
-started=$SECONDS
+# Print the verdict on every exit, so that a crash or a missing tool also fails
+passed=0
+trap '[ $passed = 1 ] && echo "RESET XCHECK PASS" || echo "RESET XCHECK FAIL"' EXIT
 
 fail() {
   echo "reset_xcheck: $1"
-  echo "RESET XCHECK FAIL"
   exit 1
 }
+
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+out=build/reset_xcheck/$block
+mkdir -p "$out"
+srams="RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist"
+bench=scripts/reset_xcheck/${block}_tb.sv
+started=$SECONDS
 
 step() {
   echo "reset_xcheck: $1 ($((SECONDS - started)) s)"
@@ -68,7 +73,7 @@ fi
 # Flatten and give the flops plain names
 # Icarus reads a dot in an SDF instance name as a divider, even when escaped.
 commands+="; hierarchy -top $block; proc; flatten; rename -hide t:sg13g2_*df*; write_verilog -noattr $out/${block}_flat.v"
-yosys -q -l "$out/read.log" -p "$commands" > /dev/null || fail "yosys failed, see $out/read.log"
+yosys -q -l "$out/read.log" -p "$commands" > /dev/null 2>&1 || fail "yosys failed, see $out/read.log"
 python3 scripts/reset_xcheck/flop_delays.py "$out/${block}_flat.v" "$out/flops.sdf" || fail "no flop delays"
 
 # Compile with the kit's cell and SRAM models
@@ -91,4 +96,4 @@ vvp -n "$out/xcheck.vvp" +sdf="$out/flops.sdf" | tee "$out/simulate.log"
 grep -q "^reset_xcheck: no control output unknown" "$out/simulate.log" || fail "a control output was unknown"
 
 step "done"
-echo "RESET XCHECK PASS"
+passed=1

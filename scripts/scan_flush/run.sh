@@ -12,19 +12,24 @@ netlist=$2
 shift 2
 partitions=("$@")
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
-out=build/scan_flush/$block
-mkdir -p "$out"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-started=$SECONDS
+# Print the verdict on every exit, so that a crash or a missing tool also fails
+passed=0
+trap '[ $passed = 1 ] && echo "SCAN FLUSH PASS" || echo "SCAN FLUSH FAIL"' EXIT
 
 fail() {
   echo "scan_flush: $1"
-  echo "SCAN FLUSH FAIL"
   exit 1
 }
+
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+out=build/scan_flush/$block
+mkdir -p "$out"
+started=$SECONDS
 
 step() {
   echo "scan_flush: $1 ($((SECONDS - started)) s)"
@@ -57,7 +62,7 @@ for partition in "${partitions[@]}"; do
   commands+="; read_verilog -lib $partition"
 done
 commands+="; read_verilog $netlist; hierarchy -top $block; flatten; write_json $out/$block.json"
-yosys -q -l "$out/read.log" -p "$commands" > /dev/null || fail "yosys could not read the netlist, see $out/read.log"
+yosys -q -l "$out/read.log" -p "$commands" > /dev/null 2>&1 || fail "yosys could not read the netlist, see $out/read.log"
 
 # Trace the chains and write the bench
 step "tracing the chains"
@@ -78,4 +83,4 @@ vvp -n "$out/flush.vvp" | tee "$out/simulate.log"
 grep -q "^scan_flush: every chain shifted its pattern" "$out/simulate.log" || fail "chains did not shift their patterns"
 
 step "done"
-echo "SCAN FLUSH PASS"
+passed=1
