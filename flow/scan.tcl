@@ -93,8 +93,9 @@ proc buffer_scan_output {port net index} {
 
 # Sort scan flops into domains
 set domains [dict create]
+# Timing-driven placement may have sized some of them up, so they are found by their scan pin.
 foreach inst [$block_db getInsts] {
-  if {![string match ${scan_flop}* [[$inst getMaster] getName]]} {
+  if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
   set port [clock_port [$inst findITerm CLK]]
