@@ -18,6 +18,8 @@ module apec_tb;
   localparam int VECTOR_DEPTH = 4096;
   localparam int STEADY_SKIP = 100;
   localparam int STALL_LIMIT = 3000;
+  localparam int BURST_PERIOD = 160;
+  localparam int FLOOR_PIVOT = 504;
 
   typedef enum int {
     SIGNAL_RANDOM,
@@ -26,6 +28,7 @@ module apec_tb;
     SIGNAL_TONE,
     SIGNAL_CONSTANT,
     SIGNAL_ALTERNATING,
+    SIGNAL_BURST,
     SIGNAL_SILENT
   } signal_t;
 
@@ -258,6 +261,13 @@ module apec_tb;
       SIGNAL_ALTERNATING: begin
         value = (port == 0) ? -1800.0 : (port == 1) ? 1200.0 : 2047.0;
         return (index % 2 == 0) ? int'(value) : -int'(value);
+      end
+      SIGNAL_BURST: begin
+        case ((index - sample_base) % BURST_PERIOD)
+          BURST_PERIOD - 1: return (port == 0) ? 2032 : (port == 1) ? 27 : 4;
+          BURST_PERIOD - 2, BURST_PERIOD - 3: return (port == 0) ? 2 : 0;
+          default: return 0;
+        endcase
       end
       default: return 0;
     endcase
@@ -1367,7 +1377,7 @@ module apec_tb;
     drain();
   endtask
 
-  // Delta zero: constant, alternating and silent transmit at small delta.
+  // Delta zero: silent, constant, alternating and burst transmit at small delta.
   task automatic test_delta_zero();
     int deltas[4] = '{0, 1, 15, 17};
     load_vectors("delta_zero");
@@ -1395,6 +1405,21 @@ module apec_tb;
       tx_signal = SIGNAL_ALTERNATING;
       wait_residuals(48);
     end
+
+    // Three samples after 157 silent ones leave the last row of the Gram
+    // matrix empty, so the last pivot is the floor delta alone. Their squares
+    // add to 64/65 of 2^22, which puts that pivot at 2^15/65 (504), the
+    // smallest the floor allows. No input can bring a pivot near the
+    // reciprocal's saturation limit of 128.
+    note("three-sample bursts after silence, delta floor at its smallest pivot");
+    send('{config_word(CONFIG_DELTA, 0, 1'b1)});
+    tx_signal = SIGNAL_BURST;
+    // skip the period that may still hold cached samples of the last signal
+    wait_sample_number((samples_since_reset / BURST_PERIOD + 2) * BURST_PERIOD);
+    wait_residuals(4);
+    note($sformatf("smallest pivot %0d after the bursts", model.smallest_pivot));
+    if (model.smallest_pivot > FLOOR_PIVOT) fail($sformatf("bench: the bursts left the smallest pivot at %0d", model.smallest_pivot));
+
     note("largest delta with full-scale transmit");
     send('{config_word(CONFIG_DELTA, 32'hFFFF_FFFF, 1'b1)});
     tx_signal = SIGNAL_RANDOM;
@@ -1511,7 +1536,7 @@ module apec_tb;
       "backpressure": return "res_tready held low with a converter that never waits";
       "tx_gap": return "transmit gaps that fill the receive FIFO";
       "config_positions": return "step words and tap clears at each block position";
-      "delta_zero": return "smallest delta with silent, constant and alternating transmit";
+      "delta_zero": return "smallest delta with silent, constant, alternating and burst transmit";
       "converge": return "convergence at MU_MAX on two tones";
       "mixed": return "random packets, gaps, back-pressure and resets";
       default: return "";
