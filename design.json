@@ -45,7 +45,9 @@
       "+test=config_positions",
       "+test=delta_zero",
       "+test=converge",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=reset_sweep +seed=2",
+      "+test=mixed +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
