@@ -112,11 +112,12 @@ module reset_xcheck_tb;
   end
 
   // Sample the control outputs
+  // Leave scan_out unchecked, because it carries nothing outside shift mode and each chain ends on a
+  // datapath flop without reset.
   always @(negedge core_clk) begin
     if (released) begin
       samples++;
-      if (unknown(residual_valid) || unknown(scan_out) ||
-          (residual_valid === 1'b1 && unknown(residual_sample))) begin
+      if (unknown(residual_valid) || (residual_valid === 1'b1 && unknown(residual_sample))) begin
         unknowns++;
         if (unknowns <= REPORT_LIMIT)
           $display("reset_xcheck: %0.3f ns: residual_valid %b, residual_sample %h, scan_out %b",
