@@ -3,8 +3,7 @@
 set block $env(BLOCK)
 set out [expr {[info exists env(OUT_DIR)] ? $env(OUT_DIR) : "build/$block"}]
 set tech [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
-set floorplan_db [expr {[info exists env(FLOORPLAN_DB)] ? $env(FLOORPLAN_DB) : "$out/2_floorplan.odb"}]
-set placed_db [expr {[info exists env(PLACED_DB)] ? $env(PLACED_DB) : "$out/3_place.odb"}]
+set database [expr {[info exists env(DATABASE)] ? $env(DATABASE) : "$out/3_1_global_place.odb"}]
 source $tech/setup.tcl
 source blocks/$block/setup.tcl
 set top [expr {$block eq "apec"}]
@@ -152,8 +151,8 @@ if {$top} {
 }
 
 # Read the placed design
-puts "check_floorplan: reading $placed_db"
-read_db $placed_db
+puts "check_floorplan: reading $database"
+read_db $database
 set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 set die [$block_db getDieArea]
@@ -176,20 +175,16 @@ if {!$top} {
     "target_utilization is $target_utilization (plan $plan_utilization)"
 }
 
-# Measure utilization at the floorplan
-# Open the floorplan beside the placed design, because OpenROAD can't replace a session's database.
+# Measure utilization
+# The core is sized for the design with its scan flip-flops, so measure a database from global
+# placement on.
 if {!$top} {
-  puts "check_floorplan: reading $floorplan_db"
-  set floorplan [odb::dbDatabase_create]
-  odb::read_db $floorplan $floorplan_db
-  set floorplan_block [[$floorplan getChip] getBlock]
-  set floorplan_core [$floorplan_block getCoreArea]
-  set core_width [microns [$floorplan_core dx]]
-  set core_height [microns [$floorplan_core dy]]
+  set core_width [microns [$core dx]]
+  set core_height [microns [$core dy]]
   set core_area [expr {$core_width * $core_height}]
   set cell_area 0.0
   set macro_area 0.0
-  foreach inst [$floorplan_block getInsts] {
+  foreach inst [$block_db getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + [area_of $master]}]
