@@ -6,5 +6,118 @@ THREADS ?= 4
 .DEFAULT_GOAL := place
 include flow/flow.mk
 
-.PHONY: ci
-ci: ci-place
+# Make another block with its own design and constraints
+block_make = $(MAKE) --no-print-directory BLOCK=$(1) SDC_FILE=constraints/$(1)/func.sdc \
+  DESIGN_JSON=$(firstword $(wildcard designs/$(1).json) design.json)
+
+# Scan flush and reset checks
+# At the top, each partition's own check runs first and writes the netlist that the top reads.
+CHECKED_DB := $(OUT_DIR)/3_place.odb
+
+.PHONY: check-scan check-reset
+check-scan: $(addprefix check-scan-,$(PARTITIONS))
+	scripts/scan_flush/run.sh $(BLOCK) $(CHECKED_DB) \
+	  $(foreach partition,$(PARTITIONS),build/scan_flush/$(partition)/$(partition).v)
+
+check-reset: $(addprefix check-reset-,$(PARTITIONS))
+	scripts/reset_xcheck/run.sh $(BLOCK) $(CHECKED_DB) \
+	  $(foreach partition,$(PARTITIONS),build/reset_xcheck/$(partition)/$(partition).v)
+
+check-scan-%:
+	$(call block_make,$*) check-scan
+
+check-reset-%:
+	$(call block_make,$*) check-reset
+
+# Continuous integration
+# Three steps run at a time with at most four threads each.
+CI_DIR := $(BUILD)/ci
+CI_JOBS := 3
+CI_CORES := 4
+CI_STEPS := lock signoff-apec signoff-apec_channel place-apec_channel floorplan-apec_channel \
+  early-apec_channel synth-apec early-apec unit-solver unit-channel unit-spine
+SIGNOFF_CHECKS := lock,design,bench,mutants
+CHANNEL_DB := $(BUILD)/apec_channel/3_1_global_place.odb
+
+ci_name = $(@:ci-%=%)
+ci_log = $(CI_DIR)/logs/$(ci_name).log
+
+# Run a step's command into its log, showing the lines that match a pattern
+define ci_run
+	@mkdir -p $(CI_DIR)/logs $(CI_DIR)/steps
+	@date +%s > $(CI_DIR)/steps/$(ci_name).start
+	@echo "ci: $(ci_name) started"
+	@$(1) 2>&1 | tee $(ci_log) | { grep --line-buffered -E '$(2)' || true; } | sed -u 's/^/$(ci_name): /' || \
+	  { echo "ci: $(ci_name) failed, the end of $(ci_log):"; tail -30 $(ci_log); exit 1; }
+endef
+
+# Hold a sign-off run to its verdict
+define ci_verdict
+	@tail -1 $(ci_log) | grep -Eq '^SIGNOFF ($(1)) ' || \
+	  { echo "ci: $(ci_name) failed with '$$(tail -1 $(ci_log))'"; exit 1; }
+endef
+
+define ci_pass
+	@echo "ci: $(ci_name) passed in $$(( $$(date +%s) - $$(cat $(CI_DIR)/steps/$(ci_name).start) )) s"
+	@touch $(CI_DIR)/steps/$(ci_name).passed
+endef
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
+ci:
+	@rm -rf $(CI_DIR)/steps
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time"
+	@status=0; $(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps || status=$$?; \
+	  echo "ci: finished in $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
+	  passed=0; failed=0; \
+	  for step in $(CI_STEPS); do \
+	    if [ -f $(CI_DIR)/steps/$$step.passed ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step did not pass"; fi; \
+	  done; \
+	  echo "ci: $$passed passed, $$failed failed"; \
+	  [ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+# Locked files
+ci-lock:
+	$(call ci_run,signoff lock,.)
+	$(ci_pass)
+
+# Function at both levels
+ci-signoff-apec ci-signoff-apec_channel: ci-signoff-%: ci-lock
+	$(call ci_run,signoff run signoff/$*.toml -j $(CI_CORES) --only $(SIGNOFF_CHECKS) --out $(CI_DIR)/$*,.)
+	$(call ci_verdict,PARTIAL|OPEN)
+	$(ci_pass)
+
+# Partition through global placement
+ci-place-apec_channel: ci-lock
+	$(call ci_run,$(call block_make,apec_channel) THREADS=$(CI_CORES) ci-place,^(flow|check): )
+	$(ci_pass)
+
+ci-floorplan-apec_channel: ci-place-apec_channel
+	$(call ci_run,BLOCK=apec_channel OUT_DIR=$(BUILD)/apec_channel TECH_DIR=$(TECH_DIR) DATABASE=$(CHANNEL_DB) \
+	  openroad -no_init -threads $(CI_CORES) -exit scripts/check_floorplan.tcl,^check_floorplan: )
+	$(ci_pass)
+
+ci-early-apec_channel: ci-place-apec_channel
+	$(call ci_run,signoff run signoff/apec_channel.toml -j $(CI_CORES) --early $(CHANNEL_DB) \
+	  --out $(CI_DIR)/apec_channel.early,.)
+	$(call ci_verdict,PARTIAL)
+	$(ci_pass)
+
+# Top synthesis
+# Start it only after the partition's flow, because both makes rewrite the same tech stamp.
+ci-synth-apec: ci-place-apec_channel
+	$(call ci_run,$(call block_make,apec) synth,^flow: )
+	$(ci_pass)
+
+ci-early-apec: ci-synth-apec
+	$(call ci_run,signoff run signoff/apec.toml -j $(CI_CORES) --early $(BUILD)/apec/1_synth.v \
+	  --out $(CI_DIR)/apec.early,.)
+	$(call ci_verdict,PARTIAL)
+	$(ci_pass)
+
+# Unit tests
+ci-unit-solver ci-unit-channel ci-unit-spine: ci-unit-%: ci-lock
+	$(call ci_run,bash tests/unit/$*/run.sh,PASS|FAIL)
+	$(ci_pass)
