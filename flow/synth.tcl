@@ -56,9 +56,10 @@ synth -top $block -flatten -booth -run coarse:fine
 
 # Map generic logic and flops
 puts "synth: mapping to gates and flops"
-synth -top $block -noabc -run fine:check
+# Map carry chains as Kogge-Stone prefix trees. The plain map gives ripple carry, which the ABC
+# script does not restructure, so a 48-bit negate came out 47 gates deep.
+synth -top $block -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
-techmap
 opt -fast -purge
 dfflibmap {*}$liberty_args {*}$dont_use_args
 opt
