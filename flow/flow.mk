@@ -139,3 +139,4 @@ ci-place: $(OUT_DIR)/3_1_global_place.odb
 
 clean-block:
 	rm -rf $(OUT_DIR)
+include flow/backend.mk

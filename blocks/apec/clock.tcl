@@ -1,0 +1,17 @@
+# apec clock tree
+
+# Tree shape
+# The kit's Liberty limits every net to a fanout of 8, clock nets included, so a leaf buffer
+# drives 8 sinks at most and the root is buffered every 100 um on its way across the die.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_macro_cluster_size 8
+
+# History SRAM inputs
+# Their data inputs need 0.91 ns of hold at the slow corner, the address 0.85 ns.
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $history_sram"] -filter "direction == input"]
+
+# Repair margins
+set setup_margin 0.0
+set hold_margin 0.05

@@ -1,0 +1,19 @@
+# apec_channel clock tree
+
+# Tree shape
+# The kit's Liberty limits every net to a fanout of 8, clock nets included, so a leaf buffer
+# drives 8 sinks at most and the root is buffered every 100 um on its way across the core.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_macro_cluster_size 3
+
+# Tap SRAM clock pins
+# The tap SRAMs sit on a macro tree of their own, which the builder makes early. That suits both
+# of their paths: the read data (5.2 to 5.5 ns clock-to-output) gets more of the period, and the
+# data inputs' hold of 1.05 ns at the slow corner needs fewer delay cells.
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $tap_sram"] -filter "direction == input"]
+
+# Repair margins
+set setup_margin 0.0
+set hold_margin 0.05

@@ -1,0 +1,104 @@
+# Clock tree
+
+source flow/open.tcl
+stage_start cts
+
+# Read the partitions' timing views
+foreach partition $partition_masters {
+  foreach corner $corners {
+    set view [file dirname $out]/$partition/${partition}_$corner.lib
+    if {[file readable $view]} {
+      read_liberty -corner $corner $view
+    } else {
+      puts "flow: no $view yet, so paths into $partition are not timed"
+    }
+  }
+}
+
+open_database $out/3_place.odb
+read_constraints
+source blocks/$block/clock.tcl
+estimate_parasitics -placement
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -macro_clustering_size $cts_macro_cluster_size \
+  -repair_clock_nets
+global_connect
+
+# Legalize the tree buffers
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# Time against the built tree
+# Reading the SDC again after the tree moves every port budget onto the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_timing_summary $out/reports/cts_tree_timing.txt
+
+# Repair setup
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+global_connect
+
+# Repair hold with delay cells at both corners
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+set_dont_use [get_lib_cells $hold_cells]
+global_connect
+
+# Legalize
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing and the tree
+report_timing_summary $out/reports/cts_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $out/reports/cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  > $out/reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.txt
+report_clock_skew > $out/reports/cts_skew.txt
+report_clock_min_period > $out/reports/cts_period.txt
+report_clock_latency -include_internal_latency > $out/reports/cts_latency.txt
+report_checks -path_delay min -scenes slow -to $macro_inputs -group_path_count 5 \
+  -format full_clock_expanded > $out/reports/cts_macro_hold.txt
+
+# Count the tree and hold cells
+set clock_buffers 0
+set hold_buffers 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getName] in $hold_cells} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + $area}]
+  } elseif {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+set channel [open $out/reports/cts_size.txt w]
+puts $channel "clock_buffers $clock_buffers"
+puts $channel "hold_buffers $hold_buffers"
+puts $channel "hold_area_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]"
+puts $channel "cell_area_um2 [format %.1f $cell_area]"
+close $channel
+puts [exec cat $out/reports/cts_size.txt]
+
+write_stage $out/4_cts.odb
+stage_end
