@@ -91,7 +91,7 @@ ci-signoff-apec ci-signoff-apec_channel: ci-signoff-%: ci-lock
 
 # Partition through global placement
 ci-place-apec_channel: ci-lock
-	$(call ci_run,$(call block_make,apec_channel) THREADS=$(CI_CORES) ci-place,^(flow|check): )
+	$(call ci_run,$(call block_make,apec_channel) THREADS=$(CI_CORES) ci-place,^flow: |^check: (FAIL|[0-9]+ failed))
 	$(ci_pass)
 
 ci-floorplan-apec_channel: ci-place-apec_channel
