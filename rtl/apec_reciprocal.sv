@@ -27,6 +27,7 @@ module apec_reciprocal
   logic [SOLVER_WIDTH-2:0]    quotient;
   logic [3:0]                 count;
   logic                       saturate;
+  logic                       preparing;
 
   logic [REMAINDER_WIDTH-1:0] shifted;
   logic [REMAINDER_WIDTH:0]   minus_single;
@@ -62,6 +63,8 @@ module apec_reciprocal
   end
 
   // iterate over the quotient digits
+  // The divisor is only captured in the start cycle, because it comes through the register file
+  // read mux. Its multiple and the saturation test take the next cycle, before the first digit.
   // The top quotient bit is shifted out. It can only be set when the result saturates.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,18 +74,23 @@ module apec_reciprocal
       quotient <= '0;
       count <= '0;
       saturate <= 1'b0;
+      preparing <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (cancel) begin
         count <= '0;
+        preparing <= 1'b0;
       end else if (start) begin
         divisor_single <= divisor_wide;
-        divisor_triple <= divisor_wide + {divisor_wide[REMAINDER_WIDTH-2:0], 1'b0};
         remainder <= SOLVER_WIDTH'(FIRST_REMAINDER);
         quotient <= '0;
         count <= 4'(DIGITS);
-        saturate <= $signed(divisor) <= $signed(SOLVER_WIDTH'(SATURATION_LIMIT));
+        preparing <= 1'b1;
+      end else if (preparing) begin
+        divisor_triple <= divisor_single + divisor_double;
+        saturate <= $signed(divisor_single) <= $signed(REMAINDER_WIDTH'(SATURATION_LIMIT));
+        preparing <= 1'b0;
       end else if (busy) begin
         remainder <= next_remainder;
         quotient <= {quotient[SOLVER_WIDTH-4:0], digit};

@@ -273,12 +273,18 @@ module apec_solver
   logic signed [WIDE-1:0] diagonal [4];
   logic signed [WIDE-1:0] diagonal_upper;
   logic signed [WIDE-1:0] diagonal_lower;
+  logic signed [WIDE-1:0] diagonal_upper_peak;
+  logic signed [WIDE-1:0] diagonal_lower_peak;
   logic signed [WIDE-1:0] delta_floor;
   logic signed [WIDE-1:0] delta_wide;
   logic [5:0] peak_length;
   logic [3:0] sum_index;
   logic sum_diagonal;
   logic signed [WIDE-1:0] sum_source;
+  logic signed [WIDE-1:0] select_source;
+  logic select_diagonal;
+  logic [3:0] select_index;
+  logic select_valid;
   logic signed [WIDE+LEFT_SHIFT_MAX-1:0] shift_source;
   logic signed [WIDE+LEFT_SHIFT_MAX-1:0] shift_result;
   logic [EXPONENT_WIDTH-1:0] shift_amount;
@@ -312,13 +318,21 @@ module apec_solver
   assign shift_result = shift_source >>> shift_amount;
   assign norm_value = shift_result[SOLVER_WIDTH-1:0];
 
+  // The sequence is pipelined so that each step has one compare or one add. The first entry is
+  // written in step 6, and the exponent is ready from then on.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_count <= '0;
+      diagonal_upper_peak <= '0;
+      diagonal_lower_peak <= '0;
       diagonal_peak <= '0;
       delta_eff <= '0;
       peak <= '0;
       exponent <= '0;
+      select_source <= '0;
+      select_diagonal <= 1'b0;
+      select_index <= '0;
+      select_valid <= 1'b0;
       norm_sum <= '0;
       norm_index <= '0;
       norm_write <= 1'b0;
@@ -334,24 +348,37 @@ module apec_solver
 
       // find the regularisation and exponent
       if (norm_count == 4'd1) begin
-        diagonal_peak <= diagonal_upper > diagonal_lower ? diagonal_upper : diagonal_lower;
+        diagonal_upper_peak <= diagonal_upper;
+        diagonal_lower_peak <= diagonal_lower;
       end
       if (norm_count == 4'd2) begin
-        delta_eff <= delta_wide > delta_floor ? delta_wide : delta_floor;
+        diagonal_peak <= diagonal_upper_peak > diagonal_lower_peak ? diagonal_upper_peak
+                                                                   : diagonal_lower_peak;
       end
       if (norm_count == 4'd3) begin
-        peak <= diagonal_peak + delta_eff;
+        delta_eff <= delta_wide > delta_floor ? delta_wide : delta_floor;
       end
       if (norm_count == 4'd4) begin
+        peak <= diagonal_peak + delta_eff;
+      end
+      if (norm_count == 4'd5) begin
         exponent <= EXPONENT_WIDTH'(peak_length) - EXPONENT_WIDTH'(EXPONENT_OFFSET);
       end
 
-      // regularise one entry per cycle
-      norm_write <= 1'b0;
+      // select one entry per cycle
+      select_valid <= 1'b0;
       if (norm_count >= 4'd4 && norm_count < 4'd4 + 4'(ENTRIES) && !start) begin
-        norm_sum <= sum_source + (sum_diagonal ? delta_eff : '0);
-        norm_index <= sum_index;
-        norm_write <= 1'b1;
+        select_source <= sum_source;
+        select_diagonal <= sum_diagonal;
+        select_index <= sum_index;
+        select_valid <= 1'b1;
+      end
+
+      // regularise it
+      norm_write <= select_valid && !start;
+      if (select_valid) begin
+        norm_sum <= select_source + (select_diagonal ? delta_eff : '0);
+        norm_index <= select_index;
       end
     end
   end
@@ -414,7 +441,6 @@ module apec_solver
   logic issue_rcp;
   logic program_done;
 
-  assign step = program_step(pc);
   assign read_index_a = state == STATE_BROADCAST ? result_register(broadcast_index) : step.a;
   assign read_a = value[read_index_a];
   assign read_b = value[step.b];
@@ -537,21 +563,26 @@ module apec_solver
   );
 
   // sequence and scoreboard
+  // The step is decoded a cycle ahead from the next program counter, so that the operand muxes
+  // and the scoreboard see register outputs.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       pc <= '0;
+      step <= program_step(6'd0);
       broadcast_index <= '0;
       pending <= '0;
       reciprocal_dest <= '0;
     end else if (start) begin
       state <= STATE_RUN;
       pc <= '0;
+      step <= program_step(6'd0);
       broadcast_index <= '0;
       pending <= REGISTERS'((1 << ENTRIES) - 1);
     end else begin
       if (issue_mac || issue_rcp) begin
         pc <= pc + 6'd1;
+        step <= program_step(pc + 6'd1);
       end
       if (issue_rcp) begin
         reciprocal_dest <= step.dest;
