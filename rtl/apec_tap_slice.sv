@@ -26,16 +26,35 @@ module apec_tap_slice
   localparam int INCREMENT_WIDTH = UPDATE_SUM_WIDTH - UPDATE_SHIFT;
   localparam int WINDOW_SAMPLES = 5;
 
-  // Slice input register
-  logic [2:0]            slot;
+  // Slice input register, slot decoded
   logic [5:0]            word;
   logic [PAIR_WIDTH-1:0] pair;
+  logic                  is_head;
+  logic                  is_reach;
+  logic                  is_filter;
+  logic                  is_write;
+  logic                  is_zero;
+  logic                  is_read;
+  logic                  is_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= SLOT_IDLE;
+      is_head <= 1'b0;
+      is_reach <= 1'b0;
+      is_filter <= 1'b0;
+      is_write <= 1'b0;
+      is_zero <= 1'b0;
+      is_read <= 1'b0;
+      is_pair <= 1'b0;
     end else begin
-      slot <= slot_in;
+      is_head <= slot_in == SLOT_HEAD;
+      is_reach <= slot_in == SLOT_REACH;
+      is_filter <= slot_in == SLOT_FILTER;
+      is_write <= slot_in == SLOT_WRITE;
+      is_zero <= slot_in == SLOT_ZERO;
+      is_read <= (slot_in == SLOT_FILTER) || (slot_in == SLOT_LAST) || (slot_in == SLOT_LAST_END);
+      is_pair <= (slot_in == SLOT_FILTER) || (slot_in == SLOT_LAST) || (slot_in == SLOT_LAST_END)
+              || (slot_in == SLOT_HEAD) || (slot_in == SLOT_REACH);
     end
   end
 
@@ -43,25 +62,6 @@ module apec_tap_slice
     word <= word_in;
     pair <= pair_in;
   end
-
-  // Decode the slot
-  logic is_head;
-  logic is_reach;
-  logic is_filter;
-  logic is_last;
-  logic is_write;
-  logic is_zero;
-  logic is_read;
-  logic is_pair;
-
-  assign is_head = slot == SLOT_HEAD;
-  assign is_reach = slot == SLOT_REACH;
-  assign is_filter = slot == SLOT_FILTER;
-  assign is_last = (slot == SLOT_LAST) || (slot == SLOT_LAST_END);
-  assign is_write = slot == SLOT_WRITE;
-  assign is_zero = slot == SLOT_ZERO;
-  assign is_read = is_filter || is_last;
-  assign is_pair = is_read || is_head || is_reach;
 
   // Odd tap of a word
   logic odd_now;
@@ -85,33 +85,64 @@ module apec_tap_slice
     assign odd_now = 1'b0;
   end
 
+  // Window ages
+  // A window that lies in the reach slots completes with its oldest sample,
+  // because the reach slots arrive in ascending age. Any other window
+  // completes with its youngest sample.
+  function automatic logic [7:0] window_base_of(input logic [2:0] index, input logic [2:0] k);
+    return {1'b0, index, 4'b0000} + 8'd18 - {5'b00000, k};
+  endfunction
+
+  function automatic logic [7:0] window_end_of(input logic [7:0] base);
+    if (base[7]) begin
+      return (base + 8'd4) & 8'hfe;
+    end else if (FILTER_LANES == 1) begin
+      return base;
+    end else begin
+      return base & 8'hfe;
+    end
+  endfunction
+
   // Pass state from the HEAD word
+  // The base and end ages of the current and the next window are kept in registers, so that the
+  // window compare starts from flops.
   logic       pass_active;
   logic [2:0] pass_k;
   logic [2:0] window_index;
+  logic [7:0] pass_base;
+  logic [7:0] pass_end;
+  logic [7:0] next_base;
+  logic [7:0] head_base;
   logic       window_done;
+
+  assign head_base = window_base_of(3'd7, word[2:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
       pass_k <= '0;
       window_index <= '0;
+      pass_base <= window_base_of(3'd0, 3'd0);
+      pass_end <= window_end_of(window_base_of(3'd0, 3'd0));
+      next_base <= window_base_of(3'd7, 3'd0);
     end else if (is_head) begin
       pass_active <= word[HEAD_ACTIVE_BIT];
       pass_k <= word[2:0];
       window_index <= 3'd7;
+      pass_base <= head_base;
+      pass_end <= window_end_of(head_base);
+      next_base <= window_base_of(3'd6, word[2:0]);
     end else if (window_done) begin
       window_index <= window_index - 3'd1;
+      pass_base <= next_base;
+      pass_end <= window_end_of(next_base);
+      next_base <= window_base_of(window_index - 3'd2, pass_k);
     end
   end
 
-  logic       active_now;
-  logic [2:0] k_now;
-  logic [2:0] index_now;
+  logic active_now;
 
   assign active_now = is_head ? word[HEAD_ACTIVE_BIT] : pass_active;
-  assign k_now = is_head ? word[2:0] : pass_k;
-  assign index_now = is_head ? 3'd7 : window_index;
 
   // Ages of the pair on the bus and of the window being collected
   logic       collect;
@@ -120,27 +151,13 @@ module apec_tap_slice
   logic [7:0] window_base;
   logic [7:0] window_end_age;
   logic [7:0] younger_offset;
-  logic [7:0] older_offset;
 
   assign collect = is_pair && active_now && update_active;
   assign reach_index = is_reach ? word[1:0] : 2'd0;
   assign pair_age = is_read ? {1'b0, word, odd_now} : {5'b10000, reach_index, 1'b0};
-  assign window_base = {1'b0, index_now, 4'b0000} + 8'd18 - {5'b00000, k_now};
+  assign window_base = is_head ? head_base : pass_base;
+  assign window_end_age = is_head ? window_end_of(head_base) : pass_end;
   assign younger_offset = pair_age - window_base;
-  assign older_offset = younger_offset + 8'd1;
-
-  // A window that lies in the reach slots completes with its oldest sample,
-  // because the reach slots arrive in ascending age. Any other window
-  // completes with its youngest sample.
-  always_comb begin
-    if (window_base[7]) begin
-      window_end_age = (window_base + 8'd4) & 8'hfe;
-    end else if (FILTER_LANES == 1) begin
-      window_end_age = window_base;
-    end else begin
-      window_end_age = window_base & 8'hfe;
-    end
-  end
 
   assign window_done = collect && (pair_age == window_end_age);
 
@@ -157,7 +174,7 @@ module apec_tap_slice
     for (int o = 0; o < WINDOW_SAMPLES; o++) begin
       if (collect && (younger_offset == 8'(o))) begin
         window_next[o] = younger;
-      end else if (collect && (older_offset == 8'(o))) begin
+      end else if (collect && (younger_offset == 8'(o - 1))) begin
         window_next[o] = older;
       end else begin
         window_next[o] = window[o];
