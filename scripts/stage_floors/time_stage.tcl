@@ -1,0 +1,47 @@
+# Stage timing
+
+set block $env(BLOCK)
+set database $env(DATABASE)
+set parasitics $env(PARASITICS)
+source $env(TECH_DIR)/setup.tcl
+
+# Read both corners
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+foreach view [split [string trim $env(PARTITION_VIEWS)]] {
+  regexp {_(slow|fast)\.lib$} $view -> corner
+  read_liberty -corner $corner $view
+}
+
+puts "stage_floors: reading $database"
+read_db $database
+
+# Read the constraints
+if {$env(STAGE) ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $env(SDC_FILE)
+if {$env(STAGE) ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+source $env(TECH_DIR)/rc.tcl
+
+# Add the parasitics
+puts "stage_floors: parasitics by $parasitics"
+if {$parasitics eq "extract"} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -$parasitics
+}
+
+# Write the summary
+set setup [expr {[sta::worst_slack_scene slow max] * 1e9}]
+set hold [expr {[sta::worst_slack_scene fast min] * 1e9}]
+puts [format "setup_wns_slow_ns %.3f" $setup]
+puts [format "hold_wns_fast_ns %.3f" $hold]
