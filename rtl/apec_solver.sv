@@ -24,7 +24,7 @@ module apec_solver
   localparam int PRODUCT_WIDTH = 2 * SOLVER_WIDTH;
   localparam int MUL_WIDTH = PRODUCT_WIDTH - SOLVER_FRAC;
   localparam int SUM_WIDTH = MUL_WIDTH + 2;
-  localparam int HALF = SOLVER_WIDTH / 2;
+  localparam int THIRD = SOLVER_WIDTH / 3;
   localparam int EXPONENT_OFFSET = 16;
   localparam int LEFT_SHIFT_MAX = 11;
   localparam int NORM_LAST = 14;
@@ -469,8 +469,9 @@ module apec_solver
   logic                            part_subtract;
   logic                            part_use_mul;
   logic signed [SOLVER_WIDTH-1:0]  part_c;
-  logic signed [SOLVER_WIDTH+HALF:0] part_low;
-  logic signed [SOLVER_WIDTH+HALF-1:0] part_high;
+  logic signed [SOLVER_WIDTH+THIRD:0] part_low;
+  logic signed [SOLVER_WIDTH+THIRD:0] part_middle;
+  logic signed [SOLVER_WIDTH+THIRD-1:0] part_high;
 
   logic                            mul_valid;
   logic [3:0]                      mul_dest;
@@ -481,7 +482,8 @@ module apec_solver
   logic signed [PRODUCT_WIDTH-1:0] product;
   logic signed [SUM_WIDTH-1:0]     sum;
 
-  assign product = (PRODUCT_WIDTH'(part_high) <<< HALF) + PRODUCT_WIDTH'(part_low);
+  assign product = (PRODUCT_WIDTH'(part_high) <<< (2 * THIRD)) + (PRODUCT_WIDTH'(part_middle) <<< THIRD)
+                 + PRODUCT_WIDTH'(part_low);
 
   assign sum = mul_subtract ? SUM_WIDTH'(mul_c) - SUM_WIDTH'(mul_value)
                             : SUM_WIDTH'(mul_c) + SUM_WIDTH'(mul_value);
@@ -511,6 +513,7 @@ module apec_solver
       part_use_mul <= 1'b0;
       part_c <= '0;
       part_low <= '0;
+      part_middle <= '0;
       part_high <= '0;
       mul_valid <= 1'b0;
       mul_dest <= '0;
@@ -529,14 +532,15 @@ module apec_solver
         issue_c <= !step.use_c ? '0 : step.negate_c ? negate(read_c) : read_c;
       end
 
-      // multiply the two halves of b
+      // multiply the three bytes of b
       part_valid <= issue_valid && !start;
       part_dest <= issue_dest;
       part_subtract <= issue_subtract;
       part_use_mul <= issue_use_mul;
       part_c <= issue_c;
-      part_low <= issue_a * $signed({1'b0, issue_b[HALF-1:0]});
-      part_high <= issue_a * $signed(issue_b[SOLVER_WIDTH-1:HALF]);
+      part_low <= issue_a * $signed({1'b0, issue_b[THIRD-1:0]});
+      part_middle <= issue_a * $signed({1'b0, issue_b[2*THIRD-1:THIRD]});
+      part_high <= issue_a * $signed(issue_b[SOLVER_WIDTH-1:2*THIRD]);
 
       // join the halves and drop the fraction
       mul_valid <= part_valid && !start;

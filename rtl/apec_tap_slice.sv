@@ -25,6 +25,7 @@ module apec_tap_slice
   localparam int UPDATE_SUM_WIDTH = UPDATE_PRODUCT_WIDTH + 2;
   localparam int INCREMENT_WIDTH = UPDATE_SUM_WIDTH - UPDATE_SHIFT;
   localparam int WINDOW_SAMPLES = 5;
+  localparam int SAMPLE_HALF = SAMPLE_WIDTH / 2;
 
   // Slice input register, slot decoded
   logic [5:0]            word;
@@ -250,10 +251,11 @@ module apec_tap_slice
     operand_q <= step_vector[mac_step[1:0]];
   end
 
-  // Multiply
+  // Multiply by the two halves of x
   logic                                   update_product_valid;
   logic [2:0]                             update_product_step;
-  logic signed [UPDATE_PRODUCT_WIDTH-1:0] update_product;
+  logic signed [Q_WIDTH+SAMPLE_HALF:0]    update_product_low;
+  logic signed [Q_WIDTH+SAMPLE_HALF-1:0]  update_product_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,7 +268,8 @@ module apec_tap_slice
   end
 
   always_ff @(posedge clk) begin
-    update_product <= operand_x * operand_q;
+    update_product_low <= operand_q * $signed({1'b0, operand_x[SAMPLE_HALF-1:0]});
+    update_product_high <= operand_q * $signed(operand_x[SAMPLE_WIDTH-1:SAMPLE_HALF]);
   end
 
   // Accumulate four products per tap
@@ -276,7 +279,8 @@ module apec_tap_slice
   logic                               tap_done;
 
   assign update_sum_next = (update_product_step[1:0] == 2'd0 ? UPDATE_SUM_WIDTH'(0) : update_sum)
-                           + UPDATE_SUM_WIDTH'(update_product);
+                           + (UPDATE_SUM_WIDTH'(update_product_high) <<< SAMPLE_HALF)
+                           + UPDATE_SUM_WIDTH'(update_product_low);
   assign tap_done = update_product_valid && (update_product_step[1:0] == 2'd3);
 
   always_ff @(posedge clk) begin
