@@ -22,6 +22,11 @@ estimate_parasitics -placement
 # 0.16 ns of the repaired slack. Only the resized and new cells move in the second legalization.
 repair_timing -setup -match_cell_footprint -repair_tns 0
 global_connect
+
+# Repair slew again
+# Setup repair leaves some nets over the slew limit (the tap SRAMs' enables among them).
+repair_design -match_cell_footprint
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
