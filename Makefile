@@ -51,9 +51,9 @@ define ci_run
 	  { echo "ci: $(ci_name) failed, the end of $(ci_log):"; tail -30 $(ci_log); exit 1; }
 endef
 
-# Hold a sign-off run to its verdict
+# Hold a step to the verdict on its last line
 define ci_verdict
-	@tail -1 $(ci_log) | grep -Eq '^SIGNOFF ($(1)) ' || \
+	@tail -1 $(ci_log) | grep -Eq '^($(1))( |$$)' || \
 	  { echo "ci: $(ci_name) failed with '$$(tail -1 $(ci_log))'"; exit 1; }
 endef
 
@@ -81,12 +81,13 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 # Locked files
 ci-lock:
 	$(call ci_run,signoff lock,.)
+	$(call ci_verdict,LOCK PASS)
 	$(ci_pass)
 
 # Function at both levels
 ci-signoff-apec ci-signoff-apec_channel: ci-signoff-%: ci-lock
 	$(call ci_run,signoff run signoff/$*.toml -j $(CI_CORES) --only $(SIGNOFF_CHECKS) --out $(CI_DIR)/$*,.)
-	$(call ci_verdict,PARTIAL|OPEN)
+	$(call ci_verdict,SIGNOFF PARTIAL|SIGNOFF OPEN)
 	$(ci_pass)
 
 # Partition through global placement
@@ -102,7 +103,7 @@ ci-floorplan-apec_channel: ci-place-apec_channel
 ci-early-apec_channel: ci-place-apec_channel
 	$(call ci_run,signoff run signoff/apec_channel.toml -j $(CI_CORES) --early $(CHANNEL_DB) \
 	  --out $(CI_DIR)/apec_channel.early,.)
-	$(call ci_verdict,PARTIAL)
+	$(call ci_verdict,SIGNOFF PARTIAL)
 	$(ci_pass)
 
 # Top synthesis
@@ -114,7 +115,7 @@ ci-synth-apec: ci-place-apec_channel
 ci-early-apec: ci-synth-apec
 	$(call ci_run,signoff run signoff/apec.toml -j $(CI_CORES) --early $(BUILD)/apec/1_synth.v \
 	  --out $(CI_DIR)/apec.early,.)
-	$(call ci_verdict,PARTIAL)
+	$(call ci_verdict,SIGNOFF PARTIAL)
 	$(ci_pass)
 
 # Unit tests
