@@ -26,6 +26,8 @@ module apec_error_history
   localparam int GAIN_WIDTH = GAIN_PRODUCT_WIDTH + 2;
   localparam int SCALED_WIDTH = GAIN_WIDTH + MU_WIDTH;
   localparam int SHIFT_WIDTH = SCALED_WIDTH + Q_WIDTH;
+  localparam int ERROR_HALF = RESIDUAL_WIDTH / 2;
+  localparam int STEP_HALF = MU_WIDTH / 2;
 
   // Residual history
   logic                             history_clk;
@@ -160,10 +162,11 @@ module apec_error_history
     operand_e <= error[gain_step[1:0]];
   end
 
-  // Multiply
-  logic                                 product_valid;
-  logic [3:0]                           product_step;
-  logic signed [GAIN_PRODUCT_WIDTH-1:0] product;
+  // Multiply by the two halves of e
+  logic                                      product_valid;
+  logic [3:0]                                product_step;
+  logic signed [SOLVER_WIDTH+ERROR_HALF:0]   product_low;
+  logic signed [SOLVER_WIDTH+ERROR_HALF-1:0] product_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,7 +179,8 @@ module apec_error_history
   end
 
   always_ff @(posedge clk) begin
-    product <= operand_p * operand_e;
+    product_low <= operand_p * $signed({1'b0, operand_e[ERROR_HALF-1:0]});
+    product_high <= operand_p * $signed(operand_e[RESIDUAL_WIDTH-1:ERROR_HALF]);
   end
 
   // Accumulate one row of G
@@ -196,11 +200,34 @@ module apec_error_history
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      gain <= (product_step[1:0] == 2'd0 ? GAIN_WIDTH'(0) : gain) + GAIN_WIDTH'(product);
+      gain <= (product_step[1:0] == 2'd0 ? GAIN_WIDTH'(0) : gain)
+              + (GAIN_WIDTH'(product_high) <<< ERROR_HALF)
+              + GAIN_WIDTH'(product_low);
     end
   end
 
-  // Scale by the step code
+  // Scale by the two halves of the step code
+  logic                                 partial_valid;
+  logic [1:0]                           partial_row;
+  logic signed [GAIN_WIDTH+STEP_HALF:0] partial_low;
+  logic signed [GAIN_WIDTH+STEP_HALF:0] partial_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_row <= '0;
+    end else begin
+      partial_valid <= gain_valid;
+      partial_row <= gain_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_low <= gain * $signed({1'b0, step_size[STEP_HALF-1:0]});
+    partial_high <= gain * $signed({1'b0, step_size[MU_WIDTH-1:STEP_HALF]});
+  end
+
+  // Join the halves
   logic                           scaled_valid;
   logic [1:0]                     scaled_row;
   logic signed [SCALED_WIDTH-1:0] scaled;
@@ -210,13 +237,13 @@ module apec_error_history
       scaled_valid <= 1'b0;
       scaled_row <= '0;
     end else begin
-      scaled_valid <= gain_valid;
-      scaled_row <= gain_row;
+      scaled_valid <= partial_valid;
+      scaled_row <= partial_row;
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled <= gain * $signed({1'b0, step_size});
+    scaled <= (SCALED_WIDTH'(partial_high) <<< STEP_HALF) + SCALED_WIDTH'(partial_low);
   end
 
   // Hold the four scaled rows

@@ -6,7 +6,7 @@ module channel_tb;
   localparam int PASSES = 104;
   localparam int JOBS = PASSES / BLOCK_SAMPLES;
   localparam int RESIDUAL_LATENCY = 10;
-  localparam int Q_LATENCY = 28;
+  localparam int Q_LATENCY = 29;
 
   localparam int MODE_NONE = 0;
   localparam int MODE_UPDATE = 1;
