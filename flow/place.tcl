@@ -18,14 +18,22 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # Repair setup on legal positions
-# Repair runs after legalization because the moves that legalization made after it cost up to
-# 0.16 ns of the repaired slack. Only the resized and new cells move in the second legalization.
+# Repair runs after legalization, because legalizing after repair had cost up to 0.16 ns of the
+# repaired slack.
 repair_timing -setup -match_cell_footprint -repair_tns 0
 global_connect
 
 # Repair slew again
 # Setup repair leaves some nets over the slew limit (the tap SRAMs' enables among them).
 repair_design -match_cell_footprint
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup on the final positions
+# Fitting the repaired cells into rows cost the partition about 0.08 ns of slack, so setup is
+# repaired once more where the cells now stand.
+repair_timing -setup -match_cell_footprint -repair_tns 0
 global_connect
 detailed_placement
 check_placement -verbose

@@ -7,12 +7,13 @@ set synth_period_ps 7142
 set block_lefs {}
 
 # floorplan
-# Synthesis gives 549,960 um2 of cells without its buffers. Scan adds 14.5 um2 to each of the
-# 5,115 flops (74,250 um2), and tie cells, repair and the clock tree are taken as another 15%
-# (93,630 um2). With the three tap SRAMs (151,470 um2) at 56%, the core needs 1,552,300 um2,
-# which is 3,071 sites by 279 rows (1,474.08 x 1,054.62 um) at 1.40:1.
-set core_width [expr {3071 * 0.48}]
-set core_height [expr {279 * 3.78}]
+# Synthesis gives 629,570 um2 of cells without its buffers. Scan adds 14.5 um2 to each of the
+# 5,388 flops (78,210 um2), the shared tie cells take 7,770 um2 and placement repair another
+# 35,670 um2, so 751,220 um2 of cells are placed. With the three tap SRAMs (151,470 um2) at 56%,
+# the core needs 1,611,930 um2, which is 3,128 sites by 284 rows (1,501.44 x 1,073.52 um) at
+# 1.40:1. The clock tree comes on top of this.
+set core_width [expr {3128 * 0.48}]
+set core_height [expr {284 * 3.78}]
 set core_margin_x 10.08
 set core_margin_y 11.34
 set tap_sram RM_IHPSG13_1P_64x64_c2_bm_bist
