@@ -19,14 +19,16 @@ source flow/scan.tcl
 global_connect
 
 # Share tie cells
-# The floorplan gives every tied pin its own tie cell. Neighbours in a 40 um grid square now share
-# one, up to the Liberty fanout limit of 8, which removes most of them.
+# The floorplan gives every tied pin its own tie cell. Up to the Liberty fanout limit of 8, pins
+# in one 40 um grid square now share one. An SRAM's tied pins share only among themselves, so
+# that no logic cell joins the SRAM's nets.
 set tie_fanout 8
 set tie_square [ord::microns_to_dbu 40.0]
 set block_db [ord::get_db_block]
 foreach tie [list $tie_low $tie_high] {
   lassign $tie tie_master tie_pin
-  set candidates {}
+  set groups [dict create]
+  set before 0
   foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne $tie_master} {
       continue
@@ -35,34 +37,44 @@ foreach tie [list $tie_low $tie_high] {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
       continue
     }
-    lassign [$inst getLocation] x y
-    lappend candidates [list [expr {$y / $tie_square}] [expr {$x / $tie_square}] $x $inst]
-  }
-  set candidates [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $candidates]]]
-  set before [llength $candidates]
-  set removed 0
-  set keeper ""
-  set square ""
-  foreach candidate $candidates {
-    lassign $candidate row column x inst
-    set net [[$inst findITerm $tie_pin] getNet]
-    if {$keeper ne "" && $square eq [list $row $column] && [llength [$keeper_net getITerms]] <= $tie_fanout} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          $iterm disconnect
-          $iterm connect $keeper_net
-        }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set load [$iterm getInst]
       }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      continue
     }
-    set keeper $inst
-    set keeper_net $net
-    set square [list $row $column]
+    lassign [$inst getLocation] x y
+    if {[[$load getMaster] isBlock]} {
+      set key [$load getName]
+    } else {
+      set key [list [expr {$y / $tie_square}] [expr {$x / $tie_square}]]
+    }
+    dict lappend groups $key [list $x $inst $net]
+    incr before
   }
-  puts "ties: $tie_master shared, [expr {$before - $removed}] of $before cells kept"
+
+  # Move the loads of each group onto every eighth cell
+  set kept 0
+  dict for {key members} $groups {
+    set count 0
+    foreach member [lsort -integer -index 0 $members] {
+      lassign $member x inst net
+      if {$count % $tie_fanout == 0} {
+        set keeper_net $net
+        incr kept
+      } else {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $keeper_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+      incr count
+    }
+  }
+  puts "ties: $tie_master shared, $kept of $before cells kept"
 }
 estimate_parasitics -placement
 
