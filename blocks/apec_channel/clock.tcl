@@ -2,10 +2,10 @@
 
 # Tree shape
 # The kit's Liberty limits every net to a fanout of 8, clock nets included, so a leaf buffer
-# drives 8 sinks at most and the root is buffered every 100 um on its way across the core.
+# drives 8 sinks at most and the root is buffered every 200 um on its way across the core.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 set cts_macro_cluster_size 3
 
 # Tap SRAM clock pins
