@@ -7,7 +7,13 @@ read_constraints
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
+# Free test_mode from case analysis for this step, because repair leaves a net that is held at a
+# constant alone, and the top's test_mode net had reached 2.7 ns of slew.
+set held_ports [get_ports -quiet test_mode]
+unset_case_analysis $held_ports
+set_false_path -from $held_ports
 repair_design -match_cell_footprint
+set_case_analysis 0 $held_ports
 global_connect
 
 # Legalize
