@@ -1,0 +1,103 @@
+Runs
+====
+
+Each row is one run of the flow at the commit given, on this machine with four
+threads. Slack is at the slow corner (1.08 V, 125 C) for setup and at the fast
+corner (1.32 V, -40 C) for hold, with 5% derates and the clock uncertainty of
+the constraints. Before the clock tree, hold is read with ideal clocks and no
+hold repair, so it only shows the SRAM data-input hold that repair will have
+to cover. Area is the standard-cell area of the placed design without macros.
+A dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - block
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - P1
+     - 2be2ab0
+     - apec_channel
+     - placement
+     - -1.111
+     - -279.3
+     - -0.291
+     - \-
+     - \-
+     - 664,290
+   * - P2
+     - d997b5b
+     - apec_channel
+     - placement
+     - -0.296
+     - -5.39
+     - -0.289
+     - \-
+     - \-
+     - not recorded
+   * - T1
+     - db7dc77
+     - apec
+     - placement
+     - -0.996
+     - -18.2
+     - -0.213
+     - \-
+     - \-
+     - not recorded
+   * - P3, T2
+     - 56c9b4e
+     - both
+     - placement
+     - -0.320 (channel), -0.303 (apec)
+     - -6.36, -4.10
+     - not recorded
+     - \-
+     - \-
+     - not recorded
+   * - P4, T3
+     - b075e61
+     - both
+     - placement
+     - -0.293, -0.117
+     - -2.19, -0.15
+     - not recorded
+     - \-
+     - \-
+     - not recorded
+   * - P5, T4
+     - 3e701e2
+     - both
+     - placement
+     - -0.027, +0.025
+     - -0.034, 0
+     - -0.289, -0.220
+     - \-
+     - \-
+     - 750,222 (channel), 428,053 (apec)
+   * - B1
+     - d997b5b placement, clock tree of the back-end stages under development
+     - apec_channel
+     - global route
+     - -0.347 after the tree, -2.916 at the first global route
+     - -8.11, -778.9
+     - -0.029 after hold repair
+     - 0
+     - \-
+     - 816,669
+
+Records of the runs that decided something:
+
+- ``trial_synthesis.rst``: the lane count (``FILTER_LANES``) and the cell counts.
+- ``placement_timing.rst``: runs P1 to P5 and T1 to T4, from ripple-carry
+  adders and long single-cycle paths to placed slack better than -0.357 ns at
+  both levels.
+- ``step_vector_stability.rst``: the step-vector rounding that keeps the loop
+  stable up to mu = 1.
