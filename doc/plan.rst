@@ -77,8 +77,8 @@ that ``FILTER_SLOTS * FILTER_LANES == TAPS``.
      - meaning
    * - ``FILTER_LANES``
      - 2
-     - filter MAC lanes per tap slice. 1 is allowed after trial synthesis and
-       must elaborate and synthesise.
+     - filter MAC lanes per tap slice. 1 must still elaborate and synthesise
+       (see Trial synthesis).
    * - ``TAPS``, ``TX_PORTS``, ``RX_PORTS``
      - 128, 3, 4
      - taps per transmit port, transmit ports, receive ports
@@ -211,19 +211,28 @@ Configuration words accepted in the wait state do not end it. The spine issues
 IDLE slots only in the wait state and between passes, and the partitions never
 stall.
 
-Each partition returns its residual a fixed number of cycles after its LAST
-slot, and the four residuals leave together on ``res_tdata``. The residual
-appears less than 80 cycles after the later of the transmit and receive
-handshakes of its samples, and the pipeline is planned for under 20. Because
-the pass waits for its last inputs, extra pipeline stages add latency and do
-not raise the throughput.
+``tx_tready`` is a register, and the sequencer acts on the registered accept.
+It is therefore raised one cycle before the pass reaches its wait position. A
+sample that is already offered is taken as the pass arrives, and back-to-back
+passes take exactly 76 cycles.
+
+Each partition returns its residual 10 cycles after its LAST slot reaches its
+ports, and the four residuals leave together on ``res_tdata``. The residual
+must appear less than 80 cycles after the later of the transmit and receive
+handshakes of its samples. In RTL simulation it appears 16 cycles after the
+transmit handshake (5 cycles to the partition ports, 10 in the partition and
+1 in the output buffer) and 23 cycles after the receive handshake when the
+receive stream sets the pace. Because the pass waits for its last inputs,
+extra pipeline stages add latency and do not raise the throughput.
 
 After a core reset the spine first writes zeros to all 256 history words (the
 three SRAMs in parallel) and, in 64 of those cycles, presents ZERO slots that
 make every partition write zero to every word of its tap SRAMs.
-``tx_tready`` stays low until this is done. The zeroed history matters because
-the Gram recursion subtracts old samples, and an exact integer lag would keep a
-stale value for ever. It also makes gate-level runs, which start from random
+``tx_tready`` stays low until this is done, and it first rises 325 cycles
+after the core reset is released (2 synchroniser cycles, 256 zeroing cycles
+and 67 cycles of pass 0 up to its wait position). The zeroed history matters
+because the Gram recursion subtracts old samples, and an exact integer lag
+would keep a stale value for ever. It also makes gate-level runs, which start from random
 memories, repeatable.
 
 Projection update
@@ -253,15 +262,15 @@ algorithm, in which the residuals of a block were filtered while the previous
 block's update was still being written. It is stable for a smaller step size
 than the textbook algorithm (on a narrowband input the loop has roots of
 modulus sqrt(0.6875 mu)). The step size is therefore limited to
-``MU_MAX / 32``, and ``MU_MAX`` is currently 32 (mu = 1). The bound comes
-from the reference model's stability analysis, which takes the partly written
-taps into account, and ``MU_MAX`` will be set from its result.
+``MU_MAX / 32``. The reference model's stability analysis, which takes the
+partly written taps into account, finds every code up to 32 stable (see
+Stability), so ``MU_MAX`` is 32 (mu = 1).
 
 Gram lags
 ---------
 
-The spine keeps four lags over the 384 regressor samples of the window,
-updated within 20 cycles of every accepted sample::
+The spine keeps four lags over the 384 regressor samples of the window and
+updates them after every accepted sample::
 
    r_l(n) = r_l(n-1) + sum over p of [x_p(n) x_p(n-l) - x_p(n-128) x_p(n-128-l)]
 
@@ -270,6 +279,10 @@ for l = 0 to 3, where samples before the core reset are zero. The job uses
 r0 at n0 to n0-3, r1 at n0 to n0-2, r2 at n0 and n0-1, and r3 at n0. These
 values are copied into the solver at the job start, because the lags move on
 with the next sample.
+
+The recursion uses one 12x12 multiplier. The products of the old samples are
+formed during the pass, as the reach pairs go by, and those of the new sample
+after its accept. The lags are ready 16 cycles after the accept.
 
 Regularisation and normalisation
 --------------------------------
@@ -331,12 +344,21 @@ values is allowed::
    P00 = MAC+(T,F30,M30)
 
 The job's result is the symmetric matrix P, with P/2^15 approximating the
-inverse of A'/2^15, and the exponent s. The hardware has one 24x24 multiplier,
-which may be pipelined, one reciprocal unit with exact floor division and a
-small register file. The solver finishes within 150 cycles of the job start.
+inverse of A'/2^15, and the exponent s.
+
+The solver issues a program of 43 steps in order, and a scoreboard holds a
+step back until its operands are written. Its one 24x24 multiplier is built
+from three 24x9 partial products, one for each byte of b, in a three-stage
+pipeline. The reciprocal is a radix-4 restoring divider that gives 12 digits
+in 14 cycles. The register file has 12 general and 4 reciprocal registers,
+each behind a clock gate. A job takes 116 cycles from its start to index 10.
+
 The ten entries of P and then s are broadcast on the solver bus, and the last
 word must be at every partition's ports within ``SOLVER_DEADLINE`` (200)
-cycles of the accept of x(n0). An assertion in ``apec`` checks this bound.
+cycles of the accept of x(n0). The assertion ``solver_deadline`` in ``apec``
+checks this at the partition ports of ``apec``. It allows 198 cycles there,
+because the partition's boundary register adds one. In simulation index 10
+reaches those ports about 135 cycles after the accept.
 
 Step vector
 -----------
@@ -345,7 +367,7 @@ Each partition keeps its last four residuals. At the residual of a LAST_END
 pass it copies them into its pending register set as e_i = e(n0-i), i = 0 to 3.
 It stores the solver words in the same set, latches ``config_step_size``,
 ``config_update`` and ``config_clear`` with the last word (s), and then
-computes within 30 cycles::
+computes::
 
    G_j = sum over i = 0..3 of P_ji * e_i            exact, P_ji = P_ij
    v_j = G_j * c                                    exact
@@ -359,11 +381,15 @@ When the largest word would overflow, all four are scaled down together and
 the update keeps the direction of P e with a smaller length. Saturating each
 word on its own turns the update away from P e on a nearly rank-one transmit
 signal, and the reference model's stability analysis then finds the loop
-unstable for every step code above 1 (see Stability). At the HEAD slot with swap = 1 (pass n0+4) the
-pending set becomes the active set, before the first window of that pass is
-caught. With the transmit stream saturated, that HEAD slot leaves the spine
-237 cycles after the LAST_END slot of pass n0, which leaves 7 cycles beyond
-the solver deadline and the 30 cycles of the step vector.
+unstable for every step code above 1 (see Stability).
+
+The gain product is split into the two bytes of e and the step scaling into
+the two 3-bit halves of c, each joined in the following add, so q is ready 29
+cycles after index 10 reaches the partition's ports. At the HEAD slot with
+swap = 1 (pass n0+4) the pending set becomes the active set, before the first
+window of that pass is caught. With back-to-back passes that HEAD slot comes
+at least 112 cycles after index 10, which leaves 83 cycles beyond the step
+vector.
 
 Stability
 ---------
@@ -373,7 +399,8 @@ was still being written, so the loop is stable for a smaller step than the
 textbook algorithm. The reference model's stability analysis
 (``model/stability.py``, 39 s on four processes) finds every step code up to
 ``MU_MAX`` = 32 (mu = 1) stable on the inputs below, with the delta floor and
-the shared step-vector shift in place.
+the shared step-vector shift in place. The step-vector stability analysis at
+commit 28833c0, which is recorded with the runs, chose the shared shift.
 
 .. list-table::
    :header-rows: 1
@@ -432,9 +459,12 @@ by ``tx_tuser``. The registers and their limits are given in the section
 Configuration registers of the apec interface specification. Every
 configuration word writes a staging copy. The word with ``tx_tlast = 1``
 commits all staged values, together with any staged clear request, to the live
-settings in the cycle it is accepted, so a packet takes effect as a whole. The
-live settings are read only at a job start, and a committed packet therefore
-affects the first job that starts after the commit. The update of that job is
+settings in the cycle it is accepted, so a packet takes effect as a whole.
+A value is clamped when it is staged and stays staged until a later word to
+its address replaces it. The staged clear request is cleared by the commit,
+and a CLEAR word with value[0] = 0 never withdraws it. The live settings are
+read only at a job start, and a committed packet therefore affects the first
+job that starts after the commit. The update of that job is
 written in passes n0+4 to n0+11 with one set of settings, even though it runs
 past the next block boundary.
 
@@ -471,10 +501,10 @@ If transmit samples stop while receive samples keep arriving, the FIFO fills
 in the wait state. When the pass is in the wait state with ``rx_active`` set,
 a free output entry, ``tx_tvalid`` low and ``FIFO_DEPTH`` entries on the read
 side, the core discards those entries in consecutive cycles and sets
-``restart``, which flags the next residual. Lost entries written later are
-consumed as usual. A FIFO that fills while the pass is held by ``res_tready``
-is not flushed, because it has no free output entry, and it keeps its lost
-entries.
+``restart``, which flags the next residual. That residual still uses its own
+receive sample. Lost entries written later are consumed as usual. A FIFO that
+fills while the pass is held by ``res_tready`` is not flushed, because it has
+no free output entry, and it keeps its lost entries.
 
 Resets
 ======
@@ -505,9 +535,10 @@ reset therefore empties the FIFO on both sides and clears the lost count.
 
 After an adc reset alone the passes go on with transmit samples only (d = 0,
 flagged) until the first receive sample after the reset is in the FIFO. That
-sample pairs with the next transmit sample. ``tx_tready`` and ``res_tvalid``
-are low while the core domain is in reset or initialising, and ``rx_tready``
-is low while either side of the FIFO is in reset.
+sample pairs with the next transmit sample, and its residual is not flagged.
+``tx_tready`` and ``res_tvalid`` are low while the core domain is in reset or
+initialising, and ``rx_tready`` is low while either side of the FIFO is in
+reset.
 
 Either reset must stay low for at least 8 adc_clk periods (229 ns, or 32
 core_clk periods). A reset must pass the two-flop synchronisers of both domains
@@ -567,7 +598,10 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind ``apec_clock_gate``, with the
 enable on GATE and ``scan_en`` on the test enable (SCE), which forces them open
 during shift. They are used where a register bank loads rarely: the solver
 register file, the partition's pending set, the configuration registers, the
-Gram lag history and the FIFO storage.
+Gram lag history and the FIFO storage. A gate in front of flops with a reset
+is held open while the reset is asserted. A simulation that starts with the
+reset already low has no reset edge, and those flops would otherwise keep
+random values.
 
 Scan
 ====
@@ -608,47 +642,101 @@ capture flop's setup of about 0.3 ns. Data-input hold is 1.05 ns at the slow
 corner and 0.41 ns at the fast corner on the 64x64 (0.91 and 0.36 ns on the
 256x32, address pins about 0.85 and 0.34 ns). That needs about two delay cells
 per data pin, about 2% of the partition's cell area, within the hold-buffer
-limit of 8%. Each tap SRAM has about 205 tied pins beside 138 used ones, which
-takes at least 26 tie cells at the kit's fanout limit of 8.
+limit of 8%. Hold repair on the clock tree of an earlier partition placement
+used 1,018 delay cells, 2.04% of the cell area as ``scripts/hold_share`` reads
+it. Each tap SRAM has about 205 tied pins beside 138 used ones, which takes at
+least 26 tie cells at the kit's fanout limit of 8. Tie cells are shared up to
+that fanout within 40 um, and an SRAM's tie cells serve only its own pins, to
+avoid logic cells on the SRAM's nets. The placed partition keeps 1,038 tie
+cells for 5,713 tied pins and the top 52.
 
 Floorplan
 =========
 
-The sizes in this section are estimates from the plan's instance counts, to be
-replaced by the figures from the first synthesis and floorplan runs. The flow
-fills in the measured column of the table Sizes.
+The sizes in this section are derived from the synthesis and placement of
+commit 3e701e2, which are runs P5 (partition) and T4 (top) in the runs table.
+The plan's first estimates, made from its instance counts, are kept beside
+them in the table Sizes. The top's figures rest on the partitions' abstracts
+and remain estimates until the partitions are routed.
+
+Trial synthesis
+---------------
+
+Both lane counts were synthesised at commit 9d05952, before the adders were
+mapped as Kogge-Stone trees. You can repeat the comparison with
+``scripts/trial_lanes``.
+
+.. list-table:: Trial synthesis
+   :header-rows: 1
+
+   * - ``FILTER_LANES``
+     - partition cells
+     - without buffers
+     - flops
+     - area without buffers
+     - spine cells
+     - sample, update period
+   * - 1
+     - 33,329
+     - 31,459
+     - 4,824
+     - 504,242 um2
+     - 21,144
+     - 144, 1,152 cycles
+   * - 2
+     - 38,592
+     - 36,221
+     - 5,115
+     - 576,687 um2
+     - 21,107
+     - 80, 640 cycles
+
+One lane saves about 13% of the partition's cell area, but its sample and
+update periods are far above the locked throughput goals of 80 and 640
+cycles. ``FILTER_LANES`` therefore stays 2.
 
 Partition
 ---------
 
-A partition is about 18,000 instances and 306,000 um2 of standard cells. Its
-three tap SRAMs (``RM_IHPSG13_1P_64x64_c2_bm_bist``, 784.48 x 64.36 um) add
-151,470 um2. Utilisation is counted as standard cells plus SRAMs over the core
-area, so at 56% the core is 457,470 / 0.56 = 817,000 um2. At an aspect ratio of
-1.4 that gives a core of about 1,070 x 765 um. The outline adds the ring margin
-to the core, taken here as 10 um per side (1,090 x 785 um).
+The final synthesis, with Kogge-Stone adders and the pipelined RTL, gives the
+partition 48,362 cells, 45,436 of them without buffers, and 629,569 um2 of
+cells without buffers. That is about 2.5 times the plan's 18,000 instances
+and twice its 306,000 um2, and most of the difference was already in the
+trial synthesis. Scan adds 14.5 um2 to each of the 5,388 flops (78,210 um2),
+the shared tie cells take 7,770 um2 and placement repair another 35,670 um2,
+so 751,220 um2 of cells are placed. The three tap SRAMs
+(``RM_IHPSG13_1P_64x64_c2_bm_bist``, 784.48 x 64.36 um) add 151,470 um2.
+Utilisation is counted as standard cells plus SRAMs over the core area, so at
+56% the core needs 902,690 / 0.56 = 1,612,000 um2. At an aspect ratio of 1.40
+that is 3,128 sites by 284 rows, a core of 1,501.44 x 1,073.52 um. A ring
+margin of 10.08 um at the sides and 11.34 um at the top and bottom gives a die
+of 1,521.60 x 1,096.20 um. Placement reaches 55.5% at global placement and
+56.0% when placed. The clock tree comes on top of this.
 
-The SRAMs lie horizontally, flush with the edge away from the spine, one in
-each of three bands of about 255 um. The pins of each SRAM face its own band of
-slice logic, with lane 0's logic under the half of the pin edge that carries
-bits 31:0 and lane 1's under bits 63:32. The SRAMs block Metal1 to Metal4 and
-Metal5 runs horizontally, so no net crosses a SRAM north to south. Between the
-SRAMs' ends and the spine-facing edge, 1,070 - 784.5 = 285 um less the SRAM
-keep-out leaves a strip of about 270 um. It holds the regressor input
-registers, the combine logic, the error history and the pins, which are all on
-the spine-facing edge. Outside the SRAMs the cells fill about 46% of the core.
+The SRAMs lie horizontally, flush with the west edge, which faces away from
+the spine. Each sits at the top of one of three bands of about 358 um, with
+its pin edge facing south to its own band of slice logic. Lane 0's logic is
+placed under the half of the pin edge that carries bits 31:0 and lane 1's
+under bits 63:32. The SRAMs block Metal1 to Metal4 and Metal5 runs
+horizontally, so no net crosses a SRAM north to south. Between the SRAMs' ends
+and the east edge, 1,501.44 - 784.48 um less the SRAM keep-out leaves a strip
+of about 700 um, against the 270 um of the estimate. It holds the regressor
+input registers, the combine logic, the error history and the signal pins,
+which are all on the east edge (the one facing the spine in R0). Outside the
+SRAMs the cells fill about 51% of the core.
 
 Top
 ---
 
 The left pair of partitions is placed R0 and the right pair MY, so every
 partition's pins face the spine. The two partitions of a side are stacked with
-a plain channel of at most 30 um. The three history SRAMs
-(``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um) are stacked at the die
-centre, with a capture band on each pin edge. The stream pins, the receive FIFO
-and the configuration decoder sit at the south end, the residual output
-register and pins at the north end. The regressor bus is launched from one
-register per side at the centre, level with the middle of the partition column.
+a plain channel of 22.68 um (six rows), within the limit of 30 um. The three
+history SRAMs (``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um) are
+stacked at the die centre, with a capture band on each pin edge. The stream
+pins, the receive FIFO and the configuration decoder sit at the south end, the
+residual output register and pins at the north end. The regressor bus is
+launched from one register per side at the centre, level with the middle of
+the partition column.
 
 No net crosses the SRAM stack north to south, because the SRAMs block Metal1
 to Metal4 and Metal5 and TopMetal2 run horizontally. About 220 nets pass on
@@ -678,19 +766,27 @@ router's layer adjustment, the via blockage and the power straps, which is
      - 416
      - 250
      - 88%
-   * - 111.7 um (640 um spine)
-     - 464
-     - 278
+   * - 111.84 um (640.32 um spine)
+     - 466
+     - 279
      - 79%
 
 The channels must be at least 100 um wide, which leaves about 12% of the usable
 tracks for the layer changes at the channel ends. With 100 um on each side and
-the SRAM keep-out, the spine is taken as 640 um, which gives channels of
-111.7 um. The die is then 2 x 1,090 + 640 = 2,820 um wide and
-2 x 785 + 30 = 1,600 um high. The spine's own 14,000 instances, at the same
-area per instance as the partition, and its SRAMs fill about 38% of its
-640 x 1,600 um. A global route of the first top floorplan with the partition
-abstracts must confirm the channels before further top-level work.
+the SRAM keep-out the spine was taken as 640 um. It is built 640.32 um wide
+(1,334 sites), which gives channels of 111.84 um beside the 416.64 um stack.
+
+Because the partitions came out at about 2.5 times the planned instance
+count, the top grows with them. Its core is 2 x 1,521.60 + 640.32 = 3,683.52 um wide and
+2 x 1,096.20 + 22.68 = 2,215.08 um high, and its die is
+3,703.68 x 2,237.76 um instead of the planned 2,820 x 1,600 um, which is 1.84
+times the area. The channel widths follow from the net count alone and are
+unchanged, but the channels are now 2,215 um long instead of 1,600 um and the
+top-level routes to the spine's ends are longer (see Partition port budgets).
+The spine's 24,223 cells (14,000 in the estimate) take 428,053 um2 when
+placed, and with its SRAMs they fill about 41% of its 640.32 x 2,215.08 um.
+The global route of the top with the partition abstracts, which must confirm
+the channels, has not been run yet.
 
 Power grid
 ----------
@@ -707,47 +803,53 @@ Sizes
 
 .. list-table:: Sizes
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 28 32
 
    * - figure
      - estimate
-     - measured
+     - measured (commit 3e701e2)
    * - partition instances
      - 18,000
-     - not yet run
+     - 48,362 (45,436 without buffers)
    * - partition standard-cell area
      - 306,000 um2
-     - not yet run
+     - 629,569 um2 synthesised without buffers, 750,222 um2 placed
    * - partition core
      - 1,070 x 765 um
-     - not yet run
+     - 1,501.44 x 1,073.52 um
+   * - partition die
+     - 1,090 x 785 um
+     - 1,521.60 x 1,096.20 um
    * - partition utilisation over the core
      - 56%
-     - not yet run
+     - 55.5% at global placement, 56.0% placed
    * - partition strip beside the SRAMs
      - 270 um
-     - not yet run
+     - about 700 um
    * - top instances outside the partitions
      - 14,000
-     - not yet run
+     - 24,223 (22,535 without buffers)
    * - die
      - 2,820 x 1,600 um
-     - not yet run
+     - 3,703.68 x 2,237.76 um
    * - spine width
      - 640 um
-     - not yet run
+     - 640.32 um
    * - spine channel width
      - 111.7 um (at least 100 um)
-     - not yet run
+     - 111.84 um
+   * - plain channel between partitions
+     - at most 30 um
+     - 22.68 um
    * - north-south nets per channel
      - 220
      - not yet run
    * - global route overflow in the spine channels
      - none
      - not yet run
-   * - hold-buffer share of cell area
+   * - hold-buffer share of cell area after hold repair
      - 2% (limit 8%)
-     - not yet run
+     - not yet run (2.04% on the clock tree of an earlier placement)
 
 Partition port budgets
 ======================
@@ -755,9 +857,60 @@ Partition port budgets
 Every partition data input goes straight into a flip-flop, and every data
 output comes from a flip-flop. ``scan_en``, ``test_mode`` and ``core_rst_n``
 are exempt, because a registered scan enable would lag a cycle and a scanned
-reset flip-flop would reset the partition during shift. The budget of each
-side of the boundary is set in the partition's SDC, and its derivation is
-given here when the constraints are written.
+reset flip-flop would reset the partition during shift. Each path across the
+partition's edge therefore runs from one register at the top to one register
+in the partition, or back. The budgets are set in the partition's SDC, and the
+6.94 ns left after the 0.2 ns setup uncertainty is split so that both sides
+keep a similar margin. The figures are for the slow corner with the 5% derate.
+Top-level distances are those of the trial top floorplan (about
+3,650 x 2,200 um), and buffered routes are allowed 1 ns per mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ports
+     - budget
+     - top
+     - partition
+   * - data inputs
+     - input delay 4.3 ns
+     - needs about 2.3 ns, margin 2.0 ns
+     - gets 2.64 ns, used 0.9 ns at placement
+   * - data outputs
+     - output delay 4.3 ns
+     - needs about 3.3 ns, margin 1.0 ns
+     - gets 2.64 ns, used 0.95 ns at placement
+   * - ``core_rst_n``
+     - input delay 3.6 ns
+     - reset tree from the spine's synchroniser to four partitions
+     - gets 3.34 ns for its tree and the 0.34 ns recovery time
+   * - every port in shift mode
+     - 12 ns
+     - 10 ns for the tester and 2 ns of route
+     -
+
+An input path starts at a launch register at the die centre. Its
+clock-to-output time is about 0.6 ns, the route to the farthest partition pin
+is 1.33 mm, and the split to the two partitions of a side adds about 0.3 ns,
+so the top needs about 2.3 ns. Inside the partition, the input buffer, the
+route and the scan flip-flop's setup time took 0.9 ns at placement. An input
+delay of 4.3 ns (60% of the period) leaves the top a margin of 2.0 ns and
+gives the partition 2.64 ns.
+
+An output path starts at a partition output register, which with its output
+buffer took 0.95 ns at placement. It ends at the residual output register at
+the north end of the spine, up to 2.41 mm away, and with setup and selection
+logic the top needs about 3.3 ns. An output delay of 4.3 ns leaves the
+partition 2.64 ns and the top a margin of 1.0 ns.
+
+The synchronised core reset needs a buffer tree on both sides, from the
+spine's reset synchroniser to four partitions and from the pin to about 5,100
+registers. It gets half the period, an input delay of 3.6 ns, which leaves the
+partition 3.34 ns for its tree and the 0.34 ns recovery time.
+
+Minimum delays are 0 ns, so each level repairs its own hold. All budgets count
+from the mean clock arrival at the partition's registers.
 
 Verification
 ============
@@ -777,53 +930,96 @@ naming its generator. A case consists of the transmit words with ``tx_tuser``
 and ``tx_tlast``, the receive samples, the expected residual words with their
 flag, and the lengths of the three. ``model/self_check.py`` checks that P A
 is close to the identity, checks the settings rules and the stored vectors,
-and checks that the residual falls on the workload and tone signals. The testbench is written from this specification by someone other
-than the RTL's author. It reads the vectors, drives the streams with the run's
-own timing, compares every residual word and flag, never reaches inside the
-design and writes no files. Each run is selected with ``+test=NAME`` and
-reports its progress as it runs.
+and checks that the residual falls on the workload and tone signals.
+
+The testbench is written from this specification by someone other than the
+RTL's author. It drives the streams with the run's own timing and compares
+every residual word and flag, with the stored vectors where a run has them
+and otherwise with its own reference package. It never reaches inside the
+design and writes no files. Each run is selected with ``+test=NAME`` (and
+``+seed=N``) and reports its progress as it runs.
 
 .. list-table:: Testbench runs
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - run
      - stimulus
    * - ``workload``
-     - sustained traffic at the nominal rates, measures the sample period,
-       update period and residual latency and gives the activity for power
+     - vector traffic with ``tx_tvalid`` held high and a receive sample every
+       20 adc_clk cycles. It measures the sample period, update period and
+       residual latency and gives the activity for power.
    * - ``saturated``
-     - ``tx_tvalid`` held high, late receive start, random ``rx_tvalid`` gaps,
-       solver at its longest
+     - ``tx_tvalid`` held high and the converter held in reset for 1,000
+       cycles after the core, then random ``rx_tvalid`` gaps, then
+       back-to-back passes with the solver at its longest
    * - ``resets``
-     - each reset alone in mid-traffic and both together, with an access in the
-       first cycle after each reset
+     - each reset alone and both together in mid-traffic, including a core
+       reset after full-scale traffic followed by 20 blocks of quiet traffic
+       and adc resets with a tap clear pending or being written
    * - ``reset_sweep``
      - each reset at its minimum length, started in every adc_clk cycle of a
        sample period and in the core cycles around a FIFO read
    * - ``backpressure``
-     - ``res_tready`` low for 900 cycles with a converter that never waits
+     - ``res_tready`` low for 900 and 1,500 cycles and then toggling at
+       random, with a converter that never waits
    * - ``tx_gap``
-     - a gap of 12 sample periods in ``tx_tvalid``
+     - ``tx_tvalid`` gaps of 6 to 20 sample periods, and one behind a held
+       residual stream that must not flush
    * - ``config_positions``
-     - a step-size word and a tap clear at each of the eight block positions
+     - a step-size word and a tap clear at each of the eight block positions,
+       split packets, ignored addresses and a clear with adaptation off
    * - ``delta_zero``
-     - delta = 0 with constant, alternating and silent transmit
+     - the smallest delta with silent, constant, alternating and burst
+       transmit, down to the smallest pivot the floor allows (2^15/65, 504),
+       and the largest delta with full-scale transmit
    * - ``converge``
-     - tone and band-limited noise at the largest step size
+     - two tones at ``MU_MAX``, the second with a new echo path and a step
+       code of 63 stored as ``MU_MAX``, each cancelled by at least 20 dB
+   * - ``mixed``
+     - random packets, transmit gaps, back-pressure, receive gaps and resets
+       on band-limited noise
+   * - ``reset_sweep`` with ``+seed=2``
+     - the sweep at other clock phases
+   * - ``mixed`` with ``+seed=2`` and ``+verilator+rand+reset+2``
+     - the mixed run with every flop starting from a random value before
+       reset
 
-Two model scripts stand beside the bit-exact model. ``model/convergence.py``
-shows convergence at the step-size bound with a tone and with band-limited
-noise. ``model/stability.py`` derives the largest stable step size for the
-delayed update with partly written taps and checks the regularisation floor,
-and ``MU_MAX`` is set from it.
+The twelve runs pass at both levels with
+``signoff run signoff/apec.toml --only lock,design,bench`` and the same for
+``signoff/apec_channel.toml``. Together they take about 9 s of simulation, or
+28 s with the Verilator build. The scan flush (``scripts/scan_flush``) passes
+through the four chains of the placed partition netlist (1,279, 1,279, 1,279
+and 1,278 flops) and through the top with its partitions. The reset X check
+(``make check-reset``) passes on the placed partition in 33 s and on the top
+with its four partitions in 12 min.
+
+.. list-table:: Unit tests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - test
+     - checks
+   * - ``tests/unit/solver``
+     - lags, P and s of 386 jobs, bit-exact
+   * - ``tests/unit/channel``
+     - residuals, q and taps over 104 passes
+   * - ``tests/unit/spine``
+     - a smoke run of the spine
+
+Two model scripts stand beside the bit-exact model. ``model/stability.py``
+derives the largest stable step size for the delayed update with partly
+written taps and checks the regularisation floor (see Stability).
+``model/convergence.py`` shows convergence at the step-size bound. After
+24,000 samples it reaches 54.1 dB of echo return loss enhancement on a tone
+and 29.0 dB on band-limited noise, where 20 dB is reached by sample 10,000.
 
 Results
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 26 22 26 26
 
    * - figure
      - target
@@ -831,25 +1027,61 @@ Results
      - measured
    * - sample period
      - 80 cycles
-     - ``workload``
-     - not yet run
+     - ``workload``, FIGURE sample_cycles
+     - 80 (mean 80.008)
    * - update period
      - 640 cycles
-     - ``workload``
-     - not yet run
+     - ``workload``, FIGURE update_cycles
+     - 640 (mean 640.068)
    * - residual latency
      - under 80 cycles
-     - ``workload``
-     - not yet run
+     - ``workload``, FIGURE residual_latency_cycles
+     - 16 cycles
+   * - back-to-back pass
+     - 76 cycles
+     - ``saturated``
+     - 76.000 cycles
    * - solver result at the partitions
-     - under 200 cycles
-     - assertion in ``apec``
-     - not yet run
+     - under 200 cycles (198 at the assertion)
+     - assertion ``solver_deadline`` in ``apec``, every run
+     - about 135 cycles
+   * - mutants caught, all and control logic
+     - 85% of 30, 70% of 20
+     - sign-off mutant check
+     - ``apec`` 29 of 30 and 18 of 20, ``apec_channel`` 28 of 30 and 18 of 20
+   * - line and branch coverage of ``apec``
+     - 90%
+     - sign-off coverage check
+     - 99.25% (1,062 of 1,070), 98.41% (433 of 440)
    * - placed setup slack, slow corner
-     - better than -0.36 ns before RTL freeze
-     - flow report
-     - not yet run
+     - better than -0.357 ns
+     - placement runs P5 and T4 of commit 3e701e2
+     - ``apec_channel`` -0.027 ns (TNS -0.034 ns), ``apec`` +0.025 ns
+       (TNS 0) on the abstracts
    * - static IR drop, each level
      - 1.5%
      - sign-off
      - not yet run
+
+Seven mutants survive, and none of them can be reached from the ports.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 36 64
+
+   * - mutant
+     - why no port shows it
+   * - reciprocal saturation at 128
+     - The delta floor keeps every pivot at 504 or more in normalised units.
+   * - ``config_valid`` reset
+     - The reset is redundant.
+   * - ``clear_active`` reset
+     - The first active pass reloads it.
+   * - solver ``pending == 0``
+     - It only moves the broadcast 3 cycles earlier.
+   * - error history ``gain_busy`` inverted
+     - It delays q by about 15 cycles, still before the swap.
+   * - ``last_word`` on every solver word
+     - The final q is the same.
+   * - ``is_pair`` stuck at 1
+     - It collects only in IDLE and WRITE slots, where no window completes.
