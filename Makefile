@@ -36,7 +36,7 @@ CI_JOBS := 3
 CI_CORES := 4
 CI_STEPS := lock signoff-apec signoff-apec_channel place-apec_channel floorplan-apec_channel \
   early-apec_channel synth-apec early-apec unit-solver unit-channel unit-spine
-SIGNOFF_CHECKS := lock,design,bench,mutants
+SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CHANNEL_DB := $(BUILD)/apec_channel/3_1_global_place.odb
 
 ci_name = $(@:ci-%=%)
