@@ -165,8 +165,12 @@ receive side is ready and the output buffer has a free entry::
    d_ready   = rx_active ? fifo_not_empty : 1
    tx_tready = wait_state & d_ready & out_free
 
-It is low while the core domain is in reset or initialising. A sample word
-accepted in the wait state ends it. x(n) is taken, d(n) is popped in the same
+``tx_tready`` is a register, so it follows these conditions one cycle late.
+It rises one cycle before the pass reaches its wait position, because the
+sequencer acts on the registered accept. A sample offered then is taken as
+the pass arrives, and back-to-back passes take exactly 76 cycles. It is low
+while the core domain is in reset or initialising. A sample word accepted in
+the wait state ends the wait. x(n) is taken, d(n) is popped in the same
 cycle if ``rx_active`` is set, and the residual follows. The residual leaves
 less than 80 core cycles after the later of the transmit handshake and the
 receive handshake of its samples.
@@ -198,9 +202,13 @@ In every other case ``res_tuser`` is 0.
 Configuration registers
 =======================
 
-A packet is committed by its word with ``tx_tlast`` = 1 and takes effect at
-the next job start, as described in the section Configuration of the apec echo
-canceller plan.
+A packet is committed by its word with ``tx_tlast`` = 1, whatever its
+address, and takes effect at the next job start, as described in the section
+Configuration of the apec echo canceller plan. Each word is clamped by the
+rule below when it is written to the staging copy. A staged value stays until
+a later word to its address replaces it, so a packet commits the last staged
+value of every register, including those it does not write. The staged clear
+request is cleared when a packet commits.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +278,9 @@ memory word, FIFO entry or handshake.
      - The later word's value is committed.
    * - CLEAR with value[0] = 0 after one with value[0] = 1 in a packet
      - The clear request stays staged and is committed.
+   * - packet without a CLEAR word after a packet with a clear
+     - No clear is requested, because the commit of the first packet cleared
+       the staged request.
    * - two clears committed before one job start
      - One clear is carried out.
    * - packet commit against a job start
@@ -320,9 +331,9 @@ memory word, FIFO entry or handshake.
      - ``rx_tready`` rises two adc_clk edges after the later of the two
        releases. The first sample accepted is written to the empty FIFO.
    * - first transmit access after a core reset
-     - ``tx_tready`` rises in the wait state of pass 0, after the reset
-       synchroniser's release and the 256 initialisation cycles. The first sample accepted is x(0), with block
-       position 0.
+     - ``tx_tready`` rises 325 core cycles after ``core_rst_n`` is released
+       (2 synchroniser cycles, 256 initialisation cycles and 67 cycles of
+       pass 0). The first sample accepted is x(0), with block position 0.
    * - first receive sample after an adc reset alone
      - Passes go on with d = 0 and flagged residuals until the sample is in
        the FIFO and ``rx_active`` is set. The sample then pairs with the next
@@ -398,8 +409,8 @@ Partition ports
    * - ``residual_valid``
      - out
      - 1
-     - 1 for one cycle per pass, a fixed number of cycles after the LAST or
-       LAST_END slot, equal in all four partitions
+     - 1 for one cycle per pass, 10 cycles after the LAST or LAST_END slot
+       is on the ports, equal in all four partitions
    * - ``scan_en``, ``test_mode``
      - in
      - 1
