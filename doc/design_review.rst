@@ -8,10 +8,15 @@ The revised plan was reviewed again, and its four cases are S1 to S4. Every
 fix below is now part of the apec echo canceller plan and the apec interface
 specification.
 
-Testbench runs are named by their ``+test`` label. So far only the model's
-vector generation and self-check (``model/make_vectors.py``,
-``model/self_check.py``) have been run, and every other run in the table is
-not yet run.
+Testbench runs are named by their ``+test`` label. Every testbench run named
+below has been run and passes at both levels (``apec`` and ``apec_channel``),
+as part of the twelve runs listed in the section Verification of the apec
+echo canceller plan. The model's vector generation, self-check, stability
+analysis and convergence script have been run. The mutant check catches 29 of
+30 mutants and 18 of 20 in control logic in ``apec``, and 28 of 30 and 18 of
+20 in ``apec_channel``. The testbench covers 99.25% of the lines and 98.41%
+of the branches of ``apec``. The top-level global route of R9 and the
+netlist run of R1 have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +38,9 @@ not yet run.
      - After a core reset every history and tap word is written with zero
        (256 cycles) before ``tx_tready`` rises.
      - ``resets`` (core reset alone after full-scale traffic, then 20 blocks
-       of quiet traffic, compared with the model), and the same run on the
-       netlist from random memories
+       of quiet traffic, compared with the model) passes, and so does
+       ``mixed`` with ``+seed=2`` from random flop values. The run on the
+       netlist from random memories is not yet run.
    * - R2
      - The pass waited only for x(n). A converter that leaves reset 1,000
        cycles after the core lets passes reach their last slot without d(n),
@@ -45,7 +51,8 @@ not yet run.
        entry, and takes x(n) and d(n) in one cycle. ``tx_tready`` is high only
        in that wait.
      - ``saturated`` (``tx_tvalid`` held high, late receive start, random
-       ``rx_tvalid`` gaps), ``workload`` (FIGURE residual_latency_cycles)
+       ``rx_tvalid`` gaps) passes. ``workload`` passes with FIGURE
+       residual_latency_cycles 16.
    * - R3
      - The lags move on with x(n0+1) while the solver still reads them, and
        P of block n0 arrives while pass n0+3 still applies the previous step
@@ -54,8 +61,8 @@ not yet run.
      - R + delta I is copied into the solver at the job start. P, the four
        residuals and the step vector are held in a second register set in
        each partition, which takes over at the HEAD slot of pass n0+4.
-     - ``saturated`` (76-cycle passes, solver at its longest, every residual
-       compared bit-exact)
+     - ``saturated`` (passes of 76.000 cycles, solver at its longest, every
+       residual compared bit-exact) passes.
    * - R4
      - The residuals of a block are filtered while the previous update is
        still being written. On a narrowband input the loop roots have modulus
@@ -63,9 +70,10 @@ not yet run.
        converges.
      - serious
      - The delayed-error form is specified, and the step code is limited to
-       ``MU_MAX`` (currently 32, mu = 1).
-     - ``model/convergence.py`` with a tone and band-limited noise at the
-       bound, ``converge``
+       ``MU_MAX`` (32, mu = 1, from the stability analysis of S2).
+     - ``model/convergence.py`` at the bound reaches 54.1 dB on a tone and
+       29.0 dB on band-limited noise after 24,000 samples. ``converge``
+       passes.
    * - R5
      - A block's update is written over passes n0+4 to n0+11, past the next
        block start. A step-size word at n0+9 changes 24 of the 64 words, and a
@@ -75,7 +83,7 @@ not yet run.
        job's update word for word, and the next block's update is skipped.
      - ``config_positions`` (step-size word and clear at each of the eight
        block positions, then a clear with adaptation off, after which every
-       residual equals 16 d)
+       residual equals 16 d) passes.
    * - R6
      - With ``res_tready`` low for 900 cycles the FIFO fills. The converter
        cannot wait, two samples are lost, and x(n+10) pairs with d(n+12) from
@@ -86,7 +94,7 @@ not yet run.
        counts each sample, one lost entry is written per discarded sample, and
        the core consumes one transmit sample per lost entry, flags its residual
        and skips that block's update.
-     - ``backpressure``, ``tx_gap``
+     - ``backpressure`` and ``tx_gap`` pass.
    * - R7
      - An adc reset of 8 cycles while d(k+1) waits in the FIFO pairs x(k+1)
        with d(k+1), d(k+2) or d(k+3) depending on the clock phase, so a reset
@@ -97,7 +105,8 @@ not yet run.
        receive sample after the reset pairs with the next transmit sample
        (S3).
      - ``reset_sweep`` (each reset at its minimum length, in every adc_clk
-       cycle of a sample period and around a FIFO read), ``resets``
+       cycle of a sample period and around a FIFO read) passes with seeds 1
+       and 2, and ``resets`` passes.
    * - R8
      - With delta = 0 and a constant transmit the pivots D1 to D3 are zero.
        Rounding leaves a residue of either sign and its reciprocal is huge,
@@ -106,18 +115,20 @@ not yet run.
      - The decoder raises delta to ``DELTA_MIN``, the solver raises it to at
        least max R_ii >> 6, and the reciprocal of a pivot that is not positive
        is the largest word.
-     - ``delta_zero`` (silent, constant and alternating transmit, bit-exact),
-       the model's pivot assertion, run by ``model/make_vectors.py``
+     - ``delta_zero`` (silent, constant and alternating transmit, bit-exact)
+       passes and reaches the smallest pivot the floor allows (504). The
+       model's pivot assertion holds in ``model/make_vectors.py``.
    * - R9
      - In a 540 um spine each channel beside the SRAM stack is 61.7 um wide,
        which gives about 154 usable tracks on Metal2 and Metal4 for about 220
        nets.
      - serious
-     - Each channel is sized from its net count to at least 100 um, so the
-       spine is about 640 um and the die about 2,820 x 1,600 um.
-     - Global route of the first top floorplan with the partition abstracts,
-       overflow read in the channels (not yet run). The CI floorplan check
-       holds the channel width.
+     - Each channel is sized from its net count to at least 100 um, which
+       gives a spine of 640.32 um with channels of 111.84 um.
+     - The CI floorplan check holds the spine channels at 111.84 um and the
+       plain channel at 22.68 um. The global route of the top with the
+       partition abstracts, with overflow read in the channels, is not yet
+       run.
    * - R10
      - A lane count set only in the partition left the spine issuing 64
        filter slots with one lane, so each slice used half of its taps and the
@@ -126,8 +137,9 @@ not yet run.
      - ``FILTER_LANES`` is one constant in ``apec_pkg`` for the partition,
        the sequencer, the model and the testbench, and an elaboration
        assertion checks the filter slot count.
-     - Elaboration assertion, synthesis with ``FILTER_LANES`` = 1, bit-exact
-       residual check in every run
+     - The elaboration assertion holds. Trial synthesis with
+       ``FILTER_LANES`` = 1 (``scripts/trial_lanes``) gives 33,329 partition
+       cells, and the bit-exact residual check passes in every run.
    * - R11
      - The plan understated SRAM hold and overstated read slack. Data-input
        hold on the 64x64 is 1.05 ns slow and 0.41 ns fast, not 0.85 and 0.34,
@@ -135,71 +147,80 @@ not yet run.
      - minor
      - The figures are corrected, and two delay cells per data pin (about 2%
        of cell area) are planned.
-     - Hold-buffer share script at each level
+     - ``scripts/hold_share`` read 2.04% (limit 8%) on the partition's
+       clock-tree database of an earlier placement. It is not yet run after
+       hold repair on the current placement.
    * - R12
      - History word n is written after x(n) arrives, so a read of it in the
        last filter slot returns samples 256 periods old.
      - minor
      - x(n) and x(n-1) come from registers.
-     - Bit-exact residual check in every run
+     - The bit-exact residual check passes in every run.
    * - R13
      - The next window starts to arrive 6 slots after the current one is
        complete, but the tap-update MAC needs 8 cycles.
      - minor
      - The MAC works on its own copy of the window.
-     - Bit-exact residual check in ``saturated``
+     - The bit-exact residual check passes in ``saturated``.
    * - R14
      - A boundary register on ``scan_en`` makes it lag a cycle, and a scanned
        reset flip-flop resets the partition during shift.
      - minor
      - ``scan_en``, ``test_mode`` and ``core_rst_n`` are exempt from the
        boundary-register rule.
-     - Scan shift simulation through every chain
+     - ``scripts/scan_flush`` passes through the four chains of the placed
+       partition and through the top with its partitions.
    * - R15
      - The one-lane update period is 1,152 cycles, 56% over the outline is
        not 56% over the core, and each tap SRAM has about 205 tied pins that
        need at least 26 tie cells at fanout 8.
      - minor
      - Stated in the plan, with utilisation counted over the core area.
-     - CI floorplan check (utilisation over the core)
+     - The CI floorplan check reads 56.0% placed over the core.
    * - S1
      - Transmit stops while receive samples keep arriving. The FIFO fills in
        the wait state and the write side counts lost samples, so when transmit
        resumes every transmit sample pairs with a receive sample from before
        the gap, and the pairing stays broken for good.
      - serious
-     - In the wait state with ``rx_active`` set, a free output entry,
-       ``tx_tvalid`` low and a full read side, the core discards the
-       ``FIFO_DEPTH`` entries and flags the next residual.
-     - ``tx_gap``
+     - Fixed (flush). In the wait state with ``rx_active`` set, a free
+       output entry, ``tx_tvalid`` low and a full read side, the core
+       discards the ``FIFO_DEPTH`` entries and flags the next residual, which
+       still uses its own receive sample.
+     - ``tx_gap`` passes.
    * - S2
      - The step-size bound assumed each update is applied at once. The taps
        are written over eight passes while the filter already uses the new
        words, so a loop with partly written taps can be unstable below
        mu = 1, and the regularisation floor was not checked either.
      - serious
-     - The reference model's stability analysis derives the largest stable
-       mu for the given input with partly written taps and checks the delta
-       floor. ``MU_MAX`` is set from it and is 32 until then.
-     - ``model/stability.py``, ``model/convergence.py``, ``converge`` at
-       ``MU_MAX``
+     - Fixed (shared shift). The reference model's stability analysis
+       models the partly written taps and the delta floor. It found the loop
+       unstable above step code 1 with each step-vector word saturated on its
+       own, so the four words now share one shift. Every code up to 32 is
+       then stable, and ``MU_MAX`` stays 32.
+     - ``model/stability.py`` (every code up to 32 stable on the rank-one
+       input), ``model/convergence.py``, and ``converge`` at ``MU_MAX``
+       passes.
    * - S3
      - After an adc reset alone the plan held ``tx_tready`` low until a
        receive sample arrived, so the new receive samples were paired with
        transmit samples that had waited through the reset.
      - serious
-     - Passes go on with transmit samples alone (d = 0, flagged) and the core
-       keeps its state. The first receive sample after the reset pairs with
-       the next transmit sample.
-     - ``resets``, ``reset_sweep``
+     - Fixed (passes continue on transmit alone). Passes go on with transmit
+       samples alone (d = 0, flagged) and the core keeps its state. The first
+       receive sample after the reset pairs with the next transmit sample,
+       and its residual is not flagged.
+     - ``resets`` and ``reset_sweep`` pass.
    * - S4
      - A tap clear could be dropped or left half done. A flagged block or an
        adc reset cancelled the pending job, so a clear committed then was lost
        or stopped after some of its eight passes with part of the taps still
        set.
      - serious
-     - Mode CLEAR is chosen before the skip rules, so a lost entry never
-       cancels a clear, and an adc reset never touches jobs, the pending clear
-       or ``skip_next``. A clear job writes all 64 words of every slice.
+     - Fixed (a clear always completes). Mode CLEAR is chosen before the
+       skip rules, so a lost entry never cancels a clear, and an adc reset
+       never touches jobs, the pending clear or ``skip_next``. A clear job
+       writes all 64 words of every slice.
      - ``config_positions`` (clear at every block position), ``backpressure``
-       and ``resets`` with a clear pending or running
+       and ``resets`` with a clear pending or running pass.
