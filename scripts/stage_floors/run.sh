@@ -13,8 +13,8 @@ fail() {
 [ $# -ge 1 ] || fail "usage: scripts/stage_floors/run.sh BLOCK [STAGE ...]"
 block=$1
 shift
-stages=("${@:-place cts global_route route}")
-stages=(${stages[*]})
+stages=("$@")
+[ ${#stages[@]} -gt 0 ] || stages=(place cts global_route route)
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BUILD:-build}
