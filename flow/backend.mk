@@ -3,7 +3,7 @@
 CLOCK_SETUP := blocks/$(BLOCK)/clock.tcl
 PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(wildcard $(BUILD)/$(partition)/$(partition)_*.lib))
 
-.PHONY: cts global_route
+.PHONY: cts global_route route
 
 # Clock tree, then setup and hold repair
 cts: $(OUT_DIR)/4_cts.odb
@@ -27,3 +27,12 @@ $(OUT_DIR)/5_1_grt.odb: $(STAMPS)/global_route
 
 $(OUT_DIR)/reports/congestion.png: flow/congestion_image.py $(OUT_DIR)/5_1_grt.odb
 	python3 flow/congestion_image.py $(OUT_DIR)/reports/route.guide $@ $(TECH_DIR)/routing.tcl
+
+# Detailed route
+route: $(OUT_DIR)/5_route.odb
+
+$(STAMPS)/detail_route: flow/detail_route.tcl $(OPEN) $(OUT_DIR)/5_1_grt.odb FORCE
+	$(call stamp)
+
+$(OUT_DIR)/5_route.odb: $(STAMPS)/detail_route
+	$(call openroad,detail_route)
