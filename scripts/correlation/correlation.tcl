@@ -40,6 +40,10 @@ if {$side eq "estimate"} {
   puts "correlation: extracting with the platform's OpenRCX rules"
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+  # Write and read the extraction, because extract_parasitics leaves the timer without it.
+  write_spef $out/extracted.spef
+  read_spef -corner slow $out/extracted.spef
 }
 
 # Sum the wire capacitance

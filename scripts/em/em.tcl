@@ -59,6 +59,12 @@ if {$routed} {
   puts "em: extracting parasitics"
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+  # Write and read the extraction, because extract_parasitics leaves the timer without it.
+  write_spef $out/extracted.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/extracted.spef
+  }
 } else {
   puts "em: no routes, so parasitics are estimated from placement"
   estimate_parasitics -placement

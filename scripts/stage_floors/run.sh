@@ -61,7 +61,7 @@ for stage in "${stages[@]}"; do
           views+=" $view"
         done
       fi
-      BLOCK=$block STAGE=$stage DATABASE=$block_dir/$database PARASITICS=$parasitics \
+      BLOCK=$block STAGE=$stage DATABASE=$block_dir/$database PARASITICS=$parasitics OUT=$out \
         TECH_DIR=$build/tech SDC_FILE=constraints/$block/func.sdc PARTITION_VIEWS="$views" \
         timeout 1800 openroad -no_init -threads 4 -exit scripts/stage_floors/time_stage.tcl \
         > "$out/$stage.log" 2>&1 || fail "timing $database failed, see $out/$stage.log"

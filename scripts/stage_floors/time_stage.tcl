@@ -36,6 +36,12 @@ puts "stage_floors: parasitics by $parasitics"
 if {$parasitics eq "extract"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+  # Write and read the extraction, because extract_parasitics leaves the timer without it.
+  write_spef $env(OUT)/$env(STAGE).spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $env(OUT)/$env(STAGE).spef
+  }
 } else {
   estimate_parasitics -$parasitics
 }
