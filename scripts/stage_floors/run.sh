@@ -30,7 +30,9 @@ floors=$(tclsh <<<'source flow/stage_floors.tcl; foreach stage [array names stag
 
 # Find each stage's slack
 # The flow writes a stage's report just before its database, so a report is taken as current when it
-# is newer than the stage's input database. Otherwise the stage's own database is timed.
+# is newer than the stage's input database. Otherwise the stage's own database is timed. The routed
+# stage is always timed here on its own extraction, because extract_parasitics without read_spef
+# leaves the timer without parasitics, and a report written so reads far better than the layout.
 failures=0
 for stage in "${stages[@]}"; do
   floor=$(awk -v stage="$stage" '$1 == stage { print $2 }' <<<"$floors")
@@ -39,7 +41,7 @@ for stage in "${stages[@]}"; do
     place) candidates="3_1_global_place.odb:3_place.odb:place_timing.txt:placement" ;;
     cts) candidates="3_place.odb:4_cts.odb:cts_timing.txt:placement" ;;
     global_route) candidates="4_cts.odb:5_1_grt.odb:global_route_timing.txt:global_routing" ;;
-    route) candidates="5_route.odb:6_final.odb:final_timing.txt:extract 5_1_grt.odb:5_route.odb::extract" ;;
+    route) candidates="5_route.odb:6_final.odb::extract 5_1_grt.odb:5_route.odb::extract" ;;
     *) fail "unknown stage $stage" ;;
   esac
   slack=""
