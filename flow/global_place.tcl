@@ -12,6 +12,17 @@ buffer_ports -buffer_cell $port_driver
 # Timing-driven placement works here because the scan flops are swapped in before it and stitched
 # only after it. It cut the partition's setup TNS after repair_design from -3,069 to -17 ns.
 global_placement -density $place_density -routability_driven -timing_driven -pad_left 0 -pad_right 0
+
+# Release the floorplan's fences
+# The fences only steer global placement. Repair and clock buffers join no group, and the
+# legalizer keeps every cell outside a group out of its fence, so the fences are dropped here.
+set block_db [ord::get_db_block]
+foreach group [$block_db getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block_db getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # Stitch the scan chains by location

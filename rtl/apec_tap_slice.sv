@@ -479,9 +479,10 @@ module apec_tap_slice
   end
 
   for (genvar lane = 0; lane < FILTER_LANES; lane++) begin : g_filter
-    logic signed [SAMPLE_WIDTH-1:0]  x;
-    logic signed [COEF_WIDTH-1:0]    coefficient;
-    logic signed [PRODUCT_WIDTH-1:0] product;
+    logic signed [SAMPLE_WIDTH-1:0]   x;
+    logic signed [COEF_WIDTH-1:0]     coefficient;
+    logic signed [COEF_WIDTH+6:0]     product_low;
+    logic signed [PRODUCT_WIDTH-7:0]  product_high;
 
     assign x = x_stage[2][lane*SAMPLE_WIDTH +: SAMPLE_WIDTH];
 
@@ -491,13 +492,18 @@ module apec_tap_slice
       assign coefficient = read_data[(lane+1)*TAP_WIDTH-1 -: COEF_WIDTH];
     end
 
+    // Multiply by the two halves of x
+    // A full 12x18 product did not fit one cycle at the slow corner, so the halves are joined in
+    // the accumulating add.
     always_ff @(posedge clk) begin
-      product <= x * coefficient;
+      product_low <= $signed({1'b0, x[5:0]}) * coefficient;
+      product_high <= $signed(x[SAMPLE_WIDTH-1:6]) * coefficient;
     end
 
     always_ff @(posedge clk) begin
       if (filter_product_valid) begin
-        lane_sum[lane] <= filter_product_first ? LANE_SUM_WIDTH'(product) : lane_sum[lane] + LANE_SUM_WIDTH'(product);
+        lane_sum[lane] <= (filter_product_first ? LANE_SUM_WIDTH'(0) : lane_sum[lane])
+          + (LANE_SUM_WIDTH'(product_high) <<< 6) + LANE_SUM_WIDTH'(product_low);
       end
     end
   end

@@ -31,6 +31,43 @@ foreach name $srams band {0 1 2} {
   puts "floorplan: $name in band $band at ($core_left, $y)"
 }
 
+# Fence each tap slice into its own band
+# Nets between cells on both sides of a tap SRAM must go round its end, because the SRAM blocks
+# Metal1 to Metal4 and Metal5 runs east-west. Placed freely, a slice's multiplier was split across
+# its SRAM and global routing found 0.2 pF wires behind single gates. The fence spans the band
+# below the slice's SRAM and reaches east far enough for the slice's cells at the placement
+# density, with scan and repair growth, and leaves the rest of the strip to the shared logic.
+set slice_growth 1.2
+set core_right [ord::dbu_to_microns [$core xMax]]
+set slice_area [dict create 0 0.0 1 0.0 2 0.0]
+set slice_insts [dict create 0 {} 1 {} 2 {}]
+foreach inst [$block_db getInsts] {
+  if {[regexp {^g_slice\\\[(\d)\\\]\.u_slice/} [$inst getName] match band]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    dict set slice_area $band [expr {[dict get $slice_area $band] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    dict lappend slice_insts $band $inst
+  }
+}
+foreach name $srams band {0 1 2} {
+  set sram_y [ord::dbu_to_microns [lindex [[$block_db findInst $name] getLocation] 1]]
+  set fence_bottom [expr {$core_bottom + $band * $band_height}]
+  set fence_top [expr {$sram_y - $sram_halo}]
+  set fence_width [expr {[dict get $slice_area $band] * $slice_growth / ($place_density * ($fence_top - $fence_bottom))}]
+  set fence_right [expr {min($core_left + $fence_width, $core_right - 300.0)}]
+  set region [odb::dbRegion_create $block_db slice$band]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $fence_bottom] \
+    [ord::microns_to_dbu $fence_right] [ord::microns_to_dbu $fence_top]
+  set group [odb::dbGroup_create $region slice$band]
+  foreach inst [dict get $slice_insts $band] {
+    $group addInst $inst
+  }
+  puts "floorplan: slice $band fenced to x [format %.1f $core_left]-[format %.1f $fence_right], y [format %.1f $fence_bottom]-[format %.1f $fence_top], [llength [dict get $slice_insts $band]] cells"
+}
+
 # Keep rows clear of the SRAMs
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
