@@ -1,9 +1,13 @@
 # Back-end rules
 
 CLOCK_SETUP := blocks/$(BLOCK)/clock.tcl
-PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(wildcard $(BUILD)/$(partition)/$(partition)_*.lib))
+PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach corner,slow typ fast,$(BUILD)/$(partition)/$(partition)_$(corner).lib))
+PARTITION_GDS := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/6_final.gds)
+KLAYOUT_TECH := $(KIT)/libs.tech/klayout/tech
+STREAM_INPUTS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach sram,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/gds/$(sram).gds)
 
-.PHONY: cts global_route route
+.PHONY: cts global_route route finish gds views
 
 # Clock tree, then setup and hold repair
 cts: $(OUT_DIR)/4_cts.odb
@@ -36,3 +40,53 @@ $(STAMPS)/detail_route: flow/detail_route.tcl $(OPEN) $(OUT_DIR)/5_1_grt.odb FOR
 
 $(OUT_DIR)/5_route.odb: $(STAMPS)/detail_route
 	$(call openroad,detail_route)
+
+# Fill, final checks and GDS
+finish: $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.gds
+
+$(STAMPS)/finish: flow/finish.tcl $(OPEN) $(SDC_FILE) $(OUT_DIR)/5_route.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp)
+
+$(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.def &: $(STAMPS)/finish
+	$(call openroad,finish)
+
+gds: $(OUT_DIR)/6_final.gds
+
+$(OUT_DIR)/6_final.gds: flow/stream.py $(OUT_DIR)/6_final.def $(PARTITION_GDS) $(STREAM_INPUTS)
+	@echo "flow: $(BLOCK) GDS, log in $(LOGS)/stream.log"
+	/usr/bin/time -f "flow: $(BLOCK) stream took %e s, %M kB" -a -o $(OUT_DIR)/reports/runtime.txt \
+	  klayout -b -r flow/stream.py -rd tech_dir=$(KLAYOUT_TECH) -rd design=$(BLOCK) \
+	  -rd def_file=$(OUT_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd lef_files="$(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(PARTITION_LEFS)" \
+	  -rd merge_files="$(STREAM_INPUTS) $(PARTITION_GDS)" 2>&1 | tee $(LOGS)/stream.log
+	@tail -1 $(OUT_DIR)/reports/runtime.txt
+
+# Build the partitions to their final views
+$(PARTITION_GDS) $(PARTITION_VIEWS) &: FORCE
+	$(foreach partition,$(PARTITIONS),$(MAKE) BLOCK=$(partition) SDC_FILE=constraints/$(partition)/func.sdc \
+	  DESIGN_JSON=designs/$(partition).json gds views;)
+
+# Hand-off views: abstract, timing models, netlist and constraints
+# The netlist session also writes the abstract from the final database, over the placed one.
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/$(BLOCK)_$(corner).lib)
+views: $(VIEW_LIBS) $(OUT_DIR)/6_final.v
+
+$(STAMPS)/views: flow/views.tcl $(OPEN) $(SDC_FILE) $(OUT_DIR)/6_final.odb FORCE
+	$(call stamp)
+
+$(OUT_DIR)/6_final.v: $(STAMPS)/views
+	$(call openroad_view,netlist)
+
+$(OUT_DIR)/$(BLOCK)_%.lib: $(OUT_DIR)/6_final.v
+	$(call openroad_view,$*)
+
+# Write one view in a session of its own
+define openroad_view
+	@mkdir -p $(LOGS) $(OUT_DIR)/reports
+	@echo "flow: $(BLOCK) view $(1), log in $(LOGS)/views_$(1).log"
+	VIEW=$(1) /usr/bin/time -f "flow: $(BLOCK) view $(1) took %e s, %M kB" -a -o $(OUT_DIR)/reports/runtime.txt \
+	  openroad -no_init -threads $(THREADS) -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+	@tail -1 $(OUT_DIR)/reports/runtime.txt
+endef

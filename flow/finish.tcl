@@ -1,0 +1,95 @@
+# Fill and final checks
+
+source flow/open.tcl
+stage_start finish
+
+# Read the partitions' timing views
+foreach partition $partition_masters {
+  foreach corner $corners {
+    set view [file dirname $out]/$partition/${partition}_$corner.lib
+    if {[file readable $view]} {
+      read_liberty -corner $corner $view
+    } else {
+      puts "flow: no $view yet, so paths into $partition are not timed"
+    }
+  }
+}
+
+open_database $out/5_route.odb
+
+# Fill the rows
+# Plain fill only, because the kit's decap cells break M1.b beside routed wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Check supplies and antennas
+foreach net $power_nets {
+  check_power_grid -net $net
+}
+check_antennas -report_file $out/reports/final_antennas.txt
+
+# Write the final database
+# This comes ahead of extraction, which drops the router's patches from the wires.
+write_stage $out/6_final.odb
+write_def $out/6_final.def.tmp
+file rename -force $out/6_final.def.tmp $out/6_final.def
+puts "flow: wrote $out/6_final.def"
+
+# Time the extracted layout
+set ::clock_tree_built 1
+read_constraints 0
+set_propagated_clock [all_clocks]
+
+# Extract the parasitics
+# The platform's rules are nominal. The slow and fast files scale capacitance by 1.12 and 0.88,
+# the spread of the kit's other rule sets. The timer sees extracted values only once they are read
+# back from the files.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $out/6_final_typ.spef
+set channel [open $out/6_final_typ.spef r]
+set spef [read $channel]
+close $channel
+if {![regexp {\*C_UNIT 1 PF} $spef]} {
+  error "flow: $out/6_final_typ.spef does not give capacitance in PF"
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set channel [open $out/6_final_$corner.spef w]
+  puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+  close $channel
+  read_spef -corner $corner $out/6_final_$corner.spef
+}
+unset spef
+report_timing_summary $out/reports/final_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $out/reports/final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  > $out/reports/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical.txt
+report_clock_skew > $out/reports/final_skew.txt
+
+# Report size
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] ni $fill_cells} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set channel [open $out/reports/final_size.txt w]
+puts $channel "cells $cells"
+puts $channel "cell_area_um2 [format %.1f $cell_area]"
+puts $channel "macro_area_um2 [format %.1f $macro_area]"
+puts $channel "utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]"
+close $channel
+puts [exec cat $out/reports/final_size.txt]
+stage_end
