@@ -70,10 +70,14 @@ done
 
 # Compare
 tclsh scripts/correlation/compare.tcl "$out" $period $endpoints $block "$routed" "$estimated" "${spef:-OpenRCX}" \
-  | tee "$out/summary.txt"
-[ "${PIPESTATUS[0]}" -eq 0 ] || exit 1
+  | sed "s/ *$//" | tee "$out/summary.txt"
+status=${PIPESTATUS[0]}
+grep -q '^The largest difference' "$out/summary.txt" || fail "the comparison stopped early"
+
+# Record the result, met or not
 if [ $record = 1 ]; then
   { echo "Written by scripts/correlation/run.sh --record $block"; echo; cat "$out/summary.txt"; } > "runs/correlation_$block.txt"
   echo "correlation: wrote runs/correlation_$block.txt"
 fi
+[ $status -eq 0 ] || exit 1
 passed=1
