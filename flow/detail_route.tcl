@@ -12,6 +12,18 @@ if {![grt::have_routes]} {
 detailed_route -output_drc $out/reports/detail_route_drc.rpt -droute_end_iter 64 \
   -drc_report_iter_step 5 -verbose 1
 
+# Repair antennas left by the route
+# Each round places diodes on the nets that still break the ratio and reroutes only those nets.
+set rounds 0
+while {[check_antennas -report_file $out/reports/detail_route_antennas.txt] > 0 && $rounds < 3} {
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $out/reports/detail_route_drc.rpt -droute_end_iter 64 \
+    -drc_report_iter_step 5 -verbose 1
+  incr rounds
+}
+
 # Count the violations left
 set channel [open $out/reports/detail_route_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
