@@ -19,12 +19,10 @@ foreach view [split [string trim $env(PARTITION_VIEWS)]] {
 }
 puts "correlation: reading $database"
 read_db $database
-set ::clock_tree_built 1
-read_sdc $env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $env(TECH_DIR)/rc.tcl
 
 # Add the parasitics
+# They come ahead of the SDC, whose port budgets follow the clock arrival at the registers.
 if {$side eq "estimate"} {
   if {[grt::have_routes]} {
     puts "correlation: layer RC on the global routes"
@@ -45,6 +43,11 @@ if {$side eq "estimate"} {
   write_spef $out/extracted.spef
   read_spef -corner slow $out/extracted.spef
 }
+
+# Read the constraints
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Sum the wire capacitance
 set scene [sta::cmd_scene]

@@ -21,17 +21,9 @@ foreach view [split [string trim $env(PARTITION_VIEWS)]] {
 puts "stage_floors: reading $database"
 read_db $database
 
-# Read the constraints
-if {$env(STAGE) ne "place"} {
-  set ::clock_tree_built 1
-}
-read_sdc $env(SDC_FILE)
-if {$env(STAGE) ne "place"} {
-  set_propagated_clock [all_clocks]
-}
-source $env(TECH_DIR)/rc.tcl
-
 # Add the parasitics
+# They come ahead of the SDC, whose port budgets follow the clock arrival at the registers.
+source $env(TECH_DIR)/rc.tcl
 puts "stage_floors: parasitics by $parasitics"
 if {$parasitics eq "extract"} {
   define_process_corner -ext_model_index 0 nominal
@@ -44,6 +36,15 @@ if {$parasitics eq "extract"} {
   }
 } else {
   estimate_parasitics -$parasitics
+}
+
+# Read the constraints
+if {$env(STAGE) ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $env(SDC_FILE)
+if {$env(STAGE) ne "place"} {
+  set_propagated_clock [all_clocks]
 }
 
 # Write the summary
