@@ -142,12 +142,27 @@ set channel [open $out/units.txt w]
 puts $channel $micron
 close $channel
 
+# Give each partition its own run's power
+# The partition's timing view carries no power, so without this the top's grid would carry only the
+# spine's current.
+set partition_power [dict create {*}$env(PARTITION_POWER)]
+set power_file [open $out/power.txt w]
+
 # Solve each supply at both corners
 foreach corner {slow fast} {
   puts "em: power at $corner"
   report_power -scene $corner
+  set total [lindex [sta::design_power [sta::find_scene $corner]] 3]
+  puts $power_file "$corner $total"
+  if {[dict size $partition_power]} {
+    foreach inst [get_cells -filter "ref_name == apec_channel" *] {
+      set_pdnsim_inst_power -inst [get_full_name $inst] -power [dict get $partition_power $corner] -corner $corner
+      puts "em: [get_full_name $inst] draws [dict get $partition_power $corner] W at $corner"
+    }
+  }
   foreach net_name $power_nets {
     puts "em: solving $net_name at $corner"
     analyze_power_grid -net $net_name -corner $corner -enable_em -em_outfile $out/${net_name}_$corner.em
   }
 }
+close $power_file

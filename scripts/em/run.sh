@@ -29,19 +29,25 @@ out=build/em/$block
 rm -rf "$out"
 mkdir -p "$out"
 
-# Find the partition views
+# Find the partition views and power
 views=""
+partition_power=""
 if [ "$block" = apec ]; then
   for corner in slow fast; do
     view=$build/apec_channel/apec_channel_$corner.lib
     [ -f "$view" ] || fail "no partition view $view"
     views+=" $view"
   done
+  power_file=build/em/apec_channel/power.txt
+  [ -f "$power_file" ] || fail "no $power_file: check the partition first"
+  partition_power=$(cat "$power_file")
+  [ $(wc -w <<<"$partition_power") -eq 4 ] || fail "unread partition power in $power_file"
 fi
 
 # Solve the grid
 echo "em: solving the grid of $database, log in $out/em.log"
 DATABASE=$database OUT=$out TECH_DIR=$tech_dir SDC_FILE=constraints/$block/func.sdc PARTITION_VIEWS="$views" \
+  PARTITION_POWER="$partition_power" \
   VCD=$vcd VCD_SCOPE=$scope timeout 3600 openroad -no_init -threads 4 -exit scripts/em/em.tcl > "$out/em.log" 2>&1
 status=$?
 grep -E '^em: |PSM-' "$out/em.log"
