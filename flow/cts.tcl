@@ -28,6 +28,44 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance \
   -macro_clustering_size $cts_macro_cluster_size \
   -repair_clock_nets
+
+# Split clock nets over the fanout limit
+# The builder can leave the root of a gated subtree with 16 loads, twice the kit's limit. Each such
+# net is split into groups of 8 loads, taken in order of position, behind a buffer of their own.
+set split_nets 0
+set split_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni [concat $cts_buffers $cts_root_buffer]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $cts_cluster_size} {
+    set pins {}
+    foreach load [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]] {
+      lappend pins [get_pins [lindex $load 2]]
+    }
+    # Name the buffer and its net, because insert_buffer crashes while making up a name here.
+    insert_buffer -buffer_cell [lindex $cts_buffers end] -net [get_nets [$net getName]] -load_pins $pins \
+      -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "flow: split $split_nets clock nets over the fanout limit"
 global_connect
 
 # Legalize the tree buffers
