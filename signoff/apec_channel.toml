@@ -1,10 +1,13 @@
 include = "signoff/apec_channel.limits.toml"
 design = "designs/apec_channel.json"
 
+[vars]
+build = "build"                    # the build tree; signoff run -D build=OTHER judges another
+
 [files]
-synth = "build/apec_channel/1_synth.v"
-odb = "build/apec_channel/3_place.odb"
-gds = "build/apec_channel/6_final.gds"
+synth = "$build/apec_channel/1_synth.v"
+odb = "$build/apec_channel/6_final.odb"
+gds = "$build/apec_channel/6_final.gds"
 
 [[mode]]
 name = "func"
