@@ -83,15 +83,25 @@ A dash is a figure that the stage does not give.
      - \-
      - 750,222 (channel), 428,053 (apec)
    * - B1
-     - d997b5b placement, clock tree of the back-end stages under development
+     - 4ddd00f (placement of P2, back-end stages under development)
+     - apec_channel
+     - routed and extracted
+     - -0.347 after the tree, -4.825 at global route, -5.180 extracted
+     - -8.11, -727.9, not recorded
+     - -0.029 after the tree, -0.141 at global route, -0.212 extracted
+     - 0
+     - not recorded
+     - 816,669 after the tree
+   * - P6
+     - f42c6a3
      - apec_channel
      - global route
-     - -0.347 after the tree, -2.916 at the first global route
-     - -8.11, -778.9
-     - -0.029 after hold repair
+     - -0.418 placed, -0.607 after the tree, -1.113 at global route
+     - -18.5, -27.4, -362.5
+     - -0.295 placed, -0.080 after the tree, -0.141 at global route
      - 0
      - \-
-     - 816,669
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -99,5 +109,7 @@ Records of the runs that decided something:
 - ``placement_timing.rst``: runs P1 to P5 and T1 to T4, from ripple-carry
   adders and long single-cycle paths to placed slack better than -0.357 ns at
   both levels.
+- ``slice_fences.rst``: runs B1 and P6, the tap slices fenced into their
+  bands because nets across a tap SRAM detoured round its end.
 - ``step_vector_stability.rst``: the step-vector rounding that keeps the loop
   stable up to mu = 1.
