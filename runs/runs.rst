@@ -92,6 +92,16 @@ A dash is a figure that the stage does not give.
      - 0
      - not recorded
      - 816,669 after the tree
+   * - T5
+     - a95d8b7
+     - apec
+     - global route
+     - -0.229 after the tree, -0.974 at the first global route
+     - -0.95, -96.0
+     - -0.023 after the tree, -0.725 at the first global route
+     - 0
+     - \-
+     - not recorded
    * - P6
      - f42c6a3
      - apec_channel
@@ -111,5 +121,7 @@ Records of the runs that decided something:
   both levels.
 - ``slice_fences.rst``: runs B1 and P6, the tap slices fenced into their
   bands because nets across a tap SRAM detoured round its end.
+- ``top_global_route.rst``: run T5, the spine channels hold their nets
+  (review finding R9).
 - ``step_vector_stability.rst``: the step-vector rounding that keeps the loop
   stable up to mu = 1.
