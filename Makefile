@@ -122,3 +122,41 @@ ci-early-apec: ci-synth-apec
 ci-unit-solver ci-unit-channel ci-unit-spine: ci-unit-%: ci-lock
 	$(call ci_run,bash tests/unit/$*/run.sh,PASS|FAIL)
 	$(ci_pass)
+
+# Sign-off
+# Rebuild both levels to GDS and their views, then run the sign-off command at each level and the
+# project's own checks. Every step runs, and the summary names each one that failed.
+SIGNOFF_LOGS := $(BUILD)/signoff_run
+SIGNOFF_STEPS := \
+  "signoff-apec_channel|signoff run signoff/apec_channel.toml -j 8" \
+  "signoff-apec|signoff run signoff/apec.toml -j 8" \
+  "scan-apec_channel|$(MAKE) --no-print-directory BLOCK=apec_channel CHECKED_DB=$(BUILD)/apec_channel/6_final.odb check-scan" \
+  "scan-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-scan" \
+  "reset-apec_channel|$(MAKE) --no-print-directory BLOCK=apec_channel CHECKED_DB=$(BUILD)/apec_channel/6_final.odb check-reset" \
+  "reset-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-reset" \
+  "hold_share|scripts/hold_share/run.sh $(BUILD)/apec_channel/6_final.odb $(BUILD)/apec/6_final.odb" \
+  "stage_floors-apec_channel|BUILD=$(BUILD) scripts/stage_floors/run.sh apec_channel" \
+  "stage_floors-apec|BUILD=$(BUILD) scripts/stage_floors/run.sh apec" \
+  "correlation-apec_channel|BUILD=$(BUILD) scripts/correlation/run.sh --record apec_channel" \
+  "correlation-apec|BUILD=$(BUILD) scripts/correlation/run.sh --record apec" \
+  "em-apec_channel|scripts/em/run.sh $(BUILD)/apec_channel/6_final.odb" \
+  "em-apec|scripts/em/run.sh $(BUILD)/apec/6_final.odb" \
+  "tm2_spacing|scripts/tm2_spacing/run.sh $(BUILD)/apec/6_final.gds" \
+  "flat_timing|scripts/flat_timing/run.sh"
+
+.PHONY: signoff
+signoff:
+	$(call block_make,apec) gds views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    name=$${step%%|*}; command=$${step#*|}; \
+	    echo "signoff: $$name"; \
+	    if bash -c "$$command" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+	      echo "signoff: $$name passed, $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
+	    else \
+	      echo "signoff: $$name failed, $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	  echo "signoff: $$failed steps failed, logs in $(SIGNOFF_LOGS)"; \
+	  [ $$failed -eq 0 ]

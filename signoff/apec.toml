@@ -1,10 +1,13 @@
 include = "signoff/apec.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"                    # the build tree; signoff run -D build=OTHER judges another
+
 [files]
-synth = "build/apec/1_synth.v"
-odb = "build/apec/3_place.odb"
-gds = "build/apec/6_final.gds"
+synth = "$build/apec/1_synth.v"
+odb = "$build/apec/6_final.odb"
+gds = "$build/apec/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +27,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # hardened partition
 [[macro]]
 name = "apec_channel"
-lef = "build/apec_channel/apec_channel.lef"
-gds = "build/apec_channel/6_final.gds"
-lib = { slow = "build/apec_channel/apec_channel_slow.lib", typical = "build/apec_channel/apec_channel_typ.lib", fast = "build/apec_channel/apec_channel_fast.lib" }
+lef = "$build/apec_channel/apec_channel.lef"
+gds = "$build/apec_channel/6_final.gds"
+lib = { slow = "$build/apec_channel/apec_channel_slow.lib", typical = "$build/apec_channel/apec_channel_typ.lib", fast = "$build/apec_channel/apec_channel_fast.lib" }
 
 # scan
 [[inserted]]
