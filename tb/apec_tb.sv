@@ -408,6 +408,8 @@ module apec_tb;
   longint rx_generated = 0;
   int adc_edges_since_release = 0;
   bit reset_acted = 1'b0;
+  int first_reset_core_edges = 0;
+  int first_reset_adc_edges = 0;
 
   // receive log, one flat list with a start index per epoch
   logic [47:0] rx_log_value[$];
@@ -508,7 +510,6 @@ module apec_tb;
     last_reset_ps = time_ps();
     if (core) core_rst_n = 1'b0;
     if (adc) adc_rst_n = 1'b0;
-    reset_acted = 1'b1;
     epoch++;
     epoch_base.push_back(rx_log_value.size());
     flush_pending = 0;
@@ -554,6 +555,13 @@ module apec_tb;
     bit valid;
     core_cycle++;
     now = time_ps();
+
+    // Judge the ports only once the first reset has passed both reset synchronisers, since a
+    // netlist that starts from random flops holds random outputs until then.
+    if (!reset_acted && !core_rst_n) begin
+      first_reset_core_edges++;
+      reset_acted = first_reset_core_edges >= 3 && first_reset_adc_edges >= 3;
+    end
 
     // no transfer while the core is in reset or initialising
     if (reset_acted) begin
@@ -919,6 +927,10 @@ module apec_tb;
     bit expect_ready;
     bit just_ready;
     now = time_ps();
+
+    if (!reset_acted && !adc_rst_n && !core_rst_n) begin
+      first_reset_adc_edges++;
+    end
 
     // ready two edges after the later release, low in either reset
     just_ready = 1'b0;
