@@ -24,7 +24,7 @@ module apec_combine
   // The lane sums are complete six cycles after the final slot reaches the
   // boundary register: slice register, SRAM command, SRAM output, read
   // capture, product and accumulate.
-  localparam int SUM_DELAY = 7;
+  localparam int SUM_DELAY = 6;
 
   // Hold the desired sample of the pass
   logic signed [SAMPLE_WIDTH-1:0] desired;

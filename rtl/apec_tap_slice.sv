@@ -463,34 +463,26 @@ module apec_tap_slice
   assign hold_load = update_stage[2];
 
   // Filter MACs
-  // The product takes two stages: three partial products by 4-bit digits of x, then their sum.
-  logic filter_partial_valid;
-  logic filter_partial_first;
   logic filter_product_valid;
   logic filter_product_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filter_partial_valid <= 1'b0;
       filter_product_valid <= 1'b0;
     end else begin
-      filter_partial_valid <= read_stage[2];
-      filter_product_valid <= filter_partial_valid;
+      filter_product_valid <= read_stage[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    filter_partial_first <= first_stage[2];
-    filter_product_first <= filter_partial_first;
+    filter_product_first <= first_stage[2];
   end
 
   for (genvar lane = 0; lane < FILTER_LANES; lane++) begin : g_filter
-    logic signed [SAMPLE_WIDTH-1:0]  x;
-    logic signed [COEF_WIDTH-1:0]    coefficient;
-    logic signed [COEF_WIDTH+4:0]    partial_low;
-    logic signed [COEF_WIDTH+4:0]    partial_middle;
-    logic signed [COEF_WIDTH+3:0]    partial_high;
-    logic signed [PRODUCT_WIDTH-1:0] product;
+    logic signed [SAMPLE_WIDTH-1:0]   x;
+    logic signed [COEF_WIDTH-1:0]     coefficient;
+    logic signed [COEF_WIDTH+6:0]     product_low;
+    logic signed [PRODUCT_WIDTH-7:0]  product_high;
 
     assign x = x_stage[2][lane*SAMPLE_WIDTH +: SAMPLE_WIDTH];
 
@@ -500,22 +492,18 @@ module apec_tap_slice
       assign coefficient = read_data[(lane+1)*TAP_WIDTH-1 -: COEF_WIDTH];
     end
 
-    // Multiply by the three 4-bit digits of x
-    // A 12x18 product did not fit one cycle at the slow corner once the slices were fenced.
+    // Multiply by the two halves of x
+    // A full 12x18 product did not fit one cycle at the slow corner, so the halves are joined in
+    // the accumulating add.
     always_ff @(posedge clk) begin
-      partial_low <= $signed({1'b0, x[3:0]}) * coefficient;
-      partial_middle <= $signed({1'b0, x[7:4]}) * coefficient;
-      partial_high <= $signed(x[SAMPLE_WIDTH-1:8]) * coefficient;
-    end
-
-    // Join the partial products
-    always_ff @(posedge clk) begin
-      product <= PRODUCT_WIDTH'((PRODUCT_WIDTH'(partial_high) <<< 8) + (PRODUCT_WIDTH'(partial_middle) <<< 4) + PRODUCT_WIDTH'(partial_low));
+      product_low <= $signed({1'b0, x[5:0]}) * coefficient;
+      product_high <= $signed(x[SAMPLE_WIDTH-1:6]) * coefficient;
     end
 
     always_ff @(posedge clk) begin
       if (filter_product_valid) begin
-        lane_sum[lane] <= filter_product_first ? LANE_SUM_WIDTH'(product) : lane_sum[lane] + LANE_SUM_WIDTH'(product);
+        lane_sum[lane] <= (filter_product_first ? LANE_SUM_WIDTH'(0) : lane_sum[lane])
+          + (LANE_SUM_WIDTH'(product_high) <<< 6) + LANE_SUM_WIDTH'(product_low);
       end
     end
   end
