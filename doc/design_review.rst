@@ -15,8 +15,9 @@ echo canceller plan. The model's vector generation, self-check, stability
 analysis and convergence script have been run. The mutant check catches 29 of
 30 mutants and 18 of 20 in control logic in ``apec``, and 28 of 30 and 18 of
 20 in ``apec_channel``. The testbench covers 99.25% of the lines and 98.41%
-of the branches of ``apec``. The top-level global route of R9 and the
-netlist run of R1 have not been run yet.
+of the branches of ``apec``. The top-level global route of R9 has been run
+(run T5 in the runs table). The netlist run of R1 has not been run on the
+current netlist.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +128,8 @@ netlist run of R1 have not been run yet.
        gives a spine of 640.32 um with channels of 111.84 um.
      - The CI floorplan check holds the spine channels at 111.84 um and the
        plain channel at 22.68 um. The global route of the top with the
-       partition abstracts, with overflow read in the channels, is not yet
-       run.
+       partition abstracts (run T5) had no overflow on any layer, and at most
+       139 of the 233 tracks of a layer cross the middle of a channel.
    * - R10
      - A lane count set only in the partition left the spine issuing 64
        filter slots with one lane, so each slice used half of its taps and the

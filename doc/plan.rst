@@ -725,6 +725,15 @@ input registers, the combine logic, the error history and the signal pins,
 which are all on the east edge (the one facing the spine in R0). Outside the
 SRAMs the cells fill about 51% of the core.
 
+Each tap slice is fenced for global placement into the rows below its own
+SRAM, from the west edge as far east as its cell area needs at the placement
+density with 20% growth (about 1,070 um). A net between cells on both sides of
+a SRAM must go round its end, up to twice its 784 um length, and the placement
+estimate does not see that detour. Placed without fences, 162 nets crossed a
+SRAM so and global routing read -4.8 ns where placement had read -0.3 ns (run
+B1). The fences are dropped before legalization, because repair and clock
+buffers join no group.
+
 Top
 ---
 
@@ -841,15 +850,15 @@ Sizes
    * - plain channel between partitions
      - at most 30 um
      - 22.68 um
-   * - north-south nets per channel
-     - 220
-     - not yet run
+   * - route guides across a spine channel (Metal2, Metal4)
+     - 220 nets
+     - 64 and 133 west, 87 and 139 east (run T5)
    * - global route overflow in the spine channels
      - none
-     - not yet run
+     - none (run T5)
    * - hold-buffer share of cell area after hold repair
      - 2% (limit 8%)
-     - not yet run (2.04% on the clock tree of an earlier placement)
+     - 1.65% after the partition's clock tree (run P7)
 
 Partition port budgets
 ======================
@@ -1061,7 +1070,7 @@ Results
    * - static IR drop, each level
      - 1.5%
      - sign-off
-     - not yet run
+     - 0.15% on the first routed partition (run B1); the top is not routed
 
 Seven mutants survive, and none of them can be reached from the ports.
 

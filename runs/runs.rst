@@ -112,6 +112,16 @@ A dash is a figure that the stage does not give.
      - 0
      - \-
      - not recorded
+   * - P7
+     - 5af0753
+     - apec_channel
+     - global route, then the sign-off run of this commit
+     - -0.418 placed, -0.720 after the tree, -1.305 at the first global route
+     - -18.5, -64.4, -571.5
+     - -0.295 placed, -0.085 after the tree, -0.313 at the first global route
+     - 0
+     - see the sign-off record
+     - 797,895 placed, 867,895 after the tree
 
 Records of the runs that decided something:
 
