@@ -707,6 +707,7 @@ module apec_tb;
   // residual monitor and checks
 
   task automatic monitor_residual(longint now);
+    if (!reset_acted) return;
     if (res_tvalid) begin
       if (!res_seen) begin
         res_seen = 1'b1;
