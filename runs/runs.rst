@@ -115,13 +115,13 @@ A dash is a figure that the stage does not give.
    * - P7
      - 5af0753
      - apec_channel
-     - global route, then the sign-off run of this commit
-     - -0.418 placed, -0.720 after the tree, -1.305 at the first global route
-     - -18.5, -64.4, -571.5
-     - -0.295 placed, -0.085 after the tree, -0.313 at the first global route
+     - routed, GDS and views, sign-off run
+     - -0.418 placed, -0.720 after the tree, -1.296 at global route, -1.274 routed
+     - -18.5, -64.4, -613.9, -293.2
+     - -0.295 placed, -0.085 after the tree, -0.042 at global route, +0.007 routed
      - 0
-     - see the sign-off record
-     - 797,895 placed, 867,895 after the tree
+     - 0 after detailed route, 0 antenna
+     - 797,895 placed, 878,841 routed
 
 Records of the runs that decided something:
 
@@ -131,6 +131,8 @@ Records of the runs that decided something:
   both levels.
 - ``slice_fences.rst``: runs B1 and P6, the tap slices fenced into their
   bands because nets across a tap SRAM detoured round its end.
+- ``partition_signoff.rst``: runs B1 and P7, the partition routed to GDS and
+  its whole sign-off runs.
 - ``top_global_route.rst``: run T5, the spine channels hold their nets
   (review finding R9).
 - ``step_vector_stability.rst``: the step-vector rounding that keeps the loop

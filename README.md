@@ -21,7 +21,7 @@ the east edge, which faces the spine. The picture is written by
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel routed: see `runs/partition_signoff.rst`; apec not routed | P7, 5af0753 |
+| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel routed: setup -1.094 ns, recovery -0.880 ns, hold met; apec not routed | P7 sign-off, 5af0753 |
 | placed setup slack before RTL freeze | better than -0.357 ns | -0.027 ns (apec_channel), +0.025 ns (apec) without slice fences; -0.418 ns (apec_channel) with them | P5, T4 (3e701e2); P7 (5af0753) |
 | sample period | 80 cycles | 80 (mean 80.008) | bench `workload`, 5af0753 |
 | update period | 640 cycles | 640 (mean 640.068) | bench `workload`, 5af0753 |
@@ -36,8 +36,8 @@ the east edge, which faces the spine. The picture is written by
 | mutants | 26 of 30, 14 of 20 | apec 29/30, 18/20; apec_channel 28/30, 18/20 | 9d05952 |
 | line and branch coverage | 90% | 99.25%, 98.41% (apec) | 9d05952 |
 | hold buffers | under 8% of cell area | 1.65% after the partition's clock tree | P7, 5af0753 |
-| static IR drop | 1.5% per level | 0.15% (apec_channel, first routed run) | B1 sign-off, 8ad1ac7 |
-| DRC, LVS | clean | clean (apec_channel, first routed run) | B1 sign-off, 8ad1ac7 |
+| static IR drop | 1.5% per level | apec_channel passes (0.15% on the first routed run); apec not run | P7 and B1 sign-off |
+| DRC, LVS | clean | apec_channel: LVS clean, no router violation; kit DRC clean on the first routed run | P7 and B1 sign-off |
 | correlation | 4% of the period, 10% of wire capacitance | 96 of 200 endpoints over, +34.5% capacitance (apec_channel, first routed run) | B1, 4786802 |
 
 ## Status
@@ -53,8 +53,9 @@ route, which confirms the spine channels.
 
 Open, each with its figure in `signoff/pending` and the runs table:
 
-- the partition's setup slack after routing, which the slice fences improved
-  from -4.8 ns to -1.3 ns at global route but did not close;
+- the partition's setup slack after routing (-1.094 ns at sign-off), which the
+  slice fences improved from -5.7 ns but did not close, and its recovery,
+  electrical and gate-level misses (`runs/partition_signoff.rst`);
 - the partition's utilization (58.9% placed against 56%) since the fences;
 - the top's detailed route, GDS and sign-off, and flat timing on routed views;
 - the project's current-density and correlation checks, which fail on the
