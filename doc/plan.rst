@@ -1066,7 +1066,13 @@ Results
      - better than -0.357 ns
      - placement runs P5 and T4 of commit 3e701e2
      - ``apec_channel`` -0.027 ns (TNS -0.034 ns), ``apec`` +0.025 ns
-       (TNS 0) on the abstracts
+       (TNS 0) on the abstracts; ``apec_channel`` -0.418 ns with the slice
+       fences (run P7)
+   * - setup slack after routing, slow corner
+     - 0 ns
+     - sign-off of run P7, commit 5af0753
+     - ``apec_channel`` -1.094 ns (305 endpoints), recovery -0.880 ns, hold
+       met; ``apec`` not routed
    * - static IR drop, each level
      - 1.5%
      - sign-off
