@@ -45,7 +45,7 @@ detailed routing and no antenna violation. The sign-off command then gave:
    * - record
      - fail: no row in ``runs/signoff.csv`` yet
    * - drc
-     - see below
+     - pass (the kit's deck, 1,184 s)
 
 The worst setup paths are the filter lanes' partial products from the SRAM
 read register and the update window's load, both logic depth inside the
@@ -53,6 +53,9 @@ fenced bands. The clock tree adds to them: flip-flops behind clock gates sit
 up to 1.8 ns later than ungated ones, and the builder balances the two kinds
 only coarsely. The recovery misses come from the reset tree against that same
 clock spread.
+
+The run ended in SIGNOFF FAIL with 26 checks passed and gatesim, slack,
+electrical and record failed. These four now stand in the pending list.
 
 What was tried and not kept: a third stage in the filter product (three 4-bit
 digits of x and a joining stage) stopped global placement from converging

@@ -37,7 +37,7 @@ the east edge, which faces the spine. The picture is written by
 | line and branch coverage | 90% | 99.25%, 98.41% (apec) | 9d05952 |
 | hold buffers | under 8% of cell area | 1.65% after the partition's clock tree | P7, 5af0753 |
 | static IR drop | 1.5% per level | apec_channel passes (0.15% on the first routed run); apec not run | P7 and B1 sign-off |
-| DRC, LVS | clean | apec_channel: LVS clean, no router violation; kit DRC clean on the first routed run | P7 and B1 sign-off |
+| DRC, LVS | clean | apec_channel: kit DRC and LVS clean; apec not run | P7 sign-off, 5af0753 |
 | correlation | 4% of the period, 10% of wire capacitance | 96 of 200 endpoints over, +34.5% capacitance (apec_channel, first routed run) | B1, 4786802 |
 
 ## Status
