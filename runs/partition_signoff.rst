@@ -55,7 +55,13 @@ only coarsely. The recovery misses come from the reset tree against that same
 clock spread.
 
 The run ended in SIGNOFF FAIL with 26 checks passed and gatesim, slack,
-electrical and record failed. These four now stand in the pending list.
+electrical and record failed.
+
+A second whole run on the same layout, after the testbench correction and with
+``--record`` (which wrote ``runs/signoff.csv``), passed gatesim on both netlists
+from every start, and DRC and LVS again. Its only misses were slack and
+electrical, which stand in the pending list, so that run reads SIGNOFF OPEN
+once the two rows it cleared (gatesim, record) are taken out of the list.
 
 What was tried and not kept: a third stage in the filter product (three 4-bit
 digits of x and a joining stage) stopped global placement from converging

@@ -132,7 +132,8 @@ Records of the runs that decided something:
 - ``slice_fences.rst``: runs B1 and P6, the tap slices fenced into their
   bands because nets across a tap SRAM detoured round its end.
 - ``partition_signoff.rst``: runs B1 and P7, the partition routed to GDS and
-  its whole sign-off runs.
+  its whole sign-off runs. ``signoff.csv`` holds the figures that the second
+  sign-off run of P7 wrote with ``signoff run --record``.
 - ``top_global_route.rst``: run T5, the spine channels hold their nets
   (review finding R9).
 - ``step_vector_stability.rst``: the step-vector rounding that keeps the loop

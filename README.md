@@ -54,8 +54,9 @@ route, which confirms the spine channels.
 Open, each with its figure in `signoff/pending` and the runs table:
 
 - the partition's setup slack after routing (-1.094 ns at sign-off), which the
-  slice fences improved from -5.7 ns but did not close, and its recovery,
-  electrical and gate-level misses (`runs/partition_signoff.rst`);
+  slice fences improved from -5.7 ns but did not close, and its recovery and
+  electrical misses (`runs/partition_signoff.rst`; every other check of its
+  whole sign-off passes, DRC and LVS included);
 - the partition's utilization (58.9% placed against 56%) since the fences;
 - the top's detailed route, GDS and sign-off, and flat timing on routed views;
 - the project's current-density and correlation checks, which fail on the
