@@ -65,6 +65,7 @@ for i in range(len(order) - 2):
         cut_between[(order[i], order[i + 2])] = order[i + 1]
 
 worst = {}
+by_corner = collections.defaultdict(dict)
 unmatched = collections.Counter()
 in_cells = collections.Counter()
 examples = {}
@@ -132,6 +133,7 @@ for net in args.nets:
                         continue
                     ratio = current_ma / (limits[name][1] * cuts)
                     detail = f"{current_ma:.3f} mA in {cuts} cuts"
+                by_corner[name][corner] = max(ratio, by_corner[name].get(corner, 0.0))
                 if name not in worst or ratio > worst[name][0]:
                     worst[name] = (ratio, detail, f"{net} {corner} ({x1:.2f}, {y1:.2f})")
         if segments == 0:
@@ -140,11 +142,12 @@ for net in args.nets:
         print(f"em: {net} at {corner}: {segments} segments")
 
 # Report
-print(f"em: {'layer':10} {'ratio':>7}  worst segment")
+print(f"em: {'layer':10} " + " ".join(f"{corner:>7}" for corner in args.corners) + "  worst segment")
 for name in order:
     if name in worst:
         ratio, detail, where = worst[name]
-        print(f"em: {name:10} {ratio:7.3f}  {detail}, {where}")
+        ratios = " ".join(f"{by_corner[name].get(corner, 0.0):7.3f}" for corner in args.corners)
+        print(f"em: {name:10} {ratios}  {detail}, {where}")
         failed |= ratio > 1.0
 for name, count in in_cells.items():
     print(f"em: {count} segments on {name} lie inside cells and are left out")

@@ -73,6 +73,35 @@ if {$env(VCD) ne ""} {
   puts "em: reading activity from $env(VCD) under $env(VCD_SCOPE)"
   read_vcd -scope $env(VCD_SCOPE) $env(VCD)
 }
+if {$env(ACTIVITY) ne ""} {
+  puts "em: reading activity from $env(ACTIVITY)"
+  namespace eval ::so {}
+  if {[catch {source $env(ACTIVITY)} message]} {
+    puts "em: cannot read $env(ACTIVITY): $message"
+    exit 1
+  }
+
+  # Count the pins by the source of their activity
+  # Clock pins keep the clock's own activity, which is the figure that the file gives them.
+  set origins [dict create user 0 clock 0]
+  foreach pin [get_pins -hierarchical *] {
+    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [[$pin instance] liberty_cell] eq "NULL"} {
+      continue
+    }
+    dict incr origins [lindex [get_property $pin activity] 2]
+  }
+  set annotated [dict get $origins user]
+  puts "em: $annotated pins annotated, [dict get $origins clock] on the clock network"
+  dict for {origin count} $origins {
+    if {$origin ni {user clock}} {
+      puts "em: $count pins have activity from $origin"
+    }
+  }
+  if {$annotated == 0} {
+    puts "em: no pin of the design is named in $env(ACTIVITY)"
+    exit 1
+  }
+}
 
 # Write the grid shapes
 # Vias are written with their cut count, since a via array's current is shared by its cuts. Macro
@@ -154,6 +183,7 @@ foreach corner {slow fast} {
   report_power -scene $corner
   set total [lindex [sta::design_power [sta::find_scene $corner]] 3]
   puts $power_file "$corner $total"
+  puts [format "em: total power at %s %.4f W" $corner $total]
   if {[dict size $partition_power]} {
     foreach inst [get_cells -filter "ref_name == apec_channel" *] {
       set_pdnsim_inst_power -inst [get_full_name $inst] -power [dict get $partition_power $corner] -corner $corner
