@@ -63,7 +63,7 @@ $(OUT_DIR)/6_final.gds: flow/stream.py $(OUT_DIR)/6_final.def $(PARTITION_GDS) $
 	@tail -1 $(OUT_DIR)/reports/runtime.txt
 
 # Build the partitions to their final views
-$(PARTITION_GDS) $(PARTITION_VIEWS) &: FORCE
+$(PARTITION_GDS) $(PARTITION_VIEWS) &: $(PARTITION_REBUILD)
 	$(foreach partition,$(PARTITIONS),$(MAKE) BLOCK=$(partition) SDC_FILE=constraints/$(partition)/func.sdc \
 	  DESIGN_JSON=designs/$(partition).json gds views;)
 

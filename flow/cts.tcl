@@ -17,6 +17,7 @@ foreach partition $partition_masters {
 
 open_database $out/3_place.odb
 read_constraints
+set_max_transition $max_transition [current_design]
 source blocks/$block/clock.tcl
 estimate_parasitics -placement
 
@@ -27,7 +28,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -macro_clustering_size $cts_macro_cluster_size \
-  -repair_clock_nets
+  -balance_levels -repair_clock_nets
 
 # Split clock nets over the fanout limit
 # The builder can leave the root of a gated subtree with 16 loads, twice the kit's limit. Each such
@@ -76,12 +77,13 @@ detailed_placement
 # Reading the SDC again after the tree moves every port budget onto the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
+set_max_transition $max_transition [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_timing_summary $out/reports/cts_tree_timing.txt
 
 # Repair setup
-repair_design -match_cell_footprint
+repair_design -cap_margin 20 -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 global_connect
 

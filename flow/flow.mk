@@ -35,6 +35,8 @@ TECH_FILES := $(addprefix $(TECH_DIR)/,setup.tcl rc.tcl tracks.tcl routing.tcl)
 BLOCK_SETUP := blocks/$(BLOCK)/setup.tcl
 OPEN := flow/open.tcl $(BLOCK_SETUP) $(TECH_FILES)
 PARTITIONS := $(if $(filter apec,$(BLOCK)),apec_channel)
+# Rebuild the partitions first, unless KEEP_PARTITIONS=1 asks for them as they stand in the build tree
+PARTITION_REBUILD := $(if $(filter 1,$(KEEP_PARTITIONS)),,FORCE)
 PARTITION_LEFS := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef)
 
 # Write a stamp of the inputs' hashes, touching it only when one of them changed
@@ -129,7 +131,7 @@ $(STAMPS)/abstract: flow/abstract.tcl $(OPEN) $(OUT_DIR)/3_place.odb FORCE
 $(OUT_DIR)/$(BLOCK).lef: $(STAMPS)/abstract
 	$(call openroad,abstract)
 
-$(PARTITION_LEFS): FORCE
+$(PARTITION_LEFS): $(PARTITION_REBUILD)
 	$(MAKE) BLOCK=$(notdir $(@D)) SDC_FILE=constraints/$(notdir $(@D))/func.sdc \
 	  DESIGN_JSON=designs/$(notdir $(@D)).json abstract
 

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 set held_ports [get_ports -quiet test_mode]
 unset_case_analysis $held_ports
 set_false_path -from $held_ports
-repair_design -match_cell_footprint
+repair_design -cap_margin 20 -match_cell_footprint
 set_case_analysis 0 $held_ports
 global_connect
 
@@ -26,12 +26,12 @@ estimate_parasitics -placement
 # Repair setup on legal positions
 # Repair runs after legalization, because legalizing after repair had cost up to 0.16 ns of the
 # repaired slack.
-repair_timing -setup -match_cell_footprint -repair_tns 0
+repair_timing -setup -setup_margin $place_setup_margin -match_cell_footprint -repair_tns 0
 global_connect
 
 # Repair slew again
 # Setup repair leaves some nets over the slew limit (the tap SRAMs' enables among them).
-repair_design -match_cell_footprint
+repair_design -cap_margin 20 -match_cell_footprint
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -39,7 +39,7 @@ estimate_parasitics -placement
 # Repair setup on the final positions
 # Fitting the repaired cells into rows cost the partition about 0.08 ns of slack, so setup is
 # repaired once more where the cells now stand.
-repair_timing -setup -match_cell_footprint -repair_tns 0
+repair_timing -setup -setup_margin $place_setup_margin -match_cell_footprint -repair_tns 0
 global_connect
 detailed_placement
 check_placement -verbose

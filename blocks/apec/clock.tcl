@@ -13,5 +13,12 @@ set cts_macro_cluster_size 8
 set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $history_sram"] -filter "direction == input"]
 
 # Repair margins
-set setup_margin 0.0
+# Setup is repaired 0.2 ns past zero after the tree, because it read 0.58 ns worse at global
+# route than after the tree in run P7.
+set setup_margin 0.2
 set hold_margin 0.05
+
+# Leave slew to placement and the tree here. On the global routes, repair_design put a buffer on a
+# net above a partition, more than 100 rows from a free row, and its own legalization stopped with
+# DPL-0036 (run T6).
+set route_slew_repair 0

@@ -4,7 +4,8 @@
 set synth_keep_modules {apec_solver* apec_gram* apec_reciprocal* apec_history*}
 set synth_blackboxes {apec_channel}
 set synth_period_ps 7142
-set block_lefs {build/apec_channel/apec_channel.lef}
+set build_dir [expr {[info exists ::env(OUT_DIR)] ? [file dirname $::env(OUT_DIR)] : "build"}]
+set block_lefs [list $build_dir/apec_channel/apec_channel.lef]
 set partition_master apec_channel
 
 # floorplan
@@ -51,5 +52,10 @@ set top_strap_offset 20.0
 set partition_masters {apec_channel}
 
 # placement
+# Repair from the clock tree on holds every net to 0.5 ns of slew, as in the partition.
+set max_transition 0.5
+
+# Setup repair at placement keeps 0.1 ns in hand for the clock tree.
+set place_setup_margin 0.1
 set place_density 0.62
 set flow_free_ports {scan_en}

@@ -15,5 +15,10 @@ set cts_macro_cluster_size 3
 set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $tap_sram"] -filter "direction == input"]
 
 # Repair margins
-set setup_margin 0.0
+# Setup is repaired 0.2 ns past zero after the tree, because it read 0.58 ns worse at global
+# route than after the tree in run P7.
+set setup_margin 0.2
 set hold_margin 0.05
+
+# Repair slew again on the global routes, where nets round the tap SRAMs first show their length.
+set route_slew_repair 1

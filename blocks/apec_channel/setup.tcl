@@ -10,10 +10,11 @@ set block_lefs {}
 # Synthesis gives 629,570 um2 of cells without its buffers. Scan adds 14.5 um2 to each of the
 # 5,388 flops (78,210 um2), the shared tie cells take 7,770 um2 and placement repair another
 # 35,670 um2, so 751,220 um2 of cells are placed. With the three tap SRAMs (151,470 um2) at 56%,
-# the core needs 1,611,930 um2, which is 3,128 sites by 284 rows (1,501.44 x 1,073.52 um) at
-# 1.40:1. The clock tree comes on top of this.
-set core_width [expr {3128 * 0.48}]
-set core_height [expr {284 * 3.78}]
+# the core needs 1,611,930 um2. The slice fences and the repair inside them then placed 58.9%
+# (run P7), so the core is 5% larger than that: 3,207 sites by 291 rows (1,539.36 x 1,099.98 um)
+# at 1.40:1. The clock tree comes on top of this.
+set core_width [expr {3207 * 0.48}]
+set core_height [expr {291 * 3.78}]
 set core_margin_x 10.08
 set core_margin_y 11.34
 set tap_sram RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -36,5 +37,14 @@ set strap_offset 13.6
 set partition_masters {}
 
 # placement
+# Repair from the clock tree on holds every net to 0.5 ns of slew, well inside the kit's default
+# limit of 2.5 ns. With the kit's limit, single gates drove long wires at over 1 ns of slew and cost
+# up to 1.2 ns on the worst paths of run P7, and the tap SRAMs' address pins missed their 0.595 ns
+# limit after extraction. Placement keeps the kit's limit: with the tight target there, the placed
+# partition read -1.08 to -1.22 ns, against -0.37 ns without.
+set max_transition 0.5
+
+# Setup repair at placement keeps 0.1 ns in hand for the clock tree.
+set place_setup_margin 0.1
 set place_density 0.62
 set flow_free_ports {scan_en}
