@@ -1078,7 +1078,7 @@ Results
      - sign-off
      - 0.15% on the first routed partition (run B1); the top is not routed
 
-Seven mutants survive, and none of them can be reached from the ports.
+Eight mutants survive, and none of them can be reached from the ports.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1100,3 +1100,9 @@ Seven mutants survive, and none of them can be reached from the ports.
      - The final q is the same.
    * - ``is_pair`` stuck at 1
      - It collects only in IDLE and WRITE slots, where no window completes.
+   * - ``slot_in[2]`` stuck at 0 in the REACH compare of ``apec_tap_slice``
+     - The compare then also matches WRITE (code 6), so the slice collects in
+       the eight WRITE slots of an update pass. No window ends in a WRITE
+       slot, and the next pass rewrites the two window entries that it
+       clears before any window completes. It shows only for a WRITE slot
+       inside a window, which the spine never sends.
