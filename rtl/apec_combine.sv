@@ -21,10 +21,10 @@ module apec_combine
   localparam int ESTIMATE_WIDTH = SUM_WIDTH - RESIDUAL_SHIFT;
   localparam int DIFFERENCE_WIDTH = ESTIMATE_WIDTH + 1;
 
-  // The lane sums are complete six cycles after the final slot reaches the
+  // The lane sums are complete seven cycles after the final slot reaches the
   // boundary register: slice register, SRAM command, SRAM output, read
-  // capture, product and accumulate.
-  localparam int SUM_DELAY = 6;
+  // capture, coefficient, product and accumulate.
+  localparam int SUM_DELAY = 7;
 
   // Hold the desired sample of the pass
   logic signed [SAMPLE_WIDTH-1:0] desired;

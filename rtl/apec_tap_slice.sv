@@ -31,31 +31,24 @@ module apec_tap_slice
   logic [5:0]            word;
   logic [PAIR_WIDTH-1:0] pair;
   logic                  is_head;
-  logic                  is_reach;
   logic                  is_filter;
   logic                  is_write;
   logic                  is_zero;
   logic                  is_read;
-  logic                  is_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       is_head <= 1'b0;
-      is_reach <= 1'b0;
       is_filter <= 1'b0;
       is_write <= 1'b0;
       is_zero <= 1'b0;
       is_read <= 1'b0;
-      is_pair <= 1'b0;
     end else begin
       is_head <= slot_in == SLOT_HEAD;
-      is_reach <= slot_in == SLOT_REACH;
       is_filter <= slot_in == SLOT_FILTER;
       is_write <= slot_in == SLOT_WRITE;
       is_zero <= slot_in == SLOT_ZERO;
       is_read <= (slot_in == SLOT_FILTER) || (slot_in == SLOT_LAST) || (slot_in == SLOT_LAST_END);
-      is_pair <= (slot_in == SLOT_FILTER) || (slot_in == SLOT_LAST) || (slot_in == SLOT_LAST_END)
-              || (slot_in == SLOT_HEAD) || (slot_in == SLOT_REACH);
     end
   end
 
@@ -64,26 +57,38 @@ module apec_tap_slice
     pair <= pair_in;
   end
 
-  // Odd tap of a word
+  // Odd tap of a word, now and in the next slot
   logic odd_now;
+  logic odd_next;
 
   if (FILTER_LANES == 1) begin : g_parity
     // With one lane every word is sent twice, odd tap first.
     logic tap_odd;
+    logic tap_odd_next;
+
+    always_comb begin
+      if (is_head) begin
+        tap_odd_next = 1'b1;
+      end else if (is_filter) begin
+        tap_odd_next = !tap_odd;
+      end else begin
+        tap_odd_next = tap_odd;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         tap_odd <= 1'b1;
-      end else if (is_head) begin
-        tap_odd <= 1'b1;
-      end else if (is_filter) begin
-        tap_odd <= !tap_odd;
+      end else begin
+        tap_odd <= tap_odd_next;
       end
     end
 
     assign odd_now = is_filter && tap_odd;
+    assign odd_next = (slot_in == SLOT_FILTER) && tap_odd_next;
   end else begin : g_no_parity
     assign odd_now = 1'b0;
+    assign odd_next = 1'b0;
   end
 
   // Window ages
@@ -105,8 +110,8 @@ module apec_tap_slice
   endfunction
 
   // Pass state from the HEAD word
-  // The base and end ages of the current and the next window are kept in registers, so that the
-  // window compare starts from flops.
+  // The base and end ages of the current and the next window are kept in registers. Their next
+  // values are also formed apart, because the window compare for the next slot needs them.
   logic       pass_active;
   logic [2:0] pass_k;
   logic [2:0] window_index;
@@ -114,9 +119,38 @@ module apec_tap_slice
   logic [7:0] pass_end;
   logic [7:0] next_base;
   logic [7:0] head_base;
+  logic       end_hit;
   logic       window_done;
+  logic       pass_active_next;
+  logic [2:0] pass_k_next;
+  logic [2:0] window_index_next;
+  logic [7:0] pass_base_next;
+  logic [7:0] pass_end_next;
+  logic [7:0] next_base_next;
 
   assign head_base = window_base_of(3'd7, word[2:0]);
+
+  always_comb begin
+    pass_active_next = pass_active;
+    pass_k_next = pass_k;
+    window_index_next = window_index;
+    pass_base_next = pass_base;
+    pass_end_next = pass_end;
+    next_base_next = next_base;
+    if (is_head) begin
+      pass_active_next = word[HEAD_ACTIVE_BIT];
+      pass_k_next = word[2:0];
+      window_index_next = 3'd7;
+      pass_base_next = head_base;
+      pass_end_next = window_end_of(head_base);
+      next_base_next = window_base_of(3'd6, word[2:0]);
+    end else if (end_hit) begin
+      window_index_next = window_index - 3'd1;
+      pass_base_next = next_base;
+      pass_end_next = window_end_of(next_base);
+      next_base_next = window_base_of(window_index - 3'd2, pass_k);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,41 +160,75 @@ module apec_tap_slice
       pass_base <= window_base_of(3'd0, 3'd0);
       pass_end <= window_end_of(window_base_of(3'd0, 3'd0));
       next_base <= window_base_of(3'd7, 3'd0);
-    end else if (is_head) begin
-      pass_active <= word[HEAD_ACTIVE_BIT];
-      pass_k <= word[2:0];
-      window_index <= 3'd7;
-      pass_base <= head_base;
-      pass_end <= window_end_of(head_base);
-      next_base <= window_base_of(3'd6, word[2:0]);
-    end else if (window_done) begin
-      window_index <= window_index - 3'd1;
-      pass_base <= next_base;
-      pass_end <= window_end_of(next_base);
-      next_base <= window_base_of(window_index - 3'd2, pass_k);
+    end else begin
+      pass_active <= pass_active_next;
+      pass_k <= pass_k_next;
+      window_index <= window_index_next;
+      pass_base <= pass_base_next;
+      pass_end <= pass_end_next;
+      next_base <= next_base_next;
     end
   end
 
-  logic active_now;
+  // Compare the next pair with the window
+  // The compare runs one slot ahead on the slice's inputs and the next pass state, so the window
+  // mux and the MAC's clock gate start from flops. update_active is applied after the register,
+  // because the swap at a HEAD slot changes it in the same cycle as is_head rises. It changes only
+  // there, so the pass state can follow end_hit alone.
+  logic                    head_next;
+  logic                    reach_next;
+  logic                    read_next;
+  logic                    pair_next;
+  logic                    position_next;
+  logic [7:0]              read_age_next;
+  logic [7:0]              reach_age_next;
+  logic [7:0]              pair_age_next;
+  logic [7:0]              offset_next;
+  logic [WINDOW_SAMPLES:0] offset_hit;
 
-  assign active_now = is_head ? word[HEAD_ACTIVE_BIT] : pass_active;
+  assign head_next = slot_in == SLOT_HEAD;
+  assign reach_next = slot_in == SLOT_REACH;
+  assign read_next = (slot_in == SLOT_FILTER) || (slot_in == SLOT_LAST) || (slot_in == SLOT_LAST_END);
+  assign pair_next = read_next || head_next || reach_next;
+  assign position_next = pair_next && (head_next ? word_in[HEAD_ACTIVE_BIT] : pass_active_next);
+  assign read_age_next = {1'b0, word_in, odd_next};
+  assign reach_age_next = {5'b10000, word_in[1:0], 1'b0};
+  assign pair_age_next = read_next ? read_age_next : reach_age_next;
 
-  // Ages of the pair on the bus and of the window being collected
-  logic       collect;
-  logic [1:0] reach_index;
-  logic [7:0] pair_age;
-  logic [7:0] window_base;
-  logic [7:0] window_end_age;
-  logic [7:0] younger_offset;
+  // Offset of the next pair in the window
+  // Both ages are subtracted before the slot decode picks one, to keep the decode off the
+  // subtractors. The HEAD pair has age 128 against a window base of 130 - k, so its offset is
+  // k - 2 and no window ends on it.
+  logic [7:0] read_offset;
+  logic [7:0] reach_offset;
 
-  assign collect = is_pair && active_now && update_active;
-  assign reach_index = is_reach ? word[1:0] : 2'd0;
-  assign pair_age = is_read ? {1'b0, word, odd_now} : {5'b10000, reach_index, 1'b0};
-  assign window_base = is_head ? head_base : pass_base;
-  assign window_end_age = is_head ? window_end_of(head_base) : pass_end;
-  assign younger_offset = pair_age - window_base;
+  assign read_offset = read_age_next - pass_base_next;
+  assign reach_offset = reach_age_next - pass_base_next;
 
-  assign window_done = collect && (pair_age == window_end_age);
+  always_comb begin
+    if (head_next) begin
+      offset_next = 8'(word_in[2:0]) - 8'd2;
+    end else if (read_next) begin
+      offset_next = read_offset;
+    end else begin
+      offset_next = reach_offset;
+    end
+  end
+
+  // Register the matches, entry o takes the younger sample on hit o and the older on hit o-1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_hit <= '0;
+      end_hit <= 1'b0;
+    end else begin
+      for (int o = 0; o <= WINDOW_SAMPLES; o++) begin
+        offset_hit[o] <= position_next && (offset_next == 8'(o - 1));
+      end
+      end_hit <= position_next && !head_next && (pair_age_next == pass_end_next);
+    end
+  end
+
+  assign window_done = end_hit && update_active;
 
   // Collect the update window
   logic [SAMPLE_WIDTH-1:0] younger;
@@ -173,9 +241,9 @@ module apec_tap_slice
 
   always_comb begin
     for (int o = 0; o < WINDOW_SAMPLES; o++) begin
-      if (collect && (younger_offset == 8'(o))) begin
+      if (update_active && offset_hit[o+1]) begin
         window_next[o] = younger;
-      end else if (collect && (younger_offset == 8'(o - 1))) begin
+      end else if (update_active && offset_hit[o]) begin
         window_next[o] = older;
       end else begin
         window_next[o] = window[o];
@@ -462,6 +530,24 @@ module apec_tap_slice
 
   assign hold_load = update_stage[2];
 
+  // Register the coefficients
+  // The read register sits along the SRAM's pin edge, about 1 ns of wire from the multipliers, so
+  // the coefficient and its x take one more register before the product.
+  logic coefficient_valid;
+  logic coefficient_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_valid <= 1'b0;
+    end else begin
+      coefficient_valid <= read_stage[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coefficient_first <= first_stage[2];
+  end
+
   // Filter MACs
   logic filter_product_valid;
   logic filter_product_first;
@@ -470,26 +556,30 @@ module apec_tap_slice
     if (!rst_n) begin
       filter_product_valid <= 1'b0;
     end else begin
-      filter_product_valid <= read_stage[2];
+      filter_product_valid <= coefficient_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    filter_product_first <= first_stage[2];
+    filter_product_first <= coefficient_first;
   end
 
   for (genvar lane = 0; lane < FILTER_LANES; lane++) begin : g_filter
+    logic signed [COEF_WIDTH-1:0]     read_coefficient;
     logic signed [SAMPLE_WIDTH-1:0]   x;
     logic signed [COEF_WIDTH-1:0]     coefficient;
     logic signed [COEF_WIDTH+6:0]     product_low;
     logic signed [PRODUCT_WIDTH-7:0]  product_high;
 
-    assign x = x_stage[2][lane*SAMPLE_WIDTH +: SAMPLE_WIDTH];
-
     if (FILTER_LANES == 1) begin : g_pick
-      assign coefficient = odd_stage[2] ? read_data[2*TAP_WIDTH-1 -: COEF_WIDTH] : read_data[TAP_WIDTH-1 -: COEF_WIDTH];
+      assign read_coefficient = odd_stage[2] ? read_data[2*TAP_WIDTH-1 -: COEF_WIDTH] : read_data[TAP_WIDTH-1 -: COEF_WIDTH];
     end else begin : g_fixed
-      assign coefficient = read_data[(lane+1)*TAP_WIDTH-1 -: COEF_WIDTH];
+      assign read_coefficient = read_data[(lane+1)*TAP_WIDTH-1 -: COEF_WIDTH];
+    end
+
+    always_ff @(posedge clk) begin
+      x <= x_stage[2][lane*SAMPLE_WIDTH +: SAMPLE_WIDTH];
+      coefficient <= read_coefficient;
     end
 
     // Multiply by the two halves of x

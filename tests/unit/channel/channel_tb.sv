@@ -5,7 +5,7 @@ module channel_tb;
 
   localparam int PASSES = 104;
   localparam int JOBS = PASSES / BLOCK_SAMPLES;
-  localparam int RESIDUAL_LATENCY = 10;
+  localparam int RESIDUAL_LATENCY = 11;
   localparam int Q_LATENCY = 29;
 
   localparam int MODE_NONE = 0;
