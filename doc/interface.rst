@@ -409,7 +409,7 @@ Partition ports
    * - ``residual_valid``
      - out
      - 1
-     - 1 for one cycle per pass, 10 cycles after the LAST or LAST_END slot
+     - 1 for one cycle per pass, 11 cycles after the LAST or LAST_END slot
        is on the ports, equal in all four partitions
    * - ``scan_en``, ``test_mode``
      - in

@@ -216,12 +216,12 @@ It is therefore raised one cycle before the pass reaches its wait position. A
 sample that is already offered is taken as the pass arrives, and back-to-back
 passes take exactly 76 cycles.
 
-Each partition returns its residual 10 cycles after its LAST slot reaches its
+Each partition returns its residual 11 cycles after its LAST slot reaches its
 ports, and the four residuals leave together on ``res_tdata``. The residual
 must appear less than 80 cycles after the later of the transmit and receive
-handshakes of its samples. In RTL simulation it appears 16 cycles after the
-transmit handshake (5 cycles to the partition ports, 10 in the partition and
-1 in the output buffer) and 23 cycles after the receive handshake when the
+handshakes of its samples. In RTL simulation it appears 17 cycles after the
+transmit handshake (5 cycles to the partition ports, 11 in the partition and
+1 in the output buffer) and 24 cycles after the receive handshake when the
 receive stream sets the pace. Because the pass waits for its last inputs,
 extra pipeline stages add latency and do not raise the throughput.
 
@@ -1045,7 +1045,7 @@ Results
    * - residual latency
      - under 80 cycles
      - ``workload``, FIGURE residual_latency_cycles
-     - 16 cycles
+     - 17 cycles
    * - back-to-back pass
      - 76 cycles
      - ``saturated``

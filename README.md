@@ -25,7 +25,7 @@ the east edge, which faces the spine. The picture is written by
 | placed setup slack before RTL freeze | better than -0.357 ns | -0.027 ns (apec_channel), +0.025 ns (apec) without slice fences; -0.418 ns (apec_channel) with them | P5, T4 (3e701e2); P7 (5af0753) |
 | sample period | 80 cycles | 80 (mean 80.008) | bench `workload`, 5af0753 |
 | update period | 640 cycles | 640 (mean 640.068) | bench `workload`, 5af0753 |
-| residual latency | under 80 cycles | 16 | bench `workload`, 5af0753 |
+| residual latency | under 80 cycles | 17 | bench `workload`, 2d10c68 |
 | solver result at the partitions | within 200 cycles | about 135, RTL assertion at 198 passes in every run | bench, 5af0753 |
 | step size bound | stable up to mu = 1 | every code up to 32 stable | `model/stability.py`, 28833c0 |
 | partition size | about 18,000 instances | 54,879 placed (47,282 without buffers) | P7, 5af0753 |
