@@ -7,7 +7,7 @@ KLAYOUT_TECH := $(KIT)/libs.tech/klayout/tech
 STREAM_INPUTS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach sram,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/gds/$(sram).gds)
 
-.PHONY: cts global_route route finish gds views
+.PHONY: cts global_route route eco finish gds views
 
 # Clock tree, then setup and hold repair
 cts: $(OUT_DIR)/4_cts.odb
@@ -41,10 +41,21 @@ $(STAMPS)/detail_route: flow/detail_route.tcl $(OPEN) $(OUT_DIR)/5_1_grt.odb FOR
 $(OUT_DIR)/5_route.odb: $(STAMPS)/detail_route
 	$(call openroad,detail_route)
 
+# Timing ECO on the extracted routed layout
+eco: $(OUT_DIR)/5_3_eco.odb
+
+$(STAMPS)/eco: flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl blocks/$(BLOCK)/eco.tcl $(CLOCK_SETUP) $(OPEN) \
+  $(SDC_FILE) $(OUT_DIR)/5_route.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp)
+
+$(OUT_DIR)/5_3_eco.odb: $(STAMPS)/eco
+	$(call openroad,eco_extract)
+	$(call openroad,eco)
+
 # Fill, final checks and GDS
 finish: $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.gds
 
-$(STAMPS)/finish: flow/finish.tcl $(OPEN) $(SDC_FILE) $(OUT_DIR)/5_route.odb $(PARTITION_VIEWS) FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/extract.tcl $(OPEN) $(SDC_FILE) $(OUT_DIR)/5_3_eco.odb $(PARTITION_VIEWS) FORCE
 	$(call stamp)
 
 $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.def &: $(STAMPS)/finish

@@ -1,6 +1,7 @@
 # Fill and final checks
 
 source flow/open.tcl
+source flow/extract.tcl
 stage_start finish
 
 # Read the partitions' timing views
@@ -15,7 +16,7 @@ foreach partition $partition_masters {
   }
 }
 
-open_database $out/5_route.odb
+open_database $out/5_3_eco.odb
 
 # Fill the rows
 # Plain fill only, because the kit's decap cells break M1.b beside routed wires.
@@ -42,25 +43,7 @@ read_constraints 0
 set_propagated_clock [all_clocks]
 
 # Extract the parasitics
-# The platform's rules are nominal. The slow and fast files scale capacitance by 1.12 and 0.88,
-# the spread of the kit's other rule sets. The timer sees extracted values only once they are read
-# back from the files.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $out/6_final_typ.spef
-set channel [open $out/6_final_typ.spef r]
-set spef [read $channel]
-close $channel
-if {![regexp {\*C_UNIT 1 PF} $spef]} {
-  error "flow: $out/6_final_typ.spef does not give capacitance in PF"
-}
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set channel [open $out/6_final_$corner.spef w]
-  puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-  close $channel
-  read_spef -corner $corner $out/6_final_$corner.spef
-}
-unset spef
+extract_corners $out/6_final
 report_timing_summary $out/reports/final_timing.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $out/reports/final_setup.txt

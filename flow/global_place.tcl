@@ -11,7 +11,10 @@ buffer_ports -buffer_cell $port_driver
 # Place
 # Timing-driven placement works here because the scan flops are swapped in before it and stitched
 # only after it. It cut the partition's setup TNS after repair_design from -3,069 to -17 ns.
-global_placement -density $place_density -routability_driven -timing_driven -pad_left 0 -pad_right 0
+# Keep no cell resizes from the timing-driven trial repair. Kept, they grew the partition's cells by
+# 66% with the retimed tap slices, and placement diverged at an overflow of 0.19.
+global_placement -density $place_density -routability_driven -timing_driven -keep_resize_below_overflow 0 \
+  -pad_left 0 -pad_right 0
 
 # Release the floorplan's fences
 # The fences only steer global placement. Repair and clock buffers join no group, and the

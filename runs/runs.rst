@@ -122,6 +122,36 @@ A dash is a figure that the stage does not give.
      - 0
      - 0 after detailed route, 0 antenna
      - 797,895 placed, 878,841 routed
+   * - P8
+     - 7dcfece with the slew target in every stage
+     - apec_channel
+     - placement
+     - -1.217 placed
+     - -50.8
+     - -0.292 placed
+     - \-
+     - \-
+     - 846,205 placed
+   * - G1 to G5
+     - 7dcfece, placement variants of P8 (``slew_target.rst``)
+     - apec_channel
+     - placement
+     - -1.077, -0.642, -0.553, -0.371, -0.493 placed
+     - -67.7, -17.5, not recorded, -13.7, -5.03
+     - about -0.29 placed
+     - \-
+     - \-
+     - not recorded
+   * - P9
+     - 738b3b0
+     - apec_channel
+     - routed and extracted
+     - -0.371 placed, -0.414 after the tree, -1.047 at global route, -1.278 routed
+     - -13.7, not recorded, -339.4, -263.1
+     - -0.294 placed, -0.171 after the tree, -0.022 at global route, -0.010 routed
+     - 0
+     - 0 after detailed route
+     - 802,128 placed, 909,581 routed
 
 Records of the runs that decided something:
 

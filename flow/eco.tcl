@@ -1,0 +1,131 @@
+# Timing ECO on the routed layout
+
+source flow/open.tcl
+stage_start eco
+
+# Read the partitions' timing views
+foreach partition $partition_masters {
+  foreach corner $corners {
+    set view [file dirname $out]/$partition/${partition}_$corner.lib
+    if {[file readable $view]} {
+      read_liberty -corner $corner $view
+    } else {
+      puts "flow: no $view yet, so paths into $partition are not timed"
+    }
+  }
+}
+
+open_database $out/5_route.odb
+source $tech/routing.tcl
+source blocks/$block/clock.tcl
+source blocks/$block/eco.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_max_transition $max_transition [current_design]
+
+# Time the extracted layout
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/5_route_$corner.spef
+}
+report_timing_summary $out/reports/eco_start_timing.txt
+if {!$eco_repair} {
+  puts "flow: no timing ECO for $block"
+  write_stage $out/5_3_eco.odb
+  stage_end
+  return
+}
+
+# Note each net's pins and each cell's place
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set block_db [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block_db getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block_db getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair on the extracted parasitics
+# The repairs see the extracted values of every net they do not touch, and placement estimates on
+# the nets that they buffer or resize.
+global_route -start_incremental
+repair_design -cap_margin 20 -match_cell_footprint
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+set_dont_use [get_lib_cells $hold_cells]
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Unroute every net whose cells changed
+# A net is routed again when a cell on it is new, resized or moved, or when its pins changed.
+set touched [dict create]
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block_db getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set unrouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "flow: [dict size $touched] nets touched by the ECO, $unrouted unrouted"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
+  -verbose 1
+
+# Repair antennas on the rerouted nets
+set rounds 0
+while {[check_antennas -report_file $out/reports/eco_antennas.txt] > 0 && $rounds < 3} {
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
+    -verbose 1
+  incr rounds
+}
+
+# Count the violations left
+set channel [open $out/reports/eco_drc.rpt r]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "flow: $violations routing violations left after the ECO"
+
+write_stage $out/5_3_eco.odb
+stage_end
