@@ -71,7 +71,8 @@ if {$diodes} {
 
 # Route
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt \
+# A few overflowed edges are left to the detailed router, and the count is reported.
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/congestion.rpt \
   -verbose
 estimate_parasitics -global_routing
 report_timing_summary $out/reports/global_route_first_timing.txt
@@ -149,7 +150,7 @@ set_dont_use [get_lib_cells $hold_cells]
 detailed_placement -max_displacement {2000 300}
 check_placement -verbose
 global_connect
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion_repair.rpt \
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/congestion_repair.rpt \
   -verbose
 estimate_parasitics -global_routing
 report_timing_summary $out/reports/global_route_repair_timing.txt

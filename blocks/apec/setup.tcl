@@ -57,5 +57,7 @@ set max_transition 0.5
 
 # Setup repair at placement keeps 0.1 ns in hand for the clock tree.
 set place_setup_margin 0.1
-set place_density 0.62
+# The spine's logic is spread to half density, because at 0.62 its global route ended with 4
+# overflowed edges after 100 congestion iterations (run T6).
+set place_density 0.50
 set flow_free_ports {scan_en}
