@@ -38,9 +38,10 @@ foreach name $srams band {0 1 2} {
 # below the slice's SRAM and reaches east far enough for the slice's cells at the placement
 # density, with scan and repair growth, and leaves the rest of the strip to the shared logic.
 # Global placement sees each slice 20% larger than at the floorplan (scan flops and pin density), so
-# a growth of 1.2 filled the fences exactly to the target density: placement could not bring their
-# overflow below 0.25, diverged, and left three times the wire length of its best iteration.
-set slice_growth 1.6
+# a growth of 1.2 filled the fences to the target density, and 1.6 left too little room for the
+# shared logic. Either way placement diverged. A growth of 1.35 leaves about 58% in each fence and
+# 50% outside them.
+set slice_growth 1.35
 set core_right [ord::dbu_to_microns [$core xMax]]
 set slice_area [dict create 0 0.0 1 0.0 2 0.0]
 set slice_insts [dict create 0 {} 1 {} 2 {}]
