@@ -1,9 +1,9 @@
 Global placement convergence
 ============================
 
-Runs P9, P10 and G6 to G8 in the runs table. They decided that global
-placement keeps none of its timing-driven resizes and that each tap slice's
-fence is 1.6 times the area its cells need at the floorplan.
+Runs P9 to P12 and G6 to G8 in the runs table. They decided that global
+placement keeps none of its timing-driven resizes, and that the tap slices'
+fences keep their size.
 
 Every fenced run of the partition since P6 had ended global placement the same
 way. The Nesterov loop brought the overflow down to about 0.4, and from there
@@ -60,6 +60,12 @@ the resizes dropped (``-keep_resize_below_overflow 0``):
      - 1.71
      - -0.294
      - -3.17
+   * - P11, P12
+     - routability and timing driven, no resizes
+     - 1.6, 1.35
+     - 18.6, 18.2 (not converged)
+     - not placed
+     - \-
    * - G7
      - timing driven only, no resizes
      - 1.2
@@ -68,9 +74,12 @@ the resizes dropped (``-keep_resize_below_overflow 0``):
      - -4.36
 
 Both G6 and G7 still diverged at an overflow of 0.25, but from half the wire
-length. The fences now take 1.6 times the slice's floorplan area, up to 300 um
-short of the east edge, which leaves each fence at about 55% with the cells
-that global placement sees. Run P11 has both changes.
+length. Runs P11 and P12 then gave the fences 1.6 and 1.35 times the slices'
+floorplan area. Both reached the limit of 300 um short of the east edge, which
+left the shared logic 248,000 um2 of cells in 431,000 um2 of free area, and
+global placement ran to its iteration limit with an overflow of 0.75 and 18 m
+of wire length. The fences stay at 1.2 times, and the partition continues from
+G6 (run P13).
 
 Not checked: G8, a run with no fences at all, was stopped for cores before it
 finished.

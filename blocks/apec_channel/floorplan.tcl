@@ -37,11 +37,10 @@ foreach name $srams band {0 1 2} {
 # its SRAM and global routing found 0.2 pF wires behind single gates. The fence spans the band
 # below the slice's SRAM and reaches east far enough for the slice's cells at the placement
 # density, with scan and repair growth, and leaves the rest of the strip to the shared logic.
-# Global placement sees each slice 20% larger than at the floorplan (scan flops and pin density), so
-# a growth of 1.2 filled the fences to the target density, and 1.6 left too little room for the
-# shared logic. Either way placement diverged. A growth of 1.35 leaves about 58% in each fence and
-# 50% outside them.
-set slice_growth 1.35
+# The fences are held 300 um short of the east edge for the shared logic. Larger fences (growth 1.35
+# and 1.6, both at that limit) left the shared logic too little room, and global placement ran to
+# its iteration limit at an overflow of 0.75 (runs P11 and P12).
+set slice_growth 1.2
 set core_right [ord::dbu_to_microns [$core xMax]]
 set slice_area [dict create 0 0.0 1 0.0 2 0.0]
 set slice_insts [dict create 0 {} 1 {} 2 {}]
