@@ -137,23 +137,22 @@ if {$partition_masters ne ""} {
 # estimate did not see. Setup repair on these parasitics ran for over 15 minutes without finishing a
 # pass, so only slew and hold are repaired here. The design is then routed afresh, because
 # incremental routing after a repair this size stopped with GRT-0229.
-if {$route_slew_repair} {
+if {$route_repair} {
   repair_design -cap_margin 20 -match_cell_footprint
-}
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
-set_dont_use [get_lib_cells $hold_cells]
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+  set_dont_use [get_lib_cells $hold_cells]
 
-# Legalize and route again
-# A repair buffer left over a partition lies more than 100 rows from a free row, so legalizing
-# may move it up to 2,000 sites.
-detailed_placement -max_displacement {2000 300}
-check_placement -verbose
-global_connect
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/congestion_repair.rpt \
-  -verbose
-estimate_parasitics -global_routing
-report_timing_summary $out/reports/global_route_repair_timing.txt
+  # Legalize and route again
+  # The repair buffers of nets that pass round a tap SRAM can lie far from a free row.
+  detailed_placement -max_displacement {2000 300}
+  check_placement -verbose
+  global_connect
+  global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $out/reports/congestion_repair.rpt -verbose
+  estimate_parasitics -global_routing
+  report_timing_summary $out/reports/global_route_repair_timing.txt
+}
 
 # Repair antennas
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30

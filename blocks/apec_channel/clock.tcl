@@ -20,5 +20,6 @@ set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $tap_sram
 set setup_margin 0.2
 set hold_margin 0.05
 
-# Repair slew again on the global routes, where nets round the tap SRAMs first show their length.
-set route_slew_repair 1
+# Repair slew and hold again on the global routes, where nets round the tap SRAMs first show their
+# length.
+set route_repair 1
