@@ -57,10 +57,56 @@ foreach net [$block_db getNets] {
   }
 }
 
+# Remove strings of repair buffers
+# Setup repair can leave strings of up to 20 sg13g2_buf_1 rebuffer cells in series on one net, which
+# cost 2.4 ns on the partition's worst path in run P13. Every rebuffer cell that drives one other
+# rebuffer cell and nothing else is removed, and the repair below buffers the net again if it must.
+set strung {}
+foreach inst [$block_db getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+    lappend strung [get_cells [$inst getName]]
+  }
+}
+puts "flow: [llength $strung] strung rebuffer cells"
+if {[llength $strung] > 0} {
+  remove_buffers {*}$strung
+}
+
+# Track the edits for an incremental route
+# Buffers are removed ahead of this, because the incremental route stopped with GRT-0703 on nets that
+# remove_buffers joined. Each joined net is reconnected at its driver instead, so that the
+# incremental route routes it again.
+global_route -start_incremental
+foreach net [$block_db getNets] {
+  if {[$net isSpecial] || [dict exists $nets_before [$net getName]] &&
+      [dict get $nets_before [$net getName]] eq [net_pins $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+
 # Repair on the extracted parasitics
 # The repairs see the extracted values of every net they do not touch, and placement estimates on
 # the nets that they buffer or resize.
-global_route -start_incremental
 repair_design -cap_margin 20 -match_cell_footprint
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
 unset_dont_use [get_lib_cells $hold_cells]
