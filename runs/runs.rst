@@ -152,6 +152,56 @@ A dash is a figure that the stage does not give.
      - 0
      - 0 after detailed route
      - 802,128 placed, 909,581 routed
+   * - P9E
+     - 0882c7b (ECO stage on P9's routed database)
+     - apec_channel
+     - routed again after the timing ECO
+     - -0.603 after the repair, -0.722 routed
+     - -14.9, -47.9
+     - +0.050 routed
+     - \-
+     - 0 after the ECO's route
+     - not recorded
+   * - P10
+     - e6e70f5
+     - apec_channel
+     - global placement (diverged)
+     - -32.3 after global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - not legal (DPL-0036)
+   * - G6, G7
+     - 0882c7b, placement variants of P10 (``placement_convergence.rst``)
+     - apec_channel
+     - placement
+     - -0.294, -0.186 placed
+     - -3.17, -4.36
+     - about -0.29 placed
+     - \-
+     - \-
+     - not recorded
+   * - P11, P12
+     - 0882c7b, 3e96af7 with fences of 1.6 and 1.35 times
+     - apec_channel
+     - global placement (not converged)
+     - -124.7 after global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - T6
+     - 7dcfece, on the partition of P7
+     - apec
+     - routed (first pass), global route (second pass, 4 overflowed edges)
+     - +0.108 placed, +0.004 after the tree, -3.792 at global route
+     - 0, 0, -122.9
+     - -0.211 placed, -0.020 after the tree, -4.822 at global route
+     - 0, then 4
+     - 0 after detailed route (first pass)
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -166,5 +216,10 @@ Records of the runs that decided something:
   sign-off run of P7 wrote with ``signoff run --record``.
 - ``top_global_route.rst``: run T5, the spine channels hold their nets
   (review finding R9).
+- ``slew_target.rst``: runs P8 and G1 to G5, the 0.5 ns slew target starts at
+  the clock tree.
+- ``placement_convergence.rst``: runs P9 to P12 and G6 and G7, global
+  placement without timing-driven resizes, and the fences' size.
+- ``timing_eco.rst``: run P9E, the timing ECO on the extracted routed layout.
 - ``step_vector_stability.rst``: the step-vector rounding that keeps the loop
   stable up to mu = 1.
