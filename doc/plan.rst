@@ -707,11 +707,12 @@ the shared tie cells take 7,770 um2 and placement repair another 35,670 um2,
 so 751,220 um2 of cells are placed. The three tap SRAMs
 (``RM_IHPSG13_1P_64x64_c2_bm_bist``, 784.48 x 64.36 um) add 151,470 um2.
 Utilisation is counted as standard cells plus SRAMs over the core area, so at
-56% the core needs 902,690 / 0.56 = 1,612,000 um2. At an aspect ratio of 1.40
-that is 3,128 sites by 284 rows, a core of 1,501.44 x 1,073.52 um. A ring
-margin of 10.08 um at the sides and 11.34 um at the top and bottom gives a die
-of 1,521.60 x 1,096.20 um. Placement reaches 55.5% at global placement and
-56.0% when placed. The clock tree comes on top of this.
+56% the core needs 902,690 / 0.56 = 1,612,000 um2. The slice fences that
+routing needs (see below) and the repair inside them then placed 58.9% on a
+core of that size (run P7), so the core is 5% larger: 3,207 sites by 291 rows,
+a core of 1,539.36 x 1,099.98 um at 1.40:1. A ring margin of 10.08 um at the
+sides and 11.34 um at the top and bottom gives a die of 1,559.52 x 1,122.66 um.
+The clock tree comes on top of this.
 
 The SRAMs lie horizontally, flush with the west edge, which faces away from
 the spine. Each sits at the top of one of three bands of about 358 um, with
@@ -719,15 +720,19 @@ its pin edge facing south to its own band of slice logic. Lane 0's logic is
 placed under the half of the pin edge that carries bits 31:0 and lane 1's
 under bits 63:32. The SRAMs block Metal1 to Metal4 and Metal5 runs
 horizontally, so no net crosses a SRAM north to south. Between the SRAMs' ends
-and the east edge, 1,501.44 - 784.48 um less the SRAM keep-out leaves a strip
-of about 700 um, against the 270 um of the estimate. It holds the regressor
+and the east edge, 1,539.36 - 784.48 um less the SRAM keep-out leaves a strip
+of about 740 um, against the 270 um of the estimate. It holds the regressor
 input registers, the combine logic, the error history and the signal pins,
 which are all on the east edge (the one facing the spine in R0). Outside the
 SRAMs the cells fill about 51% of the core.
 
 Each tap slice is fenced for global placement into the rows below its own
 SRAM, from the west edge as far east as its cell area needs at the placement
-density with 20% growth (about 1,070 um). A net between cells on both sides of
+density with 20% growth (about 1,100 um), and no closer than 300 um to the east
+edge, which is left to the shared logic. Global placement sees each slice's
+cells about 20% larger than the floorplan does, so the fences are full at the
+target density, and larger fences left too little room outside them (see the
+run record on placement convergence). A net between cells on both sides of
 a SRAM must go round its end, up to twice its 784 um length, and the placement
 estimate does not see that detour. Placed without fences, 162 nets crossed a
 SRAM so and global routing read -4.8 ns where placement had read -0.3 ns (run
@@ -786,16 +791,17 @@ the SRAM keep-out the spine was taken as 640 um. It is built 640.32 um wide
 (1,334 sites), which gives channels of 111.84 um beside the 416.64 um stack.
 
 Because the partitions came out at about 2.5 times the planned instance
-count, the top grows with them. Its core is 2 x 1,521.60 + 640.32 = 3,683.52 um wide and
-2 x 1,096.20 + 22.68 = 2,215.08 um high, and its die is
-3,703.68 x 2,237.76 um instead of the planned 2,820 x 1,600 um, which is 1.84
+count, the top grows with them. Its core is 2 x 1,559.52 + 640.32 = 3,759.36 um wide and
+2 x 1,122.66 + 22.68 = 2,268.00 um high, and its die is
+3,779.52 x 2,290.68 um instead of the planned 2,820 x 1,600 um, which is 1.92
 times the area. The channel widths follow from the net count alone and are
-unchanged, but the channels are now 2,215 um long instead of 1,600 um and the
+unchanged, but the channels are now 2,268 um long instead of 1,600 um and the
 top-level routes to the spine's ends are longer (see Partition port budgets).
 The spine's 24,223 cells (14,000 in the estimate) take 428,053 um2 when
-placed, and with its SRAMs they fill about 41% of its 640.32 x 2,215.08 um.
-The global route of the top with the partition abstracts, which must confirm
-the channels, has not been run yet.
+placed, and with its SRAMs they fill about 40% of its 640.32 x 2,268.00 um.
+The global route of the top with the partition abstracts confirms the
+channels (run T5). The spine's logic is placed at half density, because at
+0.62 its global route left overflowed edges in the spine (run T6).
 
 Power grid
 ----------
