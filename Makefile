@@ -37,7 +37,7 @@ CI_CORES := 4
 CI_STEPS := lock signoff-apec signoff-apec_channel place-apec_channel floorplan-apec_channel \
   early-apec_channel synth-apec early-apec unit-solver unit-channel unit-spine
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CHANNEL_DB := $(BUILD)/apec_channel/3_1_global_place.odb
+CHANNEL_DB := $(BUILD)/apec_channel/3_place.odb
 
 ci_name = $(@:ci-%=%)
 ci_log = $(CI_DIR)/logs/$(ci_name).log
@@ -90,7 +90,9 @@ ci-signoff-apec ci-signoff-apec_channel: ci-signoff-%: ci-lock
 	$(call ci_verdict,SIGNOFF PARTIAL|SIGNOFF OPEN)
 	$(ci_pass)
 
-# Partition through global placement
+# Partition through placement
+# Utilization is judged on the placed partition, which holds the repair buffers that the 56% target
+# counts. After global placement it reads 2 points lower.
 ci-place-apec_channel: ci-lock
 	$(call ci_run,$(call block_make,apec_channel) THREADS=$(CI_CORES) ci-place,^flow: |^check: (FAIL|[0-9]+ failed))
 	$(ci_pass)

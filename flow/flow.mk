@@ -136,7 +136,7 @@ $(PARTITION_LEFS): $(PARTITION_REBUILD)
 	  DESIGN_JSON=designs/$(notdir $(@D)).json abstract
 
 # Check the flow through global placement
-ci-place: $(OUT_DIR)/3_1_global_place.odb
+ci-place: $(OUT_DIR)/3_place.odb
 	$(call openroad,check)
 
 clean-block:
