@@ -33,7 +33,7 @@ if {!$eco_repair} {
   puts "flow: no timing ECO for $block"
   write_stage $out/5_3_eco.odb
   stage_end
-  return
+  exit
 }
 
 # Note each net's pins and each cell's place
