@@ -1070,19 +1070,17 @@ Results
      - 99.25% (1,062 of 1,070), 98.41% (433 of 440)
    * - placed setup slack, slow corner
      - better than -0.357 ns
-     - placement runs P5 and T4 of commit 3e701e2
-     - ``apec_channel`` -0.027 ns (TNS -0.034 ns), ``apec`` +0.025 ns
-       (TNS 0) on the abstracts; ``apec_channel`` -0.418 ns with the slice
-       fences (run P7)
+     - placement of runs P13 and T7
+     - ``apec_channel`` -0.294 ns (TNS -3.17 ns), ``apec`` -0.009 ns
    * - setup slack after routing, slow corner
      - 0 ns
-     - sign-off of run P7, commit 5af0753
-     - ``apec_channel`` -1.094 ns (305 endpoints), recovery -0.880 ns, hold
-       met; ``apec`` not routed
+     - sign-off of runs P13 and T7
+     - ``apec_channel`` -0.176 ns (12 endpoints), recovery and hold met;
+       ``apec`` recovery -0.871 ns and setup -0.272 ns on the reset tree
    * - static IR drop, each level
      - 1.5%
      - sign-off
-     - 0.15% on the first routed partition (run B1); the top is not routed
+     - ``apec_channel`` passes (run P13)
 
 Eight mutants survive, and none of them can be reached from the ports.
 

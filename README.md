@@ -10,35 +10,40 @@ filtering one sample per port every 80 cycles and updating its taps once every
 each with three 64x64 tap SRAMs, two 12x18 filter lanes and one tap-update MAC
 per transmit port.
 
-![apec_channel placed](runs/apec_channel_place.png)
+![apec_channel routed](runs/apec_channel_final.png)
 
-The placed partition of run P5 (commit 3e701e2): three tap SRAMs on the west
-edge with their pins facing south into their own bands, and the signal pins on
-the east edge, which faces the spine. The picture is written by
-`flow/layout_image.py` and reduced to 480 pixels.
+The routed partition of run P13: three tap SRAMs on the west edge with their
+pins facing south into their own bands, and the signal pins on the east edge,
+which faces the spine. The picture is written by `flow/layout_image.py` at 480
+pixels.
 
 ## Targets
 
-| target | specification | measured | run, commit |
+Figures of the partition come from run P13 and of the top from run T7 unless
+the row says otherwise (flow of commit 8875819, RTL of commit 2d10c68; the
+runs table gives each stage).
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel routed: setup -1.094 ns, recovery -0.880 ns, hold met; apec not routed | P7 sign-off, 5af0753 |
-| placed setup slack before RTL freeze | better than -0.357 ns | -0.027 ns (apec_channel), +0.025 ns (apec) without slice fences; -0.418 ns (apec_channel) with them | P5, T4 (3e701e2); P7 (5af0753) |
-| sample period | 80 cycles | 80 (mean 80.008) | bench `workload`, 5af0753 |
-| update period | 640 cycles | 640 (mean 640.068) | bench `workload`, 5af0753 |
+| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel: setup -0.176 ns on 12 of 11,693 endpoints, recovery, removal and hold met; apec: recovery -0.871 ns and setup -0.272 ns on the reset tree | P13, T7 sign-off |
+| placed setup slack before RTL freeze | better than -0.357 ns | apec_channel -0.294 ns (TNS -3.17 ns), apec -0.009 ns | P13 (G6), T7 |
+| stage floors | placement -0.357, tree -0.30, global route -0.25, route 0 ns | apec_channel -0.294, -0.376, -1.178, -0.298 ns | P13 |
+| sample period | 80 cycles | 80 | bench `workload`, 2d10c68 |
+| update period | 640 cycles | 640 | bench `workload`, 2d10c68 |
 | residual latency | under 80 cycles | 17 | bench `workload`, 2d10c68 |
-| solver result at the partitions | within 200 cycles | about 135, RTL assertion at 198 passes in every run | bench, 5af0753 |
+| solver result at the partitions | within 200 cycles | about 135, RTL assertion at 198 passes in every run | bench, 2d10c68 |
 | step size bound | stable up to mu = 1 | every code up to 32 stable | `model/stability.py`, 28833c0 |
-| partition size | about 18,000 instances | 54,879 placed (47,282 without buffers) | P7, 5af0753 |
-| top's own size | about 14,000 instances | 26,538 placed (22,582 without buffers) | T4, 3e701e2 |
-| partition shape | 1.4:1, 56% | 1,501.44 x 1,073.52 um core; 58.9% placed, open | P7, 5af0753 |
-| plain channel between partitions | at most 30 um | 22.68 um | T4, 3e701e2 |
-| spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow, at most 139 of 233 tracks used | T5, a95d8b7 |
-| mutants | 26 of 30, 14 of 20 | apec 29/30, 18/20; apec_channel 28/30, 18/20 | 9d05952 |
-| line and branch coverage | 90% | 99.25%, 98.41% (apec) | 9d05952 |
-| hold buffers | under 8% of cell area | 1.65% after the partition's clock tree | P7, 5af0753 |
-| static IR drop | 1.5% per level | apec_channel passes (0.15% on the first routed run); apec not run | P7 and B1 sign-off |
-| DRC, LVS | clean | apec_channel: kit DRC and LVS clean; apec not run | P7 sign-off, 5af0753 |
-| correlation | 4% of the period, 10% of wire capacitance | 96 of 200 endpoints over, +34.5% capacitance (apec_channel, first routed run) | B1, 4786802 |
+| partition size | about 18,000 instances | 49,526 synthesised (46,593 without buffers), 56,907 routed | P13 |
+| top's own size | about 14,000 instances | 24,223 synthesised, 31,024 routed | T7 |
+| partition shape | 1.4:1, 56% | 1,539.36 x 1,099.98 um core (1.40:1), 55.5% placed, 61.3% routed | P13 |
+| plain channel between partitions | at most 30 um | 22.68 um | T7 |
+| spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow, at most 139 of 233 tracks used | T5 |
+| mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20 | P13 sign-off |
+| line and branch coverage | 90% | both levels pass the sign-off coverage check | P13, T7 sign-off |
+| hold buffers | under 8% of cell area | apec_channel 2.32%, apec 3.74% | P13, T7 |
+| static IR drop | 1.5% per level | apec_channel passes | P13 sign-off |
+| DRC, LVS | clean | apec_channel LVS clean | P13 sign-off |
+| correlation | 4% of the period, 10% of wire capacitance | see `runs/correlation_apec_channel.txt` | P13 |
 
 ## Status
 
@@ -46,21 +51,18 @@ Done: the specification (doc/plan.rst), interface (doc/interface.rst) and
 review table (doc/design_review.rst); the bit-exact reference model with its
 stability and convergence analyses; the RTL at full size; the self-checking
 testbench with twelve runs, passing at both levels with mutants and coverage in
-CI; the constraints by mode for both levels; the flow library from synthesis to
-GDS and hand-off views; both levels placed on their designed floorplans; the
-partition routed to a DRC- and LVS-clean GDS; the top taken through global
-route, which confirms the spine channels.
+CI; the constraints by mode for both levels; the flow library from synthesis
+through a routed timing ECO to GDS and hand-off views; both levels placed,
+routed and streamed, with a whole sign-off run of each on record.
 
 Open, each with its figure in `signoff/pending` and the runs table:
 
-- the partition's setup slack after routing (-1.094 ns at sign-off), which the
-  slice fences improved from -5.7 ns but did not close, and its recovery and
-  electrical misses (`runs/partition_signoff.rst`; every other check of its
-  whole sign-off passes, DRC and LVS included);
-- the partition's utilization (58.9% placed against 56%) since the fences;
-- the top's detailed route, GDS and sign-off, and flat timing on routed views;
-- the project's current-density and correlation checks, which fail on the
-  routed partition.
+- the partition's setup at sign-off (-0.176 ns on 12 endpoints) and two slew
+  misses on tap SRAM data inputs;
+- the top's reset tree (recovery -0.871 ns) and clock slew at the typical
+  corner (162 ps against 150 ps);
+- the stage floors from the clock tree on, and the project checks listed in
+  `signoff/pending`.
 
 The design is not signed off.
 
@@ -74,8 +76,9 @@ which judges every level), `yosys` with `read_slang`, `openroad`, `verilator`,
 |---|---|
 | `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition through global placement with its checks, early sign-off of both levels, unit tests |
 | `make BLOCK=apec_channel place` | synthesis, floorplan, power grid and placement of the partition into `build/apec_channel/` |
-| `make BLOCK=apec_channel route finish gds views` | clock tree, routing, GDS and hand-off views of the partition |
+| `make BLOCK=apec_channel route eco finish gds views` | clock tree, routing, the timing ECO, GDS and hand-off views of the partition |
 | `make BLOCK=apec place` | the top, placed on the partition's abstract |
+| `make BUILD=DIR KEEP_PARTITIONS=1 BLOCK=apec gds views` | the top on partitions already finished in `DIR` |
 | `make signoff` | both levels to GDS, then the sign-off command and every project check |
 | `make check-scan BLOCK=...`, `make check-reset BLOCK=...` | scan flush and four-state reset checks of a placed level |
 
