@@ -13,9 +13,10 @@ below has been run and passes at both levels (``apec`` and ``apec_channel``),
 as part of the twelve runs listed in the section Verification of the apec
 echo canceller plan. The model's vector generation, self-check, stability
 analysis and convergence script have been run. The mutant check catches 29 of
-30 mutants and 18 of 20 in control logic in ``apec``, and 28 of 30 and 18 of
-20 in ``apec_channel``. The testbench covers 99.25% of the lines and 98.41%
-of the branches of ``apec``. The top-level global route of R9 has been run
+30 mutants and 18 of 20 in control logic in ``apec`` (commit 9d05952), and 30
+of 30 and 19 of 20 in ``apec_channel`` (the sign-off run of run P13). The
+testbench covers 99.49% of the lines and 99.15% of the branches of
+``apec_channel`` in that run. The top-level global route of R9 has been run
 (run T5 in the runs table). The netlist run of R1 has not been run on the
 current netlist.
 
@@ -148,9 +149,8 @@ current netlist.
      - minor
      - The figures are corrected, and two delay cells per data pin (about 2%
        of cell area) are planned.
-     - ``scripts/hold_share`` read 2.04% (limit 8%) on the partition's
-       clock-tree database of an earlier placement. It is not yet run after
-       hold repair on the current placement.
+     - ``scripts/hold_share`` reads 2.32% on the routed partition (run P13)
+       and 3.74% on the routed top (run T7), against a limit of 8%.
    * - R12
      - History word n is written after x(n) arrives, so a read of it in the
        last filter slot returns samples 256 periods old.
@@ -169,15 +169,16 @@ current netlist.
      - minor
      - ``scan_en``, ``test_mode`` and ``core_rst_n`` are exempt from the
        boundary-register rule.
-     - ``scripts/scan_flush`` passes through the four chains of the placed
-       partition and through the top with its partitions.
+     - ``scripts/scan_flush`` passes through the four chains of the routed
+       partition (run P13) and, on placed databases, through the top with its
+       partitions.
    * - R15
      - The one-lane update period is 1,152 cycles, 56% over the outline is
        not 56% over the core, and each tap SRAM has about 205 tied pins that
        need at least 26 tie cells at fanout 8.
      - minor
      - Stated in the plan, with utilisation counted over the core area.
-     - The CI floorplan check reads 56.0% placed over the core.
+     - The CI floorplan check reads 55.5% placed over the core (run P13).
    * - S1
      - Transmit stops while receive samples keep arriving. The FIFO fills in
        the wait state and the write side counts lost samples, so when transmit

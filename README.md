@@ -39,10 +39,10 @@ runs table gives each stage).
 | plain channel between partitions | at most 30 um | 22.68 um | T7 |
 | spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow, at most 139 of 233 tracks used | T5 |
 | mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20 | P13 sign-off |
-| line and branch coverage | 90% | both levels pass the sign-off coverage check | P13, T7 sign-off |
+| line and branch coverage | 90% | apec_channel 99.49%, 99.15% | P13 sign-off |
 | hold buffers | under 8% of cell area | apec_channel 2.32%, apec 3.74% | P13, T7 |
-| static IR drop | 1.5% per level | apec_channel passes | P13 sign-off |
-| DRC, LVS | clean | apec_channel LVS clean | P13 sign-off |
+| static IR drop | 1.5% per level | apec_channel 0.18% | P13 sign-off |
+| DRC, LVS | clean | apec_channel: the kit's DRC and LVS clean | P13 sign-off |
 | correlation | 4% of the period, 10% of wire capacitance | see `runs/correlation_apec_channel.txt` | P13 |
 
 ## Status
