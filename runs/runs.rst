@@ -202,6 +202,26 @@ A dash is a figure that the stage does not give.
      - 0, then 4
      - 0 after detailed route (first pass)
      - not recorded
+   * - P13
+     - 8875819 (RTL of 2d10c68), continuing from G6
+     - apec_channel
+     - routed, GDS and views, whole sign-off run (SIGNOFF OPEN)
+     - -0.294 placed, -0.376 after the tree, -1.178 at global route, -0.435 routed, -0.176 at sign-off
+     - -3.17, -3.62, -162.3, -7.28, -1.26
+     - -0.294 placed, -0.071 after the tree, +0.015 at global route, +0.008 routed, +0.032 at sign-off
+     - 0
+     - 0 after detailed route, kit DRC and LVS clean
+     - 788,571 placed, 886,387 routed
+   * - T7
+     - 594a5ab to 7546ff1, on the abstract and views of P9
+     - apec
+     - routed after the timing ECO, GDS and views, sign-off run stopped during DRC
+     - -0.009 placed, -0.384 after the tree, -1.511 routed, -0.915 after the ECO
+     - -0.009, -2.25, -56.1, -24.9
+     - -0.219 placed, -0.030 after the tree, -1.521 routed, -0.004 after the ECO
+     - 4 at the first global route
+     - 0 after the ECO's route
+     - 424,145 placed, 512,566 routed
 
 Records of the runs that decided something:
 
@@ -221,5 +241,7 @@ Records of the runs that decided something:
 - ``placement_convergence.rst``: runs P9 to P12 and G6 and G7, global
   placement without timing-driven resizes, and the fences' size.
 - ``timing_eco.rst``: run P9E, the timing ECO on the extracted routed layout.
+- ``first_full_pass.rst``: runs P13, T7 and T8, both levels to GDS with
+  their whole sign-off runs.
 - ``step_vector_stability.rst``: the step-vector rounding that keeps the loop
   stable up to mu = 1.
