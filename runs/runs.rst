@@ -219,7 +219,7 @@ A dash is a figure that the stage does not give.
      - -0.009 placed, -0.384 after the tree, -1.511 routed, -0.915 after the ECO
      - -0.009, -2.25, -56.1, -24.9
      - -0.219 placed, -0.030 after the tree, -1.521 routed, -0.004 after the ECO
-     - 4 at the first global route
+     - 0
      - 0 after the ECO's route
      - 424,145 placed, 512,566 routed
 
