@@ -84,7 +84,27 @@ Its whole sign-off run (with P13's views) left open: recovery -0.871 ns and
 setup -0.272 ns on that reset tree, the partition abstract's obstructions,
 which differ from P9's by 0.48 um at the west edge (the ``macros`` check holds
 the layout to the LEF it was made with), and clock slew of 162 ps against 150
-ps on four register clock pins at the typical corner. Run T8 repeats the top
-on P13's abstract and views.
+ps on four register clock pins at the typical corner. The run was stopped
+during its DRC to free the cores for run T8.
+
+Run T8 repeats the top on P13's abstract and views with the same flow. Its
+placement is the same as T7's (-0.009 ns), and the tree read -0.243 ns, but
+the routed top read -4.187 ns before the ECO and -3.456 ns after it, with hold
+at -0.501 ns. The worst paths carry routed nets of up to 1.42 pF (about 7 mm)
+in the spine, and a leaf clock net of 0.91 pF with 1.89 ns of wire delay::
+
+   clkbuf_2_1_0_u_stream_input.sample_clk/X (sg13g2_buf_8)   0.91 pF
+   clkbuf_3_3_0_u_stream_input.sample_clk/X (sg13g2_buf_8)   1.89 ns
+   wire14427/X (sg13g2_buf_8)                                1.42 pF
+   _3264_/Y (sg13g2_o21ai_1)                                 2.34 ns
+   slack (VIOLATED)                                         -4.19
+
+The spine is the only place where the top routes on Metal1 to Metal5, since
+each partition blocks those layers, and global route already gave clock nets
+in it detours of up to 35 times their length (T7). T7 and T8 differ only in
+the partition's views and the router's thread count (five against seven), so
+the detours depend on the route's order rather than on the placement. Wider
+spine channels, a routing blockage-free corridor for the clock trunks, or
+fewer Metal2 adjustments in the spine are the candidates; none was tried.
 
 Not checked here: a second ECO round at either level.

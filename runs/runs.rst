@@ -222,6 +222,16 @@ A dash is a figure that the stage does not give.
      - 0
      - 0 after the ECO's route
      - 424,145 placed, 512,566 routed
+   * - T8
+     - 8875819, on the abstract and views of P13
+     - apec
+     - routed after the timing ECO, GDS and views, whole sign-off run
+     - -0.009 placed, -0.243 after the tree, -9.711 at global route, -4.187 routed, -3.456 after the ECO
+     - -0.009, -0.77, -1,257.9, -297.6, -217.7
+     - -0.219 placed, +0.002 after the tree, -4.427 at global route, -1.312 routed, -0.501 after the ECO
+     - 0
+     - 0 after the ECO's route
+     - 424,145 placed, 528,751 routed
 
 Records of the runs that decided something:
 
