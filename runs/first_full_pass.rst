@@ -101,10 +101,10 @@ in the spine, and a leaf clock net of 0.91 pF with 1.89 ns of wire delay::
 
 The spine is the only place where the top routes on Metal1 to Metal5, since
 each partition blocks those layers, and global route already gave clock nets
-in it detours of up to 35 times their length (T7). T7 and T8 differ only in
-the partition's views and the router's thread count (five against seven), so
-the detours depend on the route's order rather than on the placement. Wider
-spine channels, a routing blockage-free corridor for the clock trunks, or
-fewer Metal2 adjustments in the spine are the candidates; none was tried.
+in it detours of up to 35 times their length (T7). T7 and T8 share their
+placement and differ in the partition's views, and so in their clock trees,
+and in the router's thread count (five against seven). Wider spine channels,
+reserved tracks for the clock trunks, or smaller Metal2 adjustments in the
+spine are the candidates. None was tried.
 
 Not checked here: a second ECO round at either level.
