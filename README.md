@@ -19,30 +19,33 @@ pixels.
 
 ## Targets
 
-Figures of the partition come from run P13 and of the top from run T7 unless
+Figures of the partition come from run P13 and of the top from run T8 unless
 the row says otherwise (flow of commit 8875819, RTL of commit 2d10c68; the
 runs table gives each stage).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel: setup -0.176 ns on 12 of 11,693 endpoints, recovery, removal and hold met; apec: recovery -0.871 ns and setup -0.272 ns on the reset tree | P13, T7 sign-off |
-| placed setup slack before RTL freeze | better than -0.357 ns | apec_channel -0.294 ns (TNS -3.17 ns), apec -0.009 ns | P13 (G6), T7 |
-| stage floors | placement -0.357, tree -0.30, global route -0.25, route 0 ns | apec_channel -0.294, -0.376, -1.178, -0.298 ns | P13 |
+| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel: setup -0.176 ns on 12 of 11,693 endpoints, recovery, removal and hold met; apec: setup -1.092 ns, output setup -2.150 ns, hold -1.464 ns | P13, T8 sign-off |
+| flat timing across both levels | no negative slack | setup -1.117 ns, hold -0.466 ns (slow) and -0.270 ns (fast) | P13 with T8 |
+| placed setup slack before RTL freeze | better than -0.357 ns | apec_channel -0.294 ns (TNS -3.17 ns), apec -0.009 ns | P13 (G6), T8 |
+| stage floors | placement -0.357, tree -0.30, global route -0.25, route 0 ns | apec_channel -0.294, -0.376, -1.178, -0.298 ns; apec -0.009, -0.243, -9.711, -2.005 ns | P13, T8 |
 | sample period | 80 cycles | 80 | bench `workload`, 2d10c68 |
 | update period | 640 cycles | 640 | bench `workload`, 2d10c68 |
 | residual latency | under 80 cycles | 17 | bench `workload`, 2d10c68 |
 | solver result at the partitions | within 200 cycles | about 135, RTL assertion at 198 passes in every run | bench, 2d10c68 |
 | step size bound | stable up to mu = 1 | every code up to 32 stable | `model/stability.py`, 28833c0 |
 | partition size | about 18,000 instances | 49,526 synthesised (46,593 without buffers), 56,907 routed | P13 |
-| top's own size | about 14,000 instances | 24,223 synthesised, 31,024 routed | T7 |
+| top's own size | about 14,000 instances | 24,223 synthesised, 31,840 routed | T8 |
 | partition shape | 1.4:1, 56% | 1,539.36 x 1,099.98 um core (1.40:1), 55.5% placed, 61.3% routed | P13 |
-| plain channel between partitions | at most 30 um | 22.68 um | T7 |
+| plain channel between partitions | at most 30 um | 22.68 um | T8 |
 | spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow, at most 139 of 233 tracks used | T5 |
 | mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20 | P13 sign-off |
 | line and branch coverage | 90% | apec_channel 99.49%, 99.15% | P13 sign-off |
-| hold buffers | under 8% of cell area | apec_channel 2.32%, apec 3.74% | P13, T7 |
+| hold buffers | under 8% of cell area | apec_channel 2.32%, apec 6.17% | P13, T8 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no place under 5 um | T8 |
+| clock skew at port registers | 0.5 ns | apec_channel met; apec 2.255 ns | P13, T8 sign-off |
 | static IR drop | 1.5% per level | apec_channel 0.18% | P13 sign-off |
-| DRC, LVS | clean | apec_channel: the kit's DRC and LVS clean | P13 sign-off |
+| DRC, LVS | clean | apec_channel: the kit's DRC and LVS clean; apec: LVS clean | P13, T8 sign-off |
 | correlation | 4% of the period, 10% of wire capacitance | see `runs/correlation_apec_channel.txt` | P13 |
 
 ## Status
@@ -59,8 +62,8 @@ Open, each with its figure in `signoff/pending` and the runs table:
 
 - the partition's setup at sign-off (-0.176 ns on 12 endpoints) and two slew
   misses on tap SRAM data inputs;
-- the top's reset tree (recovery -0.871 ns) and clock slew at the typical
-  corner (162 ps against 150 ps);
+- the top's timing, slew, capacitance and port skew, all behind routed nets
+  of up to 1.4 pF in the spine (run T8, `runs/first_full_pass.rst`);
 - the stage floors from the clock tree on, and the project checks listed in
   `signoff/pending`.
 
