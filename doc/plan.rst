@@ -822,31 +822,31 @@ Sizes
 
    * - figure
      - estimate
-     - measured (commit 3e701e2)
+     - measured (runs P13 and T8)
    * - partition instances
      - 18,000
-     - 48,362 (45,436 without buffers)
+     - 49,526 synthesised (46,593 without buffers), 56,907 routed
    * - partition standard-cell area
      - 306,000 um2
-     - 629,569 um2 synthesised without buffers, 750,222 um2 placed
+     - 788,571 um2 placed, 886,387 um2 routed
    * - partition core
      - 1,070 x 765 um
-     - 1,501.44 x 1,073.52 um
+     - 1,539.36 x 1,099.98 um
    * - partition die
      - 1,090 x 785 um
-     - 1,521.60 x 1,096.20 um
+     - 1,559.52 x 1,122.66 um
    * - partition utilisation over the core
      - 56%
-     - 55.5% at global placement, 56.0% placed
+     - 53.5% at global placement, 55.5% placed, 61.3% routed
    * - partition strip beside the SRAMs
      - 270 um
-     - about 700 um
+     - about 740 um
    * - top instances outside the partitions
      - 14,000
      - 24,223 (22,535 without buffers)
    * - die
      - 2,820 x 1,600 um
-     - 3,703.68 x 2,237.76 um
+     - 3,779.52 x 2,290.68 um
    * - spine width
      - 640 um
      - 640.32 um
@@ -864,7 +864,7 @@ Sizes
      - none (run T5)
    * - hold-buffer share of cell area after hold repair
      - 2% (limit 8%)
-     - 1.65% after the partition's clock tree (run P7)
+     - 2.32% in the routed partition, 6.17% in the routed top
 
 Partition port budgets
 ======================
