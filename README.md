@@ -46,7 +46,8 @@ runs table gives each stage).
 | clock skew at port registers | 0.5 ns | apec_channel met; apec 2.255 ns | P13, T8 sign-off |
 | static IR drop | 1.5% per level | apec_channel 0.18% | P13 sign-off |
 | DRC, LVS | clean | apec_channel: the kit's DRC and LVS clean; apec: LVS clean | P13, T8 sign-off |
-| correlation | 4% of the period, 10% of wire capacitance | see `runs/correlation_apec_channel.txt` | P13 |
+| grid current density | within the kit's DC limits | worst Metal1 rail at 0.748 (apec_channel) and 0.710 (apec) of its limit, testbench activity | P13, T8 |
+| correlation | 4% of the period, 10% of wire capacitance | apec_channel 127 of 200 endpoints over, +22.1%; apec 179 of 200 over, +8.8% | P13, T8 |
 
 ## Status
 
