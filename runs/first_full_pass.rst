@@ -107,4 +107,24 @@ and in the router's thread count (five against seven). Wider spine channels,
 reserved tracks for the clock trunks, or smaller Metal2 adjustments in the
 spine are the candidates. None was tried.
 
+T8's whole sign-off run (``signoff run signoff/apec.toml -D build=BUILD
+--record``) passes DRC, LVS, equivalence, the RTL match, gate-level
+simulation, IR drop, antennas, the grid, crossings and the bench, and leaves
+open::
+
+   OPEN  electrical   6 of 19 items passed
+   OPEN  slack        29 of 39 items passed
+   OPEN  clocks       8 of 16 items passed
+   OPEN  levels       0 of 1 items passed
+
+Its first run printed FAIL, because the electrical and clock misses had no
+row in the pending list yet. With the rows added, the second run reads them as
+open. The levels check stays open while the partition's own run is open.
+
+Project checks on P13 and T8: the scan flush and the four-state reset check
+pass on the partition, the scan flush on the top, hold buffers take 2.32% and
+6.17%, TopMetal2 spacing and the grid's current density pass at both levels,
+and flat timing, correlation and the stage floors fail (figures in the pending
+list).
+
 Not checked here: a second ECO round at either level.
