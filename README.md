@@ -39,13 +39,13 @@ runs table gives each stage).
 | partition shape | 1.4:1, 56% | 1,539.36 x 1,099.98 um core (1.40:1), 55.5% placed, 61.3% routed | P13 |
 | plain channel between partitions | at most 30 um | 22.68 um | T8 |
 | spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow, at most 139 of 233 tracks used | T5 |
-| mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20 | P13 sign-off |
-| line and branch coverage | 90% | apec_channel 99.49%, 99.15% | P13 sign-off |
+| mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20; apec 28/30, 18/20 | P13, T8 sign-off |
+| line and branch coverage | 90% | apec_channel 99.49%, 99.15%; apec 99.31%, 98.42% | P13, T8 sign-off |
 | hold buffers | under 8% of cell area | apec_channel 2.32%, apec 6.17% | P13, T8 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no place under 5 um | T8 |
 | clock skew at port registers | 0.5 ns | apec_channel met; apec 2.255 ns | P13, T8 sign-off |
-| static IR drop | 1.5% per level | apec_channel 0.18% | P13 sign-off |
-| DRC, LVS | clean | apec_channel: the kit's DRC and LVS clean; apec: LVS clean | P13, T8 sign-off |
+| static IR drop | 1.5% per level | apec_channel 0.18%, apec 0.22% | P13, T8 sign-off |
+| DRC, LVS | clean | the kit's DRC and LVS clean at both levels | P13, T8 sign-off |
 | grid current density | within the kit's DC limits | worst Metal1 rail at 0.748 (apec_channel) and 0.710 (apec) of its limit, testbench activity | P13, T8 |
 | correlation | 4% of the period, 10% of wire capacitance | apec_channel 127 of 200 endpoints over, +22.1%; apec 179 of 200 over, +8.8% | P13, T8 |
 
@@ -57,7 +57,9 @@ stability and convergence analyses; the RTL at full size; the self-checking
 testbench with twelve runs, passing at both levels with mutants and coverage in
 CI; the constraints by mode for both levels; the flow library from synthesis
 through a routed timing ECO to GDS and hand-off views; both levels placed,
-routed and streamed, with a whole sign-off run of each on record.
+routed and streamed, with a whole sign-off run of each on record: SIGNOFF
+OPEN for `apec_channel` (27 checks pass; open: slack, electrical) and for
+`apec` (26 pass; open: slack, clocks, electrical, levels).
 
 Open, each with its figure in `signoff/pending` and the runs table:
 
