@@ -122,7 +122,7 @@ row in the pending list yet. With the rows added, the second run reads them as
 open. The levels check stays open while the partition's own run is open.
 
 Project checks on P13 and T8: the scan flush and the four-state reset check
-pass on the partition, the scan flush on the top, hold buffers take 2.32% and
+pass at both levels, hold buffers take 2.32% and
 6.17%, TopMetal2 spacing and the grid's current density pass at both levels,
 and flat timing, correlation and the stage floors fail (figures in the pending
 list).
