@@ -127,4 +127,13 @@ pass at both levels, hold buffers take 2.32% and
 and flat timing, correlation and the stage floors fail (figures in the pending
 list).
 
+How the runs were made: P13's floorplan came from ``make`` (run P10), its
+global placement and placement from the variant G6, and its later stages from
+the committed stage scripts run one by one with eight threads
+(``flow/cts.tcl`` to ``flow/finish.tcl``, then ``flow/views.tcl`` and
+``flow/stream.py``), with the files that ``make`` would use. T8 is one
+``make BUILD=DIR KEEP_PARTITIONS=1 BLOCK=apec gds views`` on a build tree that
+holds P13. ``make signoff`` was not run end to end from a clean checkout in
+this pass, so no single invocation has rebuilt both levels.
+
 Not checked here: a second ECO round at either level.
