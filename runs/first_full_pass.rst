@@ -87,6 +87,12 @@ the layout to the LEF it was made with), and clock slew of 162 ps against 150
 ps on four register clock pins at the typical corner. The run was stopped
 during its DRC to free the cores for run T8.
 
+.. image:: apec_final.png
+
+The routed top of run T8: four partitions (abstracts, with the top's
+TopMetal2 grid over them), the spine between them with the three history
+SRAMs at its centre.
+
 Run T8 repeats the top on P13's abstract and views with the same flow. Its
 placement is the same as T7's (-0.009 ns), and the tree read -0.243 ns, but
 the routed top read -4.187 ns before the ECO and -3.456 ns after it, with hold
