@@ -37,7 +37,7 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS := 3
 CI_CORES := 4
 CI_STEPS := lock signoff-apec signoff-apec_channel place-apec_channel floorplan-apec_channel \
-  early-apec_channel synth-apec early-apec unit-solver unit-channel unit-spine
+  early-apec_channel synth-apec early-apec unit-solver unit-channel unit-spine solver_latency
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CHANNEL_DB := $(BUILD)/apec_channel/3_place.odb
 
@@ -127,6 +127,12 @@ ci-unit-solver ci-unit-channel ci-unit-spine: ci-unit-%: ci-lock
 	$(call ci_run,bash tests/unit/$*/run.sh,PASS|FAIL)
 	$(ci_pass)
 
+# Solver result latency
+ci-solver_latency: ci-lock
+	$(call ci_run,OUT=$(CI_DIR)/solver_latency scripts/solver_latency/run.sh,^solver_latency: |LATENCY)
+	$(call ci_verdict,SOLVER LATENCY PASS)
+	$(ci_pass)
+
 # Sign-off
 # Rebuild both levels to GDS and their views, then run the sign-off command at each level and the
 # project's own checks. Every step runs, and the summary names each one that failed.
@@ -148,7 +154,8 @@ SIGNOFF_STEPS := \
   "em-apec_channel|scripts/em/run.sh $(BUILD)/apec_channel/6_final.odb" \
   "em-apec|scripts/em/run.sh $(BUILD)/apec/6_final.odb" \
   "tm2_spacing|scripts/tm2_spacing/run.sh $(BUILD)/apec/6_final.gds" \
-  "flat_timing|scripts/flat_timing/run.sh"
+  "flat_timing|scripts/flat_timing/run.sh" \
+  "solver_latency|scripts/solver_latency/run.sh"
 
 .PHONY: signoff
 signoff:

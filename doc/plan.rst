@@ -349,16 +349,21 @@ inverse of A'/2^15, and the exponent s.
 The solver issues a program of 43 steps in order, and a scoreboard holds a
 step back until its operands are written. Its one 24x24 multiplier is built
 from three 24x9 partial products, one for each byte of b, in a three-stage
-pipeline. The reciprocal is a radix-4 restoring divider that gives 12 digits
-in 14 cycles. The register file has 12 general and 4 reciprocal registers,
-each behind a clock gate. A job takes 116 cycles from its start to index 10.
+pipeline, and a fourth stage adds c to the product. The saturation and the
+register write follow that stage's register, because with the add, both
+compares and the write multiplexer in one cycle the path missed setup by
+0.064 ns in release run R7. The reciprocal is a radix-4 restoring divider that
+gives 12 digits in 14 cycles. The register file has 12 general and 4
+reciprocal registers, each behind a clock gate. A job takes 124 cycles from its
+start to index 10 (116 before the fourth stage).
 
 The ten entries of P and then s are broadcast on the solver bus, and the last
 word must be at every partition's ports within ``SOLVER_DEADLINE`` (200)
 cycles of the accept of x(n0). The assertion ``solver_deadline`` in ``apec``
 checks this at the partition ports of ``apec``. It allows 198 cycles there,
 because the partition's boundary register adds one. In simulation index 10
-reaches those ports about 135 cycles after the accept.
+reaches those ports at most 143 cycles after the accept (135 before the
+fourth stage), in the workload and saturated tests.
 
 Step vector
 -----------
@@ -1011,8 +1016,8 @@ At the top, the cells serve these functions:
 - The history unit holds the access registers in front of the three history
   SRAMs, the zeroing counter and the read capture registers.
 - The solver is mostly its register file of 12 general and 4 reciprocal 24-bit
-  registers behind clock gates, the operand multiplexers, the three-stage
-  24x24 multiplier built from 24x9 partial products, the normalisation shifter
+  registers behind clock gates, the operand multiplexers, the four-stage
+  24x24 multiply-add built from 24x9 partial products, the normalisation shifter
   and the scoreboard.
 - The reciprocal unit is the radix-4 restoring divider.
 
@@ -1221,7 +1226,7 @@ Results
    * - solver result at the partitions
      - under 200 cycles (198 at the assertion)
      - assertion ``solver_deadline`` in ``apec``, every run
-     - about 135 cycles
+     - at most 143 cycles
    * - mutants caught, all and control logic
      - 85% of 30, 70% of 20
      - sign-off mutant check of release run R7

@@ -43,6 +43,28 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical.txt
 report_clock_skew > $out/reports/final_skew.txt
 
+# Report the wire on the worst setup path
+set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
+set channel [open $out/reports/final_setup_wire.txt w]
+puts $channel "Worst setup path at slow: [get_full_name [get_property $path startpoint]] to\
+  [get_full_name [get_property $path endpoint]], slack [format %.3f [get_property $path slack]] ns"
+puts $channel [format "%-48s %-16s %9s %9s %9s" net driver arrival wire_pF total_pF]
+foreach point [get_property $path points] {
+  set pin [get_property $point pin]
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  tee -quiet -variable text [list report_net -scene slow -digits 4 $net]
+  if {![regexp -line {^ Wire capacitance: (?:[0-9.]+-)?([0-9.]+)$} $text -> wire] ||
+      ![regexp -line {^ Total capacitance: (?:[0-9.]+-)?([0-9.]+)$} $text -> total]} {
+    error "flow: no capacitance of $net in report_net"
+  }
+  puts $channel [format "%-48s %-16s %9.3f %9.4f %9.4f" $net [get_property [get_cells -of_objects $pin] ref_name] \
+    [get_property $point arrival] $wire $total]
+}
+close $channel
+
 # Report the size
 set cells 0
 set cell_area 0.0

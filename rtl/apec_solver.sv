@@ -479,6 +479,10 @@ module apec_solver
   logic signed [SOLVER_WIDTH-1:0]  mul_c;
   logic signed [MUL_WIDTH-1:0]     mul_value;
 
+  logic                            sum_valid;
+  logic [3:0]                      sum_dest;
+  logic signed [SUM_WIDTH-1:0]     sum_value;
+
   logic signed [PRODUCT_WIDTH-1:0] product;
   logic signed [SUM_WIDTH-1:0]     sum;
 
@@ -489,12 +493,12 @@ module apec_solver
                             : SUM_WIDTH'(mul_c) + SUM_WIDTH'(mul_value);
 
   always_comb begin
-    if (sum > SUM_WIDTH'($signed(WORD_MAX))) begin
+    if (sum_value > SUM_WIDTH'($signed(WORD_MAX))) begin
       pipe_result = WORD_MAX;
-    end else if (sum < SUM_WIDTH'($signed(WORD_MIN))) begin
+    end else if (sum_value < SUM_WIDTH'($signed(WORD_MIN))) begin
       pipe_result = WORD_MIN;
     end else begin
-      pipe_result = sum[SOLVER_WIDTH-1:0];
+      pipe_result = sum_value[SOLVER_WIDTH-1:0];
     end
   end
 
@@ -520,6 +524,9 @@ module apec_solver
       mul_subtract <= 1'b0;
       mul_c <= '0;
       mul_value <= '0;
+      sum_valid <= 1'b0;
+      sum_dest <= '0;
+      sum_value <= '0;
     end else begin
       // read operands
       issue_valid <= issue_mac;
@@ -548,11 +555,16 @@ module apec_solver
       mul_subtract <= part_subtract;
       mul_c <= part_c;
       mul_value <= part_use_mul ? product[PRODUCT_WIDTH-1:SOLVER_FRAC] : '0;
+
+      // add c ahead of saturation and the register write
+      sum_valid <= mul_valid && !start;
+      sum_dest <= mul_dest;
+      sum_value <= sum;
     end
   end
 
-  assign pipe_write = mul_valid && !start;
-  assign pipe_dest = mul_dest;
+  assign pipe_write = sum_valid && !start;
+  assign pipe_dest = sum_dest;
 
   // reciprocal unit
   apec_reciprocal u_reciprocal (
