@@ -107,9 +107,103 @@ if {$early_macro_clocks} {
 }
 puts "flow: removed $early_buffers delay buffers ahead of SRAM clock pins"
 
+# Feed the partitions' clock pins from a branch of their own
+# In release run R7 two leaf buffers each drove two partition pins 1,145 um apart through 1.8 kohm
+# of wire, so the pins saw 0.62 ns of slew at fast. The timing model assumes a sharp clock, and
+# flat timing clocked u_channel3 0.114 ns later than the model did. Each pin now gets a root-size
+# buffer beside it, and the buffers of each column hang on one buffer level with the middle of
+# their pins, behind one buffer beside the tree's root. The branch has as many buffers as the
+# builder's path from the root to the partitions.
+proc create_clock_buffer {name x y} {
+  global cts_root_buffer
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [expr {$x - $x % [$site getWidth]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc connect_clock_net {name driver loads} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return $net
+}
+
+set partition_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $partition_masters} {
+    lappend partition_pins [$inst findITerm $partition_clock_pin]
+  }
+}
+if {[llength $partition_pins] > 0} {
+  # Find the root of the tree that reaches the partitions
+  set root [[[[lindex $partition_pins 0] getNet] getFirstOutput] getInst]
+  while {[[[$root findITerm A] getNet] getBTerms] eq ""} {
+    set root [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set root_net [[$root findITerm X] getNet]
+  lassign [$root getLocation] root_x root_y
+
+  # Place a buffer beside each pin and one for each column of pins
+  set columns [dict create]
+  foreach iterm $partition_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [[$iterm getInst] getBBox]
+    set offset [ord::microns_to_dbu $partition_clock_offset]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set x [expr {[$box xMin] - $offset}]
+    } else {
+      set x [expr {[$box xMax] + $offset}]
+    }
+    dict lappend columns $x [list $iterm $pin_y]
+  }
+  set column_inputs {}
+  set index 0
+  dict for {x pins} $columns {
+    set pin_inputs {}
+    set sum_y 0
+    foreach pin $pins {
+      lassign $pin iterm pin_y
+      $iterm disconnect
+      set buffer [create_clock_buffer clkbuf_partition_pin_$index $x $pin_y]
+      connect_clock_net clknet_partition_pin_$index $buffer [list $iterm]
+      lappend pin_inputs [$buffer findITerm A]
+      incr sum_y $pin_y
+      incr index
+    }
+    set column [llength $column_inputs]
+    set buffer [create_clock_buffer clkbuf_partition_column_$column $x [expr {$sum_y / [llength $pins]}]]
+    connect_clock_net clknet_partition_column_$column $buffer $pin_inputs
+    lappend column_inputs [$buffer findITerm A]
+  }
+
+  # Hang the columns on one buffer beside the root
+  set buffer [create_clock_buffer clkbuf_partition_root $root_x $root_y]
+  connect_clock_net clknet_partition_root $buffer $column_inputs
+  [$buffer findITerm A] connect $root_net
+  global_connect
+  puts "flow: fed [llength $partition_pins] partition clock pins from [$root getName] through [expr {$index + [llength $column_inputs] + 1}] buffers"
+}
+
 # Legalize the tree buffers
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# Hold the partition clock branch in place
+# improve_placement below moved its buffers up to 390 um from the partitions' pins in trial run T17.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_partition_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts "flow: [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+}
 
 # Time against the built tree
 # Reading the SDC again after the tree moves every port budget onto the registers' mean clock arrival.

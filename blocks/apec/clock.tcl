@@ -36,3 +36,8 @@ set critical_nets_percentage 10
 # SRAM clock branches
 # Leave the history SRAMs' clock pins without balancing delay buffers.
 set early_macro_clocks 1
+
+# Partition clock branch
+# Each partition's clock pin gets its own buffer this far outside the partition's edge.
+set partition_clock_pin core_clk
+set partition_clock_offset 10
