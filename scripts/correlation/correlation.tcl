@@ -191,8 +191,78 @@ if {$side eq "extract"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   pin_access
+
+  # Refine the gcell grid
+  # The global router sizes its gcells at 15 pitches of the middle track pitch of Metal2 to Metal4.
+  # Metal2 and Metal4 get tracks GCELL_DIVISOR times denser for the route, and their adjustments
+  # are raised so that each gcell keeps the real track count. The kit's tracks come back after it.
+  set divisor [expr {[info exists env(GCELL_DIVISOR)] ? $env(GCELL_DIVISOR) : 1}]
+  set saved_tracks {}
+  if {$divisor > 1} {
+    set tech_adjustments {}
+    set channel [open $tech/routing.tcl r]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^set_global_routing_layer_adjustment (\S+) (\S+)} $line -> layer adjustment]} {
+        dict set tech_adjustments $layer $adjustment
+      }
+    }
+    close $channel
+    foreach layer_name {Metal2 Metal4} {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set grid [$block_db findTrackGrid $layer]
+      set patterns_x {}
+      set patterns_y {}
+      for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+        lappend patterns_x [$grid getGridPatternX $index]
+      }
+      for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+        lappend patterns_y [$grid getGridPatternY $index]
+      }
+      lappend saved_tracks [list $layer $patterns_x $patterns_y]
+      odb::dbTrackGrid_destroy $grid
+      set grid [odb::dbTrackGrid_create $block_db $layer]
+      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+      foreach pattern $patterns_x {
+        lassign $pattern origin count step
+        if {$vertical} {
+          $grid addGridPatternX $origin [expr {$count * $divisor}] [expr {$step / $divisor}]
+        } else {
+          $grid addGridPatternX $origin $count $step
+        }
+      }
+      foreach pattern $patterns_y {
+        lassign $pattern origin count step
+        if {!$vertical} {
+          $grid addGridPatternY $origin [expr {$count * $divisor}] [expr {$step / $divisor}]
+        } else {
+          $grid addGridPatternY $origin $count $step
+        }
+      }
+      set adjustment [expr {[dict exists $tech_adjustments $layer_name] ? [dict get $tech_adjustments $layer_name] : 0.0}]
+      set_global_routing_layer_adjustment $layer_name [expr {1.0 - (1.0 - $adjustment) / $divisor}]
+    }
+  }
+  progress "gcell size [ord::dbu_to_microns [$block_db getGCellTileSize]] um"
+
+  set route_start [clock milliseconds]
   global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/congestion.rpt \
     -critical_nets_percentage $critical_nets_percentage -verbose
+  progress "global route took [format %.1f [expr {([clock milliseconds] - $route_start) / 1000.0}]] s"
+  set grid [$block_db getGCellGrid]
+  progress "gcell grid [llength [$grid getGridX]] by [llength [$grid getGridY]]"
+
+  # Restore the kit's tracks
+  foreach saved $saved_tracks {
+    lassign $saved layer patterns_x patterns_y
+    odb::dbTrackGrid_destroy [$block_db findTrackGrid $layer]
+    set grid [odb::dbTrackGrid_create $block_db $layer]
+    foreach pattern $patterns_x {
+      $grid addGridPatternX {*}$pattern
+    }
+    foreach pattern $patterns_y {
+      $grid addGridPatternY {*}$pattern
+    }
+  }
 
   # Time the global routes
   if {$env(GLOBAL_ROUTE_RC) ne ""} {
@@ -201,6 +271,78 @@ if {$side eq "extract"} {
   }
   estimate_parasitics -global_routing
   progress "layer RC on the global routes"
+
+  # Estimate short nets on the placement
+  # Nets whose pins lie within SHORT_NET_GCELLS gcells in x and y take the Steiner estimate with
+  # the set-up's wire RC in place of the guides, which charge about a gcell of wire per pin. Given
+  # a list of reaches, all but the last are timed on their own and written to folders of their own.
+  set reaches [expr {[info exists env(SHORT_NET_GCELLS)] ? $env(SHORT_NET_GCELLS) : {}}]
+  if {[llength $reaches]} {
+    set spans {}
+    foreach sta_net [get_nets -hierarchical *] {
+      set net [sta::sta_to_db_net $sta_net]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {[llength $xs] < 2} {
+        continue
+      }
+      set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      lappend spans [list $sta_net $span]
+    }
+    set channel [open $tech/rc.tcl r]
+    set wire_rc [lsearch -all -inline -glob [split [read $channel] \n] "set_wire_rc *"]
+    close $channel
+    set tile [$block_db getGCellTileSize]
+
+    # Scale the Steiner wire capacitance
+    # SHORT_NET_CAP_SCALE is the extracted wire capacitance of the short nets over their Steiner
+    # estimate, for the routes' detours and pin access that the Steiner tree leaves out.
+    set scale [expr {[info exists env(SHORT_NET_CAP_SCALE)] ? $env(SHORT_NET_CAP_SCALE) : 1.0}]
+    foreach reach $reaches {
+      if {$reach != [lindex $reaches 0]} {
+        if {$env(GLOBAL_ROUTE_RC) ne ""} {
+          source $env(GLOBAL_ROUTE_RC)
+        }
+        estimate_parasitics -global_routing
+      }
+      foreach line $wire_rc {
+        if {[regexp {^(.* -capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
+          set line "$head[expr {$capacitance * $scale}]$tail"
+        }
+        eval $line
+      }
+      set short 0
+      foreach item $spans {
+        lassign $item sta_net span
+        if {$span <= $reach * $tile} {
+          est::estimate_parasitic_net $sta_net
+          incr short
+        }
+      }
+      sta::delays_invalid
+      progress "$short nets within $reach gcells on the placement estimate"
+      if {$reach != [lindex $reaches end]} {
+        file mkdir $out/gcells_$reach
+        write_net_capacitance $out/gcells_$reach/estimate.nets
+        write_endpoint_slacks $out/gcells_$reach/estimate.endpoints
+      }
+    }
+  }
+
   write_net_capacitance $out/estimate.nets
   write_endpoint_slacks $out/estimate.endpoints
   write_lengths $out/estimate.lengths -global_route
