@@ -442,6 +442,36 @@ A dash is a figure that the stage does not give.
      - 0 at both levels
      - 0 after each ECO round; the kit's DRC and LVS clean at both levels
      - 870,899 (partition), 497,561 (top) routed
+   * - T16
+     - a1a99d9 with the RTL of 8071bd8, the top on R7's partition in a scratch build tree
+     - apec
+     - GDS and views, sign-off's slack, clocks and electrical checks
+     - +0.062 placed, -0.095 after the tree, -0.419 at global route, -0.753 routed, +0.102 after ECO round 1, +0.171 final and at sign-off
+     - 0, -0.11, -17.5, -29.3, 0, 0
+     - +0.049 final and at sign-off
+     - 0
+     - 0 after each ECO round
+     - 499,060 routed
+   * - T17
+     - a1a99d9 with the RTL of 8071bd8 and the partition clock feed without its placement hold, on R7's partition
+     - apec
+     - stopped in detailed routing
+     - +0.062 placed, +0.056 after the tree
+     - 0, 0
+     - +0.036 after the tree
+     - \-
+     - \-
+     - not recorded
+   * - T18
+     - a1a99d9 with the RTL of 8071bd8, its finish report and the tree step of b80f5ba (an earlier comment), on R7's partition
+     - apec
+     - GDS and views, sign-off's slack, clocks and electrical checks, flat timing
+     - +0.062 placed, +0.031 after the tree, -0.426 at global route, -0.831 routed, +0.107 after ECO round 1, +0.105 final and at sign-off
+     - 0, 0, -14.2, -27.5, 0, 0
+     - +0.055 final and at sign-off
+     - 0
+     - 0 after each ECO round
+     - 498,880 routed
 
 Records of the runs that decided something:
 
@@ -477,3 +507,6 @@ Records of the runs that decided something:
   stable up to mu = 1.
 - ``top_closure.rst``: runs T12 to T15, the partitions' reset feed, buffers at
   the history SRAM inputs and the solver's setup at the top.
+- ``closure_round_two.rst``: runs T16 to T18 and M1 to M4, the solver's sum
+  stage, the partitions' clock feed, the spine's clock arrivals and the
+  partition's global-route estimate.
