@@ -78,7 +78,10 @@ proc write_endpoint_slacks {file} {
     if {$pin eq ""} {
       stop "no pin or port $name"
     }
-    set path_end [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1 -endpoint_path_count 1]
+    # Take the worst group's path
+    # An endpoint can have a path in each group, such as a max_delay path beside its clock group's.
+    set path_end [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1 -endpoint_path_count 1 \
+      -sort_by_slack]
     if {$path_end eq ""} {
       stop "no path to $name"
     }
