@@ -13,16 +13,15 @@ central spine. You integrate ``apec`` into the chip. ``apec_channel`` is
 described here as well, because the views of ``apec`` refer to it and you
 need its views to read them.
 
-Every figure in this guide comes from release run R7
+Every figure in this guide comes from release run R8
 (``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build tree)
-unless it names another run. R7 was started at commit 2475b0b. Its checkout
-was moved to commit 8b8484f while the top was being placed, before the top's
-ECO ran, and that commit changes only the ECO. It was moved again to commit
-344f07a during the partition's sign-off, and that commit changes only
-``signoff/pending``. The bad-input tests of the view check were made on
+unless it names another run. R8 was started at commit 37dcee1, and its
+checkout did not move. The partition of R8 is the one of R7, with the same
+DEF, netlist, parasitics, constraints, abstract and timing models, so its
+figures are those of R7. The bad-input tests of the view check were made on
 release run R2 (commit 43d3fc3), and the sentence that gives them names R2.
-The design is not signed off. The misses that remain are listed under Open
-items.
+Both levels are signed off. The project's own checks that still fail are
+listed under Open items.
 
 Views
 =====
@@ -103,6 +102,15 @@ Note these limits of the views:
   resistance is the same in all three.
 - The top's abstract is written for a chip that places ``apec`` as a
   block.
+- Each input of a model has one setup and one hold value, measured with a
+  sharp clock at its clock pin. Drive the clock pin from a buffer beside
+  it. At fast the model agrees with a flat session within 10 ps up to
+  0.025 ns of slew at the pin, and 0.62 ns of slew moved the partition's
+  registers 0.114 ns later (run record Closure, second round).
+- ``write_timing_model`` leaves the 5% derate out of the arcs, so a model's
+  hold values are about 0.03 ns more optimistic at fast than flat timing with
+  the derate. Keep that much hold margin on paths into a partition, or time
+  them flat.
 
 Outline and pins
 ================
@@ -267,10 +275,10 @@ net, where the spine's TopMetal1 straps reach the north and south edges
 (x = 1,610.18 to 2,145.58 um). They are not needed for the connection.
 
 The static IR drop of 3% per rail is shared, 1.5% for the top and 1.5% for
-the partition, because the two drops add. The sign-off of R7 measured them
+the partition, because the two drops add. The sign-off of R8 measured them
 with the testbench's workload at the typical corner:
 
-.. list-table:: Static IR drop, release run R7
+.. list-table:: Static IR drop, release run R8
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -283,13 +291,13 @@ with the testbench's workload at the typical corner:
      - 0.14% (1.67 mV)
      - 0.11% (1.27 mV)
    * - ``apec``
-     - 327.6 mW, each partition counted at 74.1 mW
-     - 0.15% (1.86 mV)
-     - 0.15% (1.81 mV)
+     - 327.9 mW, each partition counted at 74.1 mW
+     - 0.22% (2.65 mV)
+     - 0.19% (2.25 mV)
 
-The worst Metal1 rail carries 0.318 (partition) and 0.319 (top) of the kit's
+The worst Metal1 rail carries 0.318 (partition) and 0.436 (top) of the kit's
 DC current-density limit with the testbench's activity, at the fast corner
-(the project's current density check in R7).
+(the project's current density check in R8).
 
 Clocks and resets
 =================
@@ -313,7 +321,7 @@ Clocks and resets
      - 40 ns (25 MHz)
      - scan shift
 
-The insertion delay below was measured on R7's final views with OpenSTA,
+The insertion delay below was measured on R8's final views with OpenSTA,
 one corner per session. Each session read the final netlist, the corner's
 parasitics and ``6_final.sdc``, with propagated clocks and without the 5%
 derate, and with the Liberty files that sign-off reads (the flow platform's
@@ -321,7 +329,7 @@ standard cells, the kit's SRAMs). The figures run from the clock port to the
 clock pins. The spread is the largest late arrival less the smallest early
 one.
 
-.. list-table:: Clock insertion delay, release run R7 (ns)
+.. list-table:: Clock insertion delay, release run R8 (ns)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -349,60 +357,62 @@ one.
      - 1.779
      - 1.811
      - 0.060
-   * - ``apec`` spine registers on ``core_clk`` (3,085)
+   * - ``apec`` spine registers on ``core_clk`` (3,124)
      - slow
-     - 2.763
-     - 3.024
-     - 3.257
-     - 0.494
-   * - ``apec`` spine registers on ``core_clk`` (3,085)
+     - 2.345
+     - 2.728
+     - 3.004
+     - 0.659
+   * - ``apec`` spine registers on ``core_clk`` (3,124)
      - fast
-     - 1.190
-     - 1.308
-     - 1.458
-     - 0.269
+     - 1.031
+     - 1.185
+     - 1.325
+     - 0.293
    * - ``apec`` history SRAMs (3)
      - slow
-     - 2.311
-     - 2.426
-     - 2.485
-     - 0.175
+     - 1.955
+     - 2.183
+     - 2.298
+     - 0.343
    * - ``apec`` partition ``core_clk`` pins (4)
      - slow
-     - 1.320
-     - 1.393
-     - 1.558
-     - 0.239
+     - 1.218
+     - 1.235
+     - 1.250
+     - 0.031
    * - ``apec`` partition ``core_clk`` pins (4)
      - fast
-     - 0.629
-     - 0.701
-     - 0.845
-     - 0.216
+     - 0.548
+     - 0.563
+     - 0.576
+     - 0.028
    * - ``apec`` registers on ``adc_clk`` (468)
      - slow
-     - 0.949
-     - 1.013
-     - 1.055
-     - 0.106
+     - 0.919
+     - 0.963
+     - 0.995
+     - 0.077
    * - ``apec`` registers on ``adc_clk`` (468)
      - fast
-     - 0.403
-     - 0.437
-     - 0.453
-     - 0.050
+     - 0.395
+     - 0.413
+     - 0.432
+     - 0.037
 
-A partition register is therefore about 3.06 ns from the top's ``core_clk``
-pin at the slow corner (1.393 + 1.662 ns on average), 0.03 ns later than
-the spine's mean of 3.024 ns. The history SRAMs are clocked early on purpose,
-to give their read data more of the period. The skew among the registers at
-the ports is measured by the sign-off command. At the slow corner R7's sign-off
-measured 0.250 ns in the partition (461 port registers) and 0.223 ns on the
-top's ``core_clk`` (273), within the limit of 0.5 ns, and 0.024 ns on
-``adc_clk`` (51). The timing models carry their own minimum and maximum
-clock tree paths (slow, rising edge: ``apec_channel`` 1.150 and 1.655 ns,
-``apec`` ``core_clk`` 2.006 and 2.953 ns), which a chip-level timer uses in
-place of the figures above.
+A partition register is therefore about 2.90 ns from the top's ``core_clk``
+pin at the slow corner (1.235 + 1.662 ns on average), 0.17 ns later than the
+spine's mean of 2.728 ns. Each partition's ``core_clk`` pin is driven by its
+own ``sg13g2_buf_16`` beside the pin, and sees at most 0.078 ns of slew at
+the slow corner and 0.033 ns at the fast corner. The history SRAMs are
+clocked early on purpose, to give their read data more of the period. The
+skew among the registers at the ports is measured by the sign-off command.
+At the slow corner R8's sign-off measured 0.250 ns in the partition (461 port
+registers) and 0.383 ns on the top's ``core_clk`` (274), within the limit of
+0.5 ns, and 0.032 ns on ``adc_clk`` (51). The timing models carry their own
+minimum and maximum clock tree paths (slow, rising edge: ``apec_channel``
+1.150 and 1.655 ns, ``apec`` ``core_clk`` 1.632 and 2.681 ns), which a
+chip-level timer uses in place of the figures above.
 
 Both resets are asserted low asynchronously and released through a two-flop
 synchroniser in their own domain. Either reset must stay low for at least
@@ -436,8 +446,8 @@ section Resets of the apec echo canceller plan gives the full behaviour.
 its flip-flops directly. It must be 1 in scan shift and 0 in functional
 operation. The partition's ``test_mode`` pin is not connected inside. Because
 of that bypass, the top's timing models have combinational arcs from
-``adc_rst_n``, ``core_rst_n`` and ``test_mode`` to ``rx_tready`` (2.0 to
-2.4 ns at the slow corner into 10 fF).
+``adc_rst_n``, ``core_rst_n`` and ``test_mode`` to ``rx_tready`` (2.5 to
+3.0 ns at the slow corner into 10 fF).
 
 Port timing
 ===========
@@ -517,19 +527,18 @@ The partition budgets are derived in the section Partition port budgets of the
 apec echo canceller plan. The sign-off configurations repeat each budget with
 its driver and load.
 
-R7's ``6_final.sdc`` of the top takes
-``u_history/g_port[0].u_sram.write_data[11]_reg`` as the reference register of
-``core_clk`` and ``u_rx_fifo.g_entry[4].entry[24]_reg`` as that of
+R8's ``6_final.sdc`` of the top takes
+``u_history/g_port[0].u_sram.write_data[20]_reg`` as the reference register of
+``core_clk`` and ``u_rx_fifo.g_entry[0].entry[24]_reg`` as that of
 ``adc_clk``. Read with it, the top's worst setup at the slow corner is
--0.064 ns, from the solver's multiplier (``u_solver/mul_value[0]_reg``) to
-its register file (``u_solver/g_register[4].register_value[9]_reg``), and its
-worst hold at the fast corner is +0.052 ns. R7's sign-off reads the same two
-figures.
++0.105 ns, from ``u_solver/select_diagonal_reg`` to
+``u_solver/norm_sum[34]_reg``, and its worst hold at the fast corner is
++0.055 ns. R8's sign-off reads the same two figures.
 
 The timing models give you the window at each pin. With the block's clock
-pin as the reference, R7's models give:
+pin as the reference, R8's models give:
 
-.. list-table:: Timing models of release run R7, one pin each (ns)
+.. list-table:: Timing models of release run R8, one pin each (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -550,21 +559,21 @@ pin as the reference, R7's models give:
      - 1.253 to 1.302
      - 0.845 to 0.873
    * - ``apec`` ``tx_tvalid`` setup
-     - 0.823
-     - 0.358
-     - 0.117
+     - 1.251
+     - 0.652
+     - 0.315
    * - ``apec`` ``tx_tvalid`` hold
-     - 2.003
-     - 1.311
-     - 0.943
+     - 1.696
+     - 1.122
+     - 0.815
    * - ``apec`` clock to ``res_tvalid``
-     - 3.515 to 3.580
-     - 2.215 to 2.254
-     - 1.504 to 1.530
+     - 3.343 to 3.433
+     - 2.123 to 2.183
+     - 1.454 to 1.486
 
-The hold of about 2.0 ns at the top's inputs is the top's own clock tree,
+The hold of about 1.7 ns at the top's inputs is the top's own clock tree,
 seen from its clock pin. A chip register that is clocked as late as the top's
-registers (3.0 ns after the pin at the slow corner) meets it with the
+registers (2.7 ns after the pin at the slow corner) meets it with the
 budget's minimum delay of 0 ns.
 
 Scan
@@ -575,9 +584,9 @@ clock domains. Each partition has four chains, which the top passes through
 unchanged as its chains 4k to 4k+3 for partition k. The spine adds four
 ``core_clk`` chains and one ``adc_clk`` chain. The lengths below were counted
 by tracing each chain from ``scan_in[i]`` to the next scan input through the
-final netlists of release run R7.
+final netlists of release run R8.
 
-.. list-table:: Scan chains, release run R7
+.. list-table:: Scan chains, release run R8
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -601,13 +610,9 @@ final netlists of release run R7.
      - ``core_clk``
      - 1,427
      - partition chain 3
-   * - 16
+   * - 16, 17, 18, 19
      - ``core_clk``
-     - 772
-     - spine
-   * - 17, 18, 19
-     - ``core_clk``
-     - 771
+     - 781
      - spine
    * - 20
      - ``adc_clk``
@@ -619,7 +624,7 @@ shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 40 ns, the
 clock gates are open and the reset synchronisers are bypassed. The tester must
 hold both resets inactive while it shifts. The shift SDC gives every port
 10 ns at the top and 12 ns at the partition, and the top's bounds both
-reset ports to 30 ns. The scan flush of R7's final netlists shifted 64 bits
+reset ports to 30 ns. The scan flush of R8's final netlists shifted 64 bits
 through every chain of both levels without a mismatch (``SCAN FLUSH PASS`` at
 each level), with each partition standing in at the top as one shift stage
 per chain.
@@ -653,19 +658,19 @@ order (slow, typical, fast). The tool logs go to ``VIEWS_LOGS`` or to a new
 temporary folder. Note that ``report_lib_cell`` crashes both tools on these
 models, so the script lists pins and arcs itself.
 
-On release run R7 it was run from the repository's root on the partition
+On release run R8 it was run from the repository's root on the partition
 alone and then on both levels::
 
    scripts/views/run.sh BUILD apec_channel
    scripts/views/run.sh BUILD apec apec_channel
 
-Both runs end with ``VIEWS PASS``, the second after 154 s. These are some of
+Both runs end with ``VIEWS PASS``, the second after 133 s. These are some of
 the second run's lines, in the order in which it prints them::
 
    views: apec has no abstract, because no level places it as a partition
-   views: apec clock to res_tvalid 3.5799, 2.2539, 1.5301 ns at slow, typ, fast
-   views: netlist func slow setup worst slack -0.064 ns, total -0.687 ns
-   views: netlist func fast hold worst slack 0.052 ns, total 0.000 ns
+   views: apec clock to res_tvalid 3.4331, 2.1826, 1.4863 ns at slow, typ, fast
+   views: netlist func slow setup worst slack 0.105 ns, total 0.000 ns
+   views: netlist func fast hold worst slack 0.055 ns, total 0.000 ns
    views: lef apec_channel outline 1559.52 x 1122.66 um
    views: lef   160 on Metal3, east edge
    views: lef routing layers left open over the block: TopMetal2
@@ -673,10 +678,10 @@ the second run's lines, in the order in which it prints them::
    views: apec_channel abstract and timing models have the same 160 signal pins
    views: netlist func slow setup worst slack 0.021 ns, total 0.000 ns
    views: netlist func fast hold worst slack 0.049 ns, total 0.000 ns
-   views: every view read (154 s)
+   views: every view read (133 s)
    VIEWS PASS
 
-.. list-table:: Views read on release run R7
+.. list-table:: Views read on release run R8
    :header-rows: 1
    :widths: 30 70
 
@@ -698,13 +703,12 @@ the second run's lines, in the order in which it prints them::
      - 55,862 instances. Setup +0.021 ns (slow), hold +0.192 ns (slow) and
        +0.049 ns (fast). ``check_setup`` reports nothing.
    * - ``apec`` netlist, functional
-     - 30,068 instances. Setup -0.064 ns (slow, 37 endpoints), hold
-       +0.130 ns (slow) and +0.052 ns (fast). ``check_setup`` finds no input
-       delay on the two reset ports, which are bounded by a maximum delay
-       only.
+     - 30,047 instances. Setup +0.105 ns (slow), hold +0.179 ns (slow) and
+       +0.055 ns (fast). ``check_setup`` finds no input delay on the two
+       reset ports, which are bounded by a maximum delay only.
    * - shift mode
-     - Setup met by 24.731 ns (partition) and 4.149 ns (top) at the slow
-       corner, hold by 0.049 and 0.052 ns at the fast corner. At the top
+     - Setup met by 24.731 ns (partition) and 4.436 ns (top) at the slow
+       corner, hold by 0.049 and 0.055 ns at the fast corner. At the top
        ``check_setup`` lists ``rx_tready`` and the partitions' ``core_rst_n``
        pins as unconstrained, because the reset ports reach them through the
        bypass without a clock.
@@ -715,66 +719,53 @@ the second run's lines, in the order in which it prints them::
        ``residual_valid`` and one solver gate whose output ``solver_busy``
        has no load (312 in all).
 
-The script does not read every view of R7. The GDS of both levels is checked
+The script does not read every view of R8. The GDS of both levels is checked
 for presence only. The top's abstract ``apec.lef`` and the ``6_final_shift.sdc``
 of both levels are not read, because the script reads an abstract only for a
 level that another level places and times the shift mode with the
 repository's shift SDC. The kit's DRC and LVS read the GDS in the sign-off
-run. R7's sign-off found both levels clean (862 KLayout rules, with the SRAMs
+run. R8's sign-off found both levels clean (862 KLayout rules, with the SRAMs
 and, at the top, the partitions as black boxes).
 
 On release run R2, three bad inputs were tried in a scratch tree: a Liberty
 file cut short (the fast model failed with a syntax error at its line 2,497),
 the slow model renamed as the fast one (failed because its clock-to-output of
 2.185 ns equals the slow one) and a missing typical parasitics file. Each run
-ended with ``VIEWS FAIL``. These cases were not repeated on R7.
+ended with ``VIEWS FAIL``. These cases were not repeated on R8.
 
 Open items
 ==========
 
-The design is not signed off. In release run R7 the sign-off command passes
-the partition (``SIGNOFF PASS``), with setup met by 0.021 ns, hold by
-0.049 ns and the worst tap SRAM data input slew at 0.592 ns against
-0.595 ns. It leaves the top open (``SIGNOFF OPEN``) on one check, and the
-project's own checks of R7 show three more misses:
+In release run R8 the sign-off command passes both levels (``SIGNOFF
+PASS``). The partition meets setup by 0.021 ns and hold by 0.049 ns, with the
+worst tap SRAM data input slew at 0.592 ns against 0.595 ns, and the top meets
+setup by 0.105 ns and hold by 0.055 ns. Flat timing across both levels passes
+in both modes. Two of the project's own checks still fail:
 
-- Setup at the slow corner misses by 0.064 ns on 37 of the top's 7,783
-  endpoints (0.687 ns in all), from the solver's multiplier
-  (``u_solver/mul_value[0]_reg``) into its register file
-  (``u_solver/g_register[4].register_value[9]_reg`` at worst, and 36 other
-  bits of the register file). The flow's final extraction reads the same
-  worst slack. Hold is met (+0.052 ns).
-- Global route reads -0.569 ns in the partition and -0.446 ns in the top
-  (the flow's stage timing reports), below the stage floor of -0.25 ns, and
-  the top's routed setup of -0.064 ns misses the route floor of 0 ns.
-  Placement and the clock tree meet their floors (partition -0.050 and
-  +0.090 ns, top +0.004 and -0.233 ns).
-- Flat timing across both levels misses setup by 0.064 ns at the slow
-  corner, on the top's solver paths above, and hold by 0.018 ns at the fast
-  corner in both modes, from the spine's solver data registers into the
-  input registers of ``u_channel3`` (worst ``left_solver_data[1]_reg`` to
-  ``u_channel3/solver_word[1]_reg``). At the slow corner hold is met by
-  0.128 ns and reset recovery by 0.80 ns.
+- Global route reads -0.569 ns in the partition and -0.426 ns in the top
+  (the flow's stage timing reports), below the stage floor of -0.25 ns,
+  because that stage repairs no setup. Placement, the clock tree and the
+  route meet their floors at both levels.
 - The correlation of the global-route estimate with extraction misses its
   targets in the partition (89 of 200 endpoints beyond 0.286 ns, wire
   capacitance +19.2%), so the partition's global-route figures read
-  pessimistic. The top meets them (none of 200 endpoints beyond 0.286 ns,
-  +2.3%).
+  pessimistic. The top has 30 of 200 endpoints beyond 0.286 ns, history SRAM
+  write data registers that the estimate reads optimistic, at +1.9% of wire
+  capacitance.
 
 The reset route into the partitions, which missed setup in release run R6,
 now meets it. The four ``core_rst_n`` pins are fed from one
 ``sg13g2_buf_8`` on the reset tree's root net, and their setup is met by
-1.92 ns at the slow corner. The top also
+2.12 ns at the slow corner. The top also
 meets every slew, capacitance and fanout limit, because the ECO buffers each
 history SRAM input that is driven through a hold delay cell or sees more
-than 0.45 ns of slew. The worst slew left at the slow corner is 0.415 ns,
-on ``A_MEN`` of SRAM 0, against 0.595 ns.
+than 0.45 ns of slew. The worst slew left at the slow corner is 0.433 ns,
+on ``A_ADDR[5]`` of SRAM 2, against 0.595 ns.
 
-Both levels end the routed ECO with no routing or antenna violation, and
-R7's sign-off passes every other check at both levels. Of the project's own
-checks in R7, the scan flush, four-state reset, hold-buffer share, current
-density and TopMetal2 spacing pass, and the stage floors, flat timing and
-the partition's correlation fail as listed above.
+Both levels end the routed ECO with no routing or antenna violation. Of the
+project's own checks in R8, the scan flush, four-state reset, hold-buffer
+share, current density, TopMetal2 spacing, flat timing and solver latency
+pass, and the stage floors and the correlation fail as listed above.
 
 These figures are estimates:
 

@@ -1229,30 +1229,29 @@ Results
      - at most 143 cycles
    * - mutants caught, all and control logic
      - 85% of 30, 70% of 20
-     - sign-off mutant check of release run R7
+     - sign-off mutant check of release run R8
      - ``apec`` 28 of 30 and 18 of 20, ``apec_channel`` 30 of 30 and 19 of 20
    * - line and branch coverage
      - 90%
-     - sign-off coverage check of release run R7
+     - sign-off coverage check of release run R8
      - ``apec`` 99.31% and 98.41%, ``apec_channel`` 99.49% and 99.12%
    * - placed setup slack, slow corner
      - better than -0.357 ns
-     - placement of release run R7
-     - ``apec_channel`` -0.050 ns (TNS -0.14 ns), ``apec`` +0.004 ns
+     - placement of release run R8
+     - ``apec_channel`` -0.050 ns (TNS -0.14 ns), ``apec`` +0.062 ns
    * - setup slack after routing, slow corner
      - 0 ns
-     - sign-off of release run R7
-     - ``apec_channel`` +0.021 ns, ``apec`` -0.064 ns (37 endpoints, the
-       solver's multiplier into its register file); hold, recovery and
+     - sign-off of release run R8
+     - ``apec_channel`` +0.021 ns, ``apec`` +0.105 ns; hold, recovery and
        removal met at both levels
    * - static IR drop, each level
      - 1.5%
-     - sign-off of release run R7
-     - ``apec_channel`` 0.14%, ``apec`` 0.155%
+     - sign-off of release run R8
+     - ``apec_channel`` 0.14%, ``apec`` 0.22%
 
 The mutant check draws its mutants afresh in each sign-off run. The table
 lists every mutant that has survived a run, with the reason that no port
-shows it where that has been worked out. In release runs R6 and R7 four
+shows it where that has been worked out. In release runs R6, R7 and R8 four
 survived at the top (``update_active`` stuck at 1 in a tap slice's window
 compare, drawn in two partitions, the ``config_valid`` reset and the solver's
 ``pending == 0``) and one in the partition (the ``clear_active`` reset).
@@ -1270,7 +1269,8 @@ compare, drawn in two partitions, the ``config_valid`` reset and the solver's
    * - ``clear_active`` reset
      - The first active pass reloads it.
    * - solver ``pending == 0``
-     - It only moves the broadcast 3 cycles earlier.
+     - It only starts the broadcast a few cycles early. The last result written
+       (P22, index 7) is read seven cycles into the broadcast.
    * - error history ``gain_busy`` inverted
      - It delays q by about 15 cycles, still before the swap.
    * - ``last_word`` on every solver word

@@ -1,14 +1,166 @@
 Release builds
 ==============
 
-Runs R1, R2, R6 and R7 in the runs table. Each is ``make THREADS=8 signoff``
-in a fresh clone of the repository with an empty build tree of its own, which
-takes both levels from the RTL to GDS and hand-off views, runs the sign-off
-command on the partition and then on the top, and runs every project check.
-R7 is release 1.0.
+Runs R1, R2, R6, R7 and R8 in the runs table. Each is ``make THREADS=8
+signoff`` in a fresh clone of the repository with an empty build tree of its
+own, which takes both levels from the RTL to GDS and hand-off views, runs the
+sign-off command on the partition and then on the top, and runs every project
+check. R8 is release 1.0, the first release run that the sign-off command
+passes at both levels.
 
-Release 1.0: run R7
+Release 1.0: run R8
 -------------------
+
+R8 ran ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from 09:33 to 12:20
+UTC on 26 December 2026 in a fresh clone at commit 37dcee1, and its checkout
+did not move. It follows the trial runs T16 to T18 (run record Closure,
+second round): the solver registers its sum ahead of saturation and the
+register write, and the tree step feeds each partition's clock pin from a
+buffer beside it. R8's partition is R7's, with the same ``6_final.def``, and
+R8's top is T18's, with the same ``6_final.def``.
+
+Both levels are signed off:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 114 s
+   PASS  drc          3 of 3 items passed, 1288 s
+   PASS  lvs          10 of 10 items passed, 528 s
+   SIGNOFF PASS apec_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  slack        39 of 39 items passed, 86 s
+   PASS  clocks       16 of 16 items passed, 152 s
+   PASS  lvs          11 of 11 items passed, 447 s
+   PASS  drc          3 of 3 items passed, 963 s
+   SIGNOFF PASS apec: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both recording runs finished, so ``runs/signoff.csv`` is R8's record. The
+release bars were then run on R8's build, each level in a run of its own
+(``signoff run signoff/NAME.toml --release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS apec_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS apec: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table:: Release 1.0 (run R8, commit 37dcee1)
+   :header-rows: 1
+
+   * - figure
+     - ``apec_channel``
+     - ``apec``
+   * - placed setup (ns)
+     - -0.050
+     - +0.062
+   * - setup after the tree, global route, routed (ns)
+     - +0.090, -0.569, -0.307
+     - +0.031, -0.426, -0.831
+   * - setup after ECO rounds 1 and 2, flow extraction (ns)
+     - +0.010, +0.021
+     - +0.107, +0.105
+   * - setup at sign-off, slow corner (ns)
+     - +0.021
+     - +0.105 (``u_solver/select_diagonal_reg`` to ``u_solver/norm_sum[34]_reg``)
+   * - hold at sign-off, fast corner (ns)
+     - +0.049
+     - +0.055
+   * - electrical
+     - met
+     - met
+   * - clocks (clock pin slew at typical, port skew)
+     - met (93.5 ps, 0.250 ns)
+     - met (87.5 ps, 0.383 ns)
+   * - static IR drop
+     - 0.14%
+     - 0.22%
+   * - die area (goal)
+     - 1,750,811 um2 (at most 1,751,000)
+     - 8,657,671 um2 (at most 8,658,000)
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - line and branch coverage
+     - 99.49%, 99.12%
+     - 99.31%, 98.41%
+   * - power, typical corner, workload activity
+     - 74.1 mW
+     - 327.9 mW
+
+The top's worst path at sign-off carries little wire. The excerpt below is
+from the report that finish writes (``final_setup_wire.txt``):
+
+.. code-block:: text
+
+   Worst setup path at slow: u_solver/select_diagonal_reg/Q to u_solver/norm_sum[34]_reg/D, slack 0.105 ns
+   net                          driver             arrival   wire_pF  total_pF
+   u_solver/select_diagonal     sg13g2_sdfrbpq_1     3.238    0.0016    0.0052
+   net14996                     sg13g2_buf_4         3.442    0.0342    0.0494
+   u_solver/net14995            sg13g2_buf_8         3.618    0.0372    0.0556
+   ...  25 nets of 0.0004 to 0.0473 pF of wire
+   u_solver/net16124            sg13g2_buf_2         8.925    0.0286    0.0317
+   u_solver/_00541_             sg13g2_o21ai_1       9.205    0.0227    0.0254
+
+The project's own checks in the same run, after which ``make signoff`` ended
+with ``signoff: 4 steps failed``:
+
+.. list-table:: Project checks of R8
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - scan flush, both levels
+     - SCAN FLUSH PASS
+     - every chain shifts at both levels
+   * - four-state reset, both levels
+     - RESET XCHECK PASS
+     - no control output unknown after reset
+   * - hold-buffer share
+     - HOLD SHARE PASS
+     - 1.51% (807 cells) and 1.52% (464 cells) of cell area, limit 8%
+   * - stage floors, partition
+     - STAGE FLOORS FAIL
+     - -0.050, +0.090, -0.569 (missed), +0.021 ns
+   * - stage floors, top
+     - STAGE FLOORS FAIL
+     - +0.062, +0.031, -0.426 (missed), +0.105 ns
+   * - correlation, partition
+     - CORRELATION FAIL
+     - 89 of 200 endpoints beyond 0.286 ns, wire capacitance +19.2%
+   * - correlation, top
+     - CORRELATION FAIL
+     - 35 of 200 endpoints beyond 0.286 ns (largest +4.270 ns), wire capacitance +1.9%; 30 of 200 (largest +0.385 ns) with the script of c9ce7f0
+   * - grid current density, both levels
+     - EM PASS
+     - worst Metal1 rail at 0.318 and 0.436 of its limit
+   * - TopMetal2 spacing
+     - TM2 SPACING PASS
+     - no place under 5 um among 76 straps
+   * - flat timing
+     - FLAT TIMING PASS
+     - functional setup +0.021 ns at slow (inside the partition), hold +0.049 ns at fast and +0.179 ns at slow, in both modes
+   * - solver latency
+     - SOLVER LATENCY PASS
+     - at most 143 cycles from the accept to index 10, limit 198
+
+The top's correlation step at 37dcee1 timed each global-route endpoint by
+the first path group that it found. The largest difference, +4.270 ns at
+``desired[15]_reg/D``, was that register's max_delay path from the receive
+FIFO (4.55 ns of slack) against its ``core_clk`` path from ``tx_tvalid``
+(0.28 ns extracted). Commit c9ce7f0 takes the worst group, and run again on
+R8's build with it the top reads 30 of 200 endpoints beyond 0.286 ns and
++1.9%. ``runs/correlation_apec.txt`` is that run. Its endpoints over the limit
+are history SRAM write data registers, which the guides read 0.34 to 0.39 ns
+optimistic. They were not among the 200 worst in R7, whose worst path was
+0.169 ns lower. Why the estimate misses them was not traced. The partition's
+figures are R7's, as its layout is.
+
+The global-route floors are missed at both levels, because that stage
+repairs no setup, and the top's current density rose from 0.319 to 0.436 of
+the limit next to the new clock buffers beside the tree's root.
+
+Run R7
+------
 
 R7 ran ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from 04:48 to
 08:16 UTC on 26 December 2026, beside the trial runs T12 to T15 (run record
@@ -24,7 +176,8 @@ a changed file:
 - to 344f07a during the partition's sign-off run, before the top's. The
   change takes the top's electrical row out of ``signoff/pending``.
 
-Release 1.0 is therefore commit 344f07a. R7's partition is R6's: its
+R7 therefore stands for commit 344f07a, and it was not signed off, because
+its top missed setup. R7's partition is R6's: its
 ``6_final.def`` is byte for byte the same file, so the partition's stages
 repeat exactly from an empty tree.
 
@@ -67,7 +220,7 @@ ran:
 
 With ``--release`` nothing may be open, so the top's open slack fails.
 
-.. list-table:: Release 1.0 (run R7, commit 344f07a)
+.. list-table:: Run R7 (commit 344f07a)
    :header-rows: 1
 
    * - figure

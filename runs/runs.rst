@@ -472,6 +472,16 @@ A dash is a figure that the stage does not give.
      - 0
      - 0 after each ECO round
      - 498,880 routed
+   * - R8
+     - 37dcee1, ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` (see ``release_runs.rst``)
+     - both
+     - GDS, views, recorded sign-off runs at both levels and every project check; SIGNOFF PASS at both levels
+     - partition as R7 (the same layout); top +0.062 placed, +0.031 after the tree, -0.426 at global route, -0.831 routed, +0.107 after ECO round 1, +0.105 final and at sign-off
+     - partition as R7; top 0, 0, -14.2, -27.5, 0, 0
+     - partition +0.049 at sign-off; top +0.055 at sign-off
+     - 0 at both levels
+     - 0 after each ECO round; the kit's DRC and LVS clean at both levels
+     - 870,899 (partition), 498,880 (top) routed
 
 Records of the runs that decided something:
 
@@ -498,8 +508,8 @@ Records of the runs that decided something:
   buffers removed after the clock tree.
 - ``spine_routing.rst``: runs T9 and T10, global-route resources in the spine
   and the history SRAMs' clock branches.
-- ``release_runs.rst``: runs R1 to R7, ``make signoff`` from an empty
-  build tree, and their recorded sign-off runs.
+- ``release_runs.rst``: runs R1 to R8, ``make signoff`` from an empty
+  build tree, and their recorded sign-off runs. R8 is release 1.0.
 - ``signoff_timer.rst``: run S1, the flow's timer made to read as sign-off's.
 - ``slice_clock_branches.rst``: runs C1 and C2, clock branches of their own
   for the tap slices, not kept.

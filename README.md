@@ -14,7 +14,7 @@ per transmit port.
 
 ![apec routed](runs/release_apec.png)
 
-The routed partition and top of release run R7. In the partition each tap
+The routed partition and top of release run R8. In the partition each tap
 slice lies below its own tap SRAM on the west side, the error history and
 combine logic on the east side, and the signal pins on the east edge, which
 faces the spine. The top places the four partitions on either side of the
@@ -24,93 +24,89 @@ coloured by unit. The pictures are written by `flow/layout_image.py` with
 
 ## Release 1.0
 
-Release 1.0 is release run R7, `make THREADS=8 signoff` in an empty build tree
-(run record Release builds, commit 344f07a). **Release 1.0 is not signed off.**
-The partition `apec_channel` is signed off:
+Release 1.0 is release run R8, `make THREADS=8 signoff` in an empty build tree
+at commit 37dcee1, whose checkout did not move (run record Release builds).
+The sign-off command passes both levels:
 
     SIGNOFF PASS apec_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS apec: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The top `apec` is open on one check, with its pending row:
-
-    SIGNOFF OPEN apec (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, faults, record
-
-The release bars (`signoff run signoff/NAME.toml --release` on R7's build)
-pass the partition and fail the top on slack, since nothing may be open
-there.
+The release bars (`signoff run signoff/NAME.toml --release` on R8's build)
+pass both levels too. Two of the project's own checks still fail, the stage
+floors at global route and the correlation of the global-route estimate with
+extraction (see What is closed and what is open).
 
 ## Targets
 
-Figures come from release run R7 unless the row says otherwise. The runs
+Figures come from release run R8 unless the row says otherwise. The runs
 table (run record Runs) gives each stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel: setup +0.021 ns, hold +0.049 ns; apec: setup -0.064 ns on 37 of 7,783 endpoints (the solver's multiplier into its register file), hold +0.052 ns; recovery and removal met | R7 sign-off |
-| flat timing across both levels | no negative slack | setup -0.064 ns (functional mode, slow, the solver path that sign-off reports; the reset route now meets); hold -0.018 ns at fast in both modes (the top's `left_solver_data` registers into `u_channel3`), +0.128 ns at slow | R7 |
-| placed setup slack | better than -0.357 ns | apec_channel -0.050 ns (TNS -0.14 ns), apec +0.004 ns | R7 |
-| stage floors | placement -0.357, tree -0.30, global route -0.25, route 0 ns | apec_channel -0.050, +0.090, -0.569 (missed), +0.021 ns; apec +0.004, -0.233, -0.446 (missed), -0.064 ns (missed) | R7 |
-| sample period | 80 cycles | 80 | bench `workload`, R7 sign-off |
-| update period | 640 cycles | 640 | bench `workload`, R7 sign-off |
-| residual latency | under 80 cycles | 17 | bench `workload`, R7 sign-off |
-| solver result at the partitions | within 200 cycles | about 135, RTL assertion at 198 passes in every run | bench, R7 sign-off |
+| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel: setup +0.021 ns, hold +0.049 ns; apec: setup +0.105 ns, hold +0.055 ns; recovery and removal met | R8 sign-off |
+| flat timing across both levels | no negative slack | met in both modes: setup +0.021 ns at slow (inside the partition), hold +0.049 ns at fast and +0.179 ns at slow | R8 |
+| placed setup slack | better than -0.357 ns | apec_channel -0.050 ns (TNS -0.14 ns), apec +0.062 ns | R8 |
+| stage floors | placement -0.357, tree -0.30, global route -0.25, route 0 ns | apec_channel -0.050, +0.090, -0.569 (missed), +0.021 ns; apec +0.062, +0.031, -0.426 (missed), +0.105 ns | R8 |
+| sample period | 80 cycles | 80 | bench `workload`, R8 sign-off |
+| update period | 640 cycles | 640 | bench `workload`, R8 sign-off |
+| residual latency | under 80 cycles | 17 | bench `workload`, R8 sign-off |
+| solver result at the partitions | within 200 cycles | at most 143 (`scripts/solver_latency`); the RTL assertion at 198 passes in every run | R8 |
 | step size bound | stable up to mu = 1 | every code up to 32 stable | `model/stability.py`, 28833c0 |
-| partition size | about 18,000 instances | 49,524 synthesised, 55,859 placed and routed | R7 |
-| top's own size | about 14,000 instances | 24,223 synthesised, 30,061 placed and routed | R7 |
-| partition outline | at most 1,751,000 um2 (outline at RTL freeze) | 1,559.52 x 1,122.66 um, 1,750,811 um2, 60.4% utilization | R7 sign-off |
-| top outline | at most 8,658,000 um2 | 3,779.52 x 2,290.68 um, 8,657,671 um2 | R7 sign-off |
-| plain channel between partitions | at most 30 um | 22.68 um | R7 |
-| spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow | R7 |
-| mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20; apec 28/30, 18/20; every survivor explained (the plan, section Verification) | R7 sign-off |
-| line and branch coverage | 90% | apec_channel 99.49%, 99.12%; apec 99.31%, 98.41% | R7 sign-off |
-| hold buffers | under 8% of cell area | apec_channel 1.51%, apec 1.46% | R7 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no place under 5 um (76 straps) | R7 |
-| clock skew at port registers | within the sign-off window | met at both levels (0.250 and 0.223 ns) | R7 sign-off |
-| clock slew | 150 ps at the typical corner | met: 93.5 ps (apec_channel), 98.8 ps (apec) | R7 sign-off |
-| static IR drop | 1.5% per level | apec_channel 0.14%, apec 0.155% | R7 sign-off |
-| DRC, LVS | clean | the kit's DRC and LVS clean at both levels | R7 sign-off |
-| electrical limits | Liberty's slew, capacitance and fanout | met at both levels | R7 sign-off |
-| grid current density | within the kit's DC limits | worst Metal1 rail at 0.318 (apec_channel) and 0.319 (apec) of its limit, testbench activity | R7 |
-| correlation | 4% of the period, 10% of wire capacitance | global route against extraction on the same netlist: apec 0 of 200 endpoints over, +2.3% (met); apec_channel 89 of 200 over, +19.2% (`runs/correlation_*.txt`) | R7 |
-| power, typical corner, workload activity | no limit | apec_channel 74.1 mW, apec 327.6 mW | R7 sign-off |
+| partition size | about 18,000 instances | 49,524 synthesised, 55,859 placed and routed | R8 |
+| top's own size | about 14,000 instances | 24,210 synthesised, 30,040 placed and routed | R8 |
+| partition outline | at most 1,751,000 um2 (outline at RTL freeze) | 1,559.52 x 1,122.66 um, 1,750,811 um2, 60.4% utilization | R8 sign-off |
+| top outline | at most 8,658,000 um2 | 3,779.52 x 2,290.68 um, 8,657,671 um2 | R8 sign-off |
+| plain channel between partitions | at most 30 um | 22.68 um | R8 |
+| spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow | R8 |
+| mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20; apec 28/30, 18/20; every survivor explained (the plan, section Verification) | R8 sign-off |
+| line and branch coverage | 90% | apec_channel 99.49%, 99.12%; apec 99.31%, 98.41% | R8 sign-off |
+| hold buffers | under 8% of cell area | apec_channel 1.51%, apec 1.52% | R8 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no place under 5 um (76 straps) | R8 |
+| clock skew at port registers | within the sign-off window | met at both levels (0.250 and 0.383 ns) | R8 sign-off |
+| clock slew | 150 ps at the typical corner | met: 93.5 ps (apec_channel), 87.5 ps (apec) | R8 sign-off |
+| static IR drop | 1.5% per level | apec_channel 0.14%, apec 0.22% | R8 sign-off |
+| DRC, LVS | clean | the kit's DRC and LVS clean at both levels | R8 sign-off |
+| electrical limits | Liberty's slew, capacitance and fanout | met at both levels | R8 sign-off |
+| grid current density | within the kit's DC limits | worst Metal1 rail at 0.318 (apec_channel) and 0.436 (apec) of its limit, testbench activity | R8 |
+| correlation | 4% of the period, 10% of wire capacitance | global route against extraction on the same netlist: apec 30 of 200 endpoints over, +1.9%; apec_channel 89 of 200 over, +19.2% (`runs/correlation_*.txt`, the top's with the script of c9ce7f0) | R8 |
+| power, typical corner, workload activity | no limit | apec_channel 74.1 mW, apec 327.9 mW | R8 sign-off |
 
 ## What is closed and what is open
 
-Closed in R7: the partition's sign-off, whose layout is R6's to the byte;
-the top's electrical limits, since a buffer now sits beside each history
-SRAM input behind a hold delay cell or over 0.45 ns of slew; the reset route
-into the partitions, which one buffer on the reset tree's root net now feeds
-(trial run T12 read +1.88 ns there after the tree, where R6 missed by
-0.0137 ns at sign-off and by 0.209 ns in flat timing); the top's correlation
-of its global-route estimate with extraction; and the last surviving mutant
-without a reason, `update_active` stuck at 1 in a tap slice's window compare,
-which the partition bench now shows to be harmless by checking every window
-handed to the update MAC (the plan, section Verification). Closed earlier
-(R6): the step code's two-cycle paths under the `step_settled` assertion,
-the flow's timer against sign-off's (run record The flow's timer against
-sign-off's), the clock slew at the top's registers and the history SRAM
-output loads.
+Closed in R8:
 
-Open in R7:
+- setup at the top's sign-off, +0.105 ns where R7 missed by 0.064 ns. The
+  solver now registers the sum of its multiply-add ahead of saturation and the
+  register write, which costs 8 cycles of the solver's 200-cycle bound (at
+  most 143 used);
+- flat timing across both levels. Each partition's clock pin is now driven
+  by a buffer beside it, so the pins see 0.03 ns of slew at fast instead of up
+  to 0.61 ns, which the partitions' timing models cannot carry, and the four
+  pins lie within 0.028 ns of each other (0.216 ns in R7);
+- the top's route floor of 0 ns, met at +0.105 ns.
 
-- setup at the top's sign-off, -0.064 ns on 37 endpoints, the solver's
-  multiplier into its register file (30 levels of logic). The ECO's repair
-  reads +0.277 ns on its own estimate and loses most of that once routed; a
-  larger margin, useful skew on the register file and a third ECO round did
-  not close it (run record Top closure after R6). A register stage in the
-  solver, counted against its 200-cycle bound, has not been tried;
-- flat timing: the same solver paths at -0.064 ns, and hold -0.018 ns at
-  the fast corner in both modes from the top's `left_solver_data` registers
-  into `u_channel3`, which the top's sign-off reads as met through the
-  partition's timing model; the difference was not traced;
+Closed earlier: the partition's sign-off (R7, the same layout since R6), the
+top's electrical limits and reset route into the partitions (R7), the step
+code's two-cycle paths under the `step_settled` assertion, the flow's timer
+against sign-off's, the clock slew at the top's registers and the history
+SRAM output loads (R6).
+
+Open in R8:
+
 - the global-route stage floor of -0.25 ns at both levels (-0.569 and
-  -0.446 ns), and the top's route floor of 0 ns (-0.064 ns);
-- correlation of the partition's global-route estimate with extraction: 89 of
-  200 endpoints beyond 0.286 ns and +19.2% of wire capacitance, because
-  guides on short nets run long. The top now meets both targets;
-- R7's checkout moved from commit 2475b0b to 344f07a while it ran, before the
-  stages that read the changed files (run record Release builds).
+  -0.426 ns), because that stage repairs no setup;
+- correlation of the global-route estimate with extraction. The partition has
+  89 of 200 endpoints beyond 0.286 ns and +19.2% of wire capacitance, because
+  guides on short nets run long. Four estimate trials came to 1 of 200 and
+  +5.2% at best, and none went into the flow (run record Closure, second
+  round). The top has 30 of 200 beyond, history SRAM write data registers that
+  the guides read optimistic, at +1.9%;
+- the spine's clock gates hang on the tree that the builder makes for the
+  SRAMs and partitions, which shares only the clock port with the register
+  tree, so a path between a gated and an ungated register loses about
+  0.3 ns to the derate. This is not a miss, and it was not changed.
 
-Each of these but the last stands in `signoff/pending` with its figure.
+The first two stand in `signoff/pending` with their figures.
 
 ## Hand-off views
 
@@ -140,7 +136,7 @@ and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition through global placement with its checks, early sign-off of both levels, unit tests |
+| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition through global placement with its checks, early sign-off of both levels, unit tests and the solver latency (`scripts/solver_latency`) |
 | `make BLOCK=apec_channel place` | synthesis, floorplan, power grid and placement of the partition into `build/apec_channel/` |
 | `make BLOCK=apec_channel route eco finish gds views` | clock tree, routing, the two rounds of the timing ECO, GDS and hand-off views of the partition |
 | `make BLOCK=apec place` | the partition to its final views, then the top placed on its routed abstract |
