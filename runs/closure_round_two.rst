@@ -7,7 +7,8 @@ setup on the solver. Flat timing missed hold at fast by 0.018 ns into
 capacitance than its extraction. Runs T16 to T18 rebuilt the top from its
 synthesis on R7's partition in scratch build trees (``make BLOCK=apec
 KEEP_PARTITIONS=1 THREADS=6 gds views``). Runs M1 to M4 timed R7's routed
-partition again with the correlation script's estimate trials. T16 and T18
+partition again with the correlation script's estimate trials, and run T19
+repaired setup on release run R8's global routes. T16 and T18
 ran the sign-off command's slack, clocks and electrical checks, and T18 ran
 the flat timing check. None ran DRC or LVS.
 
@@ -193,6 +194,40 @@ stage floor of -0.25 ns stays missed. M2 to M4 replace each short net's
 parasitics with ``est::estimate_parasitic_net``, which the tool's source marks
 as a debugging command. The timer then needs ``sta::delays_invalid``, and
 every later ``estimate_parasitics`` undoes the change.
+
+Global-route floors
+-------------------
+
+Release run R8 read -0.569 ns at global route in the partition and
+-0.426 ns in the top, against the floor of -0.25 ns. The global-route stage
+repairs slew and hold at most, because setup repair there once ran for over
+15 minutes without finishing a pass. Run T19 opened R8's ``5_1_grt.odb`` of
+each level in a scratch session with the stage's constraints and estimate and
+ran ``repair_timing -setup -setup_margin 0 -repair_tns 100
+-match_cell_footprint``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (WNS, TNS)
+     - after (WNS, TNS)
+     - repair
+     - time
+   * - ``apec_channel``
+     - -0.57, -106.7 ns
+     - -0.02, -0.03 ns
+     - 266 buffers, 240 cells resized
+     - 56 s
+   * - ``apec``
+     - -0.43, -14.2 ns
+     - 0.00, 0.00 ns
+     - 68 buffers, 52 cells resized
+     - 17 s
+
+The new cells were neither legalized nor routed again, and the layouts of
+both levels would change, so the repair is not in the flow. It needs a
+release run of its own.
 
 Not checked
 -----------

@@ -482,6 +482,16 @@ A dash is a figure that the stage does not give.
      - 0 at both levels
      - 0 after each ECO round; the kit's DRC and LVS clean at both levels
      - 870,899 (partition), 498,880 (top) routed
+   * - T19
+     - c9ce7f0, setup repair on R8's ``5_1_grt.odb`` of each level in a scratch session (see ``closure_round_two.rst``)
+     - both
+     - global route, repaired but not legalized or routed again
+     - partition -0.57 before, -0.02 after; top -0.43 before, 0.00 after
+     - partition -106.7, -0.03; top -14.2, 0
+     - \-
+     - \-
+     - \-
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -517,6 +527,6 @@ Records of the runs that decided something:
   stable up to mu = 1.
 - ``top_closure.rst``: runs T12 to T15, the partitions' reset feed, buffers at
   the history SRAM inputs and the solver's setup at the top.
-- ``closure_round_two.rst``: runs T16 to T18 and M1 to M4, the solver's sum
-  stage, the partitions' clock feed, the spine's clock arrivals and the
-  partition's global-route estimate.
+- ``closure_round_two.rst``: runs T16 to T19 and M1 to M4, the solver's sum
+  stage, the partitions' clock feed, the spine's clock arrivals, the
+  partition's global-route estimate and setup repair at global route.

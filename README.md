@@ -94,7 +94,10 @@ SRAM output loads (R6).
 Open in R8:
 
 - the global-route stage floor of -0.25 ns at both levels (-0.569 and
-  -0.426 ns), because that stage repairs no setup;
+  -0.426 ns), because that stage repairs no setup. On R8's global routes
+  setup repair took a minute or less and reached -0.02 and 0.00 ns (run T19),
+  but it changes both layouts and is not in the flow until a release run
+  has checked it;
 - correlation of the global-route estimate with extraction. The partition has
   89 of 200 endpoints beyond 0.286 ns and +19.2% of wire capacitance, because
   guides on short nets run long. Four estimate trials came to 1 of 200 and
