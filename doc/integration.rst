@@ -751,7 +751,8 @@ in both modes. Two of the project's own checks still fail:
   capacitance +19.2%), so the partition's global-route figures read
   pessimistic. The top has 30 of 200 endpoints beyond 0.286 ns, history SRAM
   write data registers that the estimate reads optimistic, at +1.9% of wire
-  capacitance.
+  capacitance. Their nets carry about 25% more capacitance per um of Metal3
+  than the estimate's layer values.
 
 The reset route into the partitions, which missed setup in release run R6,
 now meets it. The four ``core_rst_n`` pins are fed from one

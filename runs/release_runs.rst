@@ -150,9 +150,13 @@ FIFO (4.55 ns of slack) against its ``core_clk`` path from ``tx_tvalid``
 (0.28 ns extracted). Commit c9ce7f0 takes the worst group, and run again on
 R8's build with it the top reads 30 of 200 endpoints beyond 0.286 ns and
 +1.9%. ``runs/correlation_apec.txt`` is that run. Its endpoints over the limit
-are history SRAM write data registers, which the guides read 0.34 to 0.39 ns
-optimistic. They were not among the 200 worst in R7, whose worst path was
-0.169 ns lower. Why the estimate misses them was not traced. The partition's
+are history SRAM write data registers, which the estimate reads 0.34 to
+0.39 ns optimistic. They were not among the 200 worst in R7, whose worst path
+was 0.169 ns lower. On the 1,377 nets of the 200 paths the extraction gives
+25% more capacitance per um of Metal3 (0.1985 against 0.1586 fF/um) and 22%
+more of Metal5 than the estimate's layer values, and the worst of those nets,
+``u_history/net16434``, reads 90 fF estimated and 120 fF extracted. The layer
+values were fitted on release run R3's levels and were not fitted again on R8. The partition's
 figures are R7's, as its layout is.
 
 The global-route floors are missed at both levels, because that stage

@@ -102,8 +102,9 @@ Open in R8:
   89 of 200 endpoints beyond 0.286 ns and +19.2% of wire capacitance, because
   guides on short nets run long. Four estimate trials came to 1 of 200 and
   +5.2% at best, and none went into the flow (run record Closure, second
-  round). The top has 30 of 200 beyond, history SRAM write data registers that
-  the guides read optimistic, at +1.9%;
+  round). The top has 30 of 200 beyond, at +1.9%: its path nets carry 25% more
+  capacitance per um of Metal3 than the estimate's layer values, which
+  makes the history SRAM write data paths read optimistic;
 - the spine's clock gates hang on the tree that the builder makes for the
   SRAMs and partitions, which shares only the clock port with the register
   tree, so a path between a gated and an ungated register loses about
