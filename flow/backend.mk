@@ -22,7 +22,7 @@ $(OUT_DIR)/4_cts.odb: $(STAMPS)/cts
 # Global route and antenna repair
 global_route: $(OUT_DIR)/5_1_grt.odb $(OUT_DIR)/reports/congestion.png
 
-$(STAMPS)/global_route: flow/global_route.tcl $(CLOCK_SETUP) $(OPEN) $(SDC_FILE) \
+$(STAMPS)/global_route: flow/global_route.tcl flow/estimate.tcl $(CLOCK_SETUP) $(OPEN) $(SDC_FILE) \
   $(OUT_DIR)/4_cts.odb $(PARTITION_VIEWS) FORCE
 	$(call stamp)
 

@@ -69,7 +69,8 @@ pin_access
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/congestion.rpt \
   -critical_nets_percentage $critical_nets_percentage -verbose
 source $tech/rc_global_route.tcl
-estimate_parasitics -global_routing
+source flow/estimate.tcl
+estimate_global_route $estimate_reach
 report_timing_summary $out/reports/global_route_first_timing.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   > $out/reports/global_route_first_setup.txt
@@ -151,7 +152,7 @@ if {$route_repair} {
   global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $out/reports/congestion_repair.rpt \
     -critical_nets_percentage $critical_nets_percentage -verbose
-  estimate_parasitics -global_routing
+  estimate_global_route $estimate_reach
   report_timing_summary $out/reports/global_route_repair_timing.txt
 }
 
@@ -160,7 +161,7 @@ repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 global_connect
 check_placement -verbose
 check_antennas -report_file $out/reports/global_route_antennas.txt
-estimate_parasitics -global_routing
+estimate_global_route $estimate_reach
 
 # Report timing and area
 write_guides $out/reports/route.guide

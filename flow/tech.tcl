@@ -184,10 +184,9 @@ foreach layer {TopMetal1 TopMetal2} {
 }
 write_text $out/rc.tcl $text
 
-# Read the layer RC fitted to global routes
-# Global route charges each net its guides, which run longer than the routed wires, and the
-# wire RC above then read 30.6% too much capacitance in the partition (run R3). This table,
-# fitted on guide length against the extraction, is read after the global route alone.
+# Read the layer RC of the global-route estimate
+# It carries the layer values fitted on routed wire and each level's Steiner wire RC, which
+# flow/estimate.tcl charges on short nets. It is read after the global route alone.
 set text $header
 set fitted [read_text [require_file flow/layer_rc_global_route.tcl]]
 foreach corner {slow fast} {

@@ -137,6 +137,16 @@ def main():
     parser.add_argument("--views", default="")
     arguments = parser.parse_args()
     out = arguments.out
+
+    # Read how the estimate split the nets
+    try:
+        log = open(f"{out}/estimate.log").read()
+    except OSError as error:
+        fail(f"cannot read {out}/estimate.log: {error.strerror}")
+    split = re.search(r"^correlation: estimate: layer RC on the global routes, (.+)$", log, re.M)
+    if not split:
+        fail(f"{out}/estimate.log does not say how the estimate split the nets")
+    estimate_split = split.group(1)
     slack_limit = SLACK_FRACTION * arguments.period
 
     # Read the three sides
@@ -178,9 +188,8 @@ def main():
           + (f" with the partition views {arguments.views}." if arguments.views else "."))
     print(f"Extracted: its detailed routes, with {arguments.spef} read at the slow corner.")
     print(f"Global route: its detailed routes removed and the nets routed again by global_route with "
-          f"{arguments.routing} and {arguments.adjustments}, then estimate_parasitics -global_routing "
-          f"with {arguments.rc}" + (f", then {arguments.global_route_rc}." if arguments.global_route_rc
-                                   else ", without a global-route layer RC."))
+          f"{arguments.routing} and {arguments.adjustments}, then the global route stage's estimate "
+          f"with {arguments.rc} and {arguments.global_route_rc}: {estimate_split}.")
     print(f"Placement: estimate_parasitics -placement with {arguments.rc}, for information only.")
     print()
     rows = [

@@ -267,84 +267,15 @@ if {$side eq "extract"} {
     }
   }
 
-  # Time the global routes
+  # Time the global routes as the global route stage does
+  # ESTIMATE_REACH replaces the flow's reach for trials.
   if {$env(GLOBAL_ROUTE_RC) ne ""} {
     source $env(GLOBAL_ROUTE_RC)
     progress "read $env(GLOBAL_ROUTE_RC)"
   }
-  estimate_parasitics -global_routing
-  progress "layer RC on the global routes"
-
-  # Estimate short nets on the placement
-  # Nets whose pins lie within SHORT_NET_GCELLS gcells in x and y take the Steiner estimate with
-  # the set-up's wire RC in place of the guides, which charge about a gcell of wire per pin. Given
-  # a list of reaches, all but the last are timed on their own and written to folders of their own.
-  set reaches [expr {[info exists env(SHORT_NET_GCELLS)] ? $env(SHORT_NET_GCELLS) : {}}]
-  if {[llength $reaches]} {
-    set spans {}
-    foreach sta_net [get_nets -hierarchical *] {
-      set net [sta::sta_to_db_net $sta_net]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      if {[llength $xs] < 2} {
-        continue
-      }
-      set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-      lappend spans [list $sta_net $span]
-    }
-    set channel [open $tech/rc.tcl r]
-    set wire_rc [lsearch -all -inline -glob [split [read $channel] \n] "set_wire_rc *"]
-    close $channel
-    set tile [$block_db getGCellTileSize]
-
-    # Scale the Steiner wire capacitance
-    # SHORT_NET_CAP_SCALE is the extracted wire capacitance of the short nets over their Steiner
-    # estimate, for the routes' detours and pin access that the Steiner tree leaves out.
-    set scale [expr {[info exists env(SHORT_NET_CAP_SCALE)] ? $env(SHORT_NET_CAP_SCALE) : 1.0}]
-    foreach reach $reaches {
-      if {$reach != [lindex $reaches 0]} {
-        if {$env(GLOBAL_ROUTE_RC) ne ""} {
-          source $env(GLOBAL_ROUTE_RC)
-        }
-        estimate_parasitics -global_routing
-      }
-      foreach line $wire_rc {
-        if {[regexp {^(.* -capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
-          set line "$head[expr {$capacitance * $scale}]$tail"
-        }
-        eval $line
-      }
-      set short 0
-      foreach item $spans {
-        lassign $item sta_net span
-        if {$span <= $reach * $tile} {
-          est::estimate_parasitic_net $sta_net
-          incr short
-        }
-      }
-      sta::delays_invalid
-      progress "$short nets within $reach gcells on the placement estimate"
-      if {$reach != [lindex $reaches end]} {
-        file mkdir $out/gcells_$reach
-        write_net_capacitance $out/gcells_$reach/estimate.nets
-        write_endpoint_slacks $out/gcells_$reach/estimate.endpoints
-      }
-    }
-  }
+  source flow/estimate.tcl
+  set reach [expr {[info exists env(ESTIMATE_REACH)] ? $env(ESTIMATE_REACH) : $estimate_reach}]
+  progress "layer RC on the global routes, [estimate_global_route $reach]"
 
   write_net_capacitance $out/estimate.nets
   write_endpoint_slacks $out/estimate.endpoints

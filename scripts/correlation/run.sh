@@ -49,12 +49,8 @@ if [ "$block" = apec ]; then
 fi
 
 # Pick the global-route layer RC
-# An empty GLOBAL_ROUTE_RC times the global routes on the technology set-up's RC alone.
-global_rc=${GLOBAL_ROUTE_RC-}
-if [ -z "${GLOBAL_ROUTE_RC+set}" ] && [ -e flow/layer_rc_global_route.tcl ]; then
-  global_rc=flow/layer_rc_global_route.tcl
-fi
-[ -z "$global_rc" ] || [ -s "$global_rc" ] || fail "missing $global_rc"
+global_rc=${GLOBAL_ROUTE_RC-flow/layer_rc_global_route.tcl}
+[ -s "$global_rc" ] || fail "missing global-route layer RC '$global_rc'"
 rm -rf "$out"
 mkdir -p "$out"
 

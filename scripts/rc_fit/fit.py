@@ -99,82 +99,47 @@ def read_pairs(path):
     return pairs
 
 
-def read_guides(path):
-    """Guide length per layer and via count of each net, from report_wire_length -global_route."""
-    lines = open(path).read().splitlines()
-    if not lines or not lines[0].startswith("tool net total_wl #pins #vias"):
-        fail(f"{path} has no header line")
-    columns = [column[:-3] for column in lines[0].split()[5:]]
-    nets = {}
-    for line in lines[1:]:
-        fields = line.split()
-        if len(fields) != len(columns) + 5 or fields[0] != "grt:":
-            fail(f"unread line in {path}: {line}")
-        lengths = dict(zip(columns, map(float, fields[5:])))
-        nets[fields[1].replace("\\", "")] = ([lengths.get(layer, 0.0) for layer in LAYERS], int(fields[4]))
-    if not nets:
-        fail(f"{path} lists no net")
-    return nets
+def read_wire_rc(path):
+    """Slow-corner signal wire resistance (kohm/um) and capacitance (pF/um) of an RC file."""
+    match = re.search(r"^set_wire_rc -corner slow -signal -resistance (\S+) -capacitance (\S+)", open(path).read(), re.M)
+    if not match:
+        fail(f"{path} has no slow signal wire RC")
+    return float(match.group(1)), float(match.group(2))
 
 
-def read_slow_capacitance(path):
-    """Slow-corner capacitance (fF/um) of each layer in a layer RC file."""
-    values = dict(re.findall(r"^set_layer_rc -corner slow -layer (\S+) .*-capacitance (\S+)", open(path).read(), re.M))
-    if any(layer not in values for layer in LAYERS):
-        fail(f"{path} lacks a slow capacitance of {' '.join(LAYERS)}")
-    return numpy.array([float(values[layer]) * 1000 for layer in LAYERS])
-
-
-def guide_rows(directory, spef_path, set_up):
-    """Guide lengths, scaled to the length that the estimate charges, against the extraction."""
-    log = open(f"{directory}/estimate.log").read()
-    if "correlation: estimate: done" not in log or "correlation: estimate: read " in log:
-        fail(f"{directory} is not a finished estimate on the technology set-up's RC alone")
-    guides = read_guides(f"{directory}/estimate.lengths")
-    estimated = read_pairs(f"{directory}/estimate.nets")
-    extracted = read_spef(spef_path)
-    missing = [name for name in extracted if name not in guides or name not in estimated]
-    if missing:
-        fail(f"{len(missing)} extracted nets of {spef_path} have no guide or estimate in {directory}, "
-             f"the first {missing[0]}")
-    names = [name for name in extracted if sum(guides[name][0]) >= MINIMUM_LENGTH_UM]
+def steiner_scale(directory, wire_capacitance, reach_um):
+    """Extracted over Steiner capacitance on the nets whose Steiner wire is within reach."""
+    log = open(f"{directory}/extract.log").read()
+    if "correlation: extract: done" not in log:
+        fail(f"{directory} holds no finished extracted side")
+    extracted = read_pairs(f"{directory}/extract.nets")
+    steiner = read_pairs(f"{directory}/placement.nets")
+    names = [name for name in extracted if name in steiner and 0 < steiner[name] <= reach_um * wire_capacitance * 1e3]
     if len(names) < 1000:
-        fail(f"only {len(names)} nets of {directory} have {MINIMUM_LENGTH_UM} um of guide")
-
-    # Scale each layer by the share of its guide length that estimate_parasitics charges
-    # The estimate charges less wire than report_wire_length gives, by a share that differs by
-    # layer, so the share is fitted from the estimate's own capacitance on the set-up's RC.
-    lengths = numpy.array([guides[name][0] for name in names])
-    charged = numpy.linalg.lstsq(lengths * set_up, numpy.array([estimated[name] for name in names]), rcond=None)[0]
-    charged = numpy.where(lengths.sum(axis=0) > 0, charged, 1.0)
-    print(f"rc_fit: {directory}: {len(names)} nets, charged share of guide length "
-          + " ".join(f"{layer} {share:.3f}" for layer, share in zip(LAYERS, charged)))
-    rows = numpy.hstack([lengths * charged, numpy.array([[guides[name][1]] * len(CUTS) for name in names])])
-    return rows, [extracted[name][0] for name in names], [extracted[name][1] for name in names]
+        fail(f"only {len(names)} nets of {directory} lie within {reach_um} um of Steiner wire")
+    scale = sum(extracted[name] for name in names) / sum(steiner[name] for name in names)
+    print(f"rc_fit: {directory}: {len(names)} nets within {reach_um} um, extracted over Steiner capacitance {scale:.3f}")
+    return scale
 
 
 def main():
     global_route = sys.argv[1:2] == ["--global-route"]
+    arguments = sys.argv[2:] if global_route else sys.argv[1:]
     if global_route:
-        arguments = sys.argv[2:]
-        if len(arguments) < 5 or len(arguments) % 2 == 0:
-            fail("usage: fit.py --global-route OUTPUT.tcl RUN RC.tcl CORRELATION SPEF [CORRELATION SPEF ...]")
-        output, run, set_up_path = arguments[:3]
-        pairs = arguments[3:]
+        if len(arguments) < 7 or (len(arguments) - 4) % 3:
+            fail("usage: fit.py --global-route OUTPUT.tcl RUN RC.tcl REACH_UM "
+                 "BLOCK:DEF SPEF CORRELATION [BLOCK:DEF SPEF CORRELATION ...]")
+        output, run, set_up_path, reach_um = arguments[:4]
+        reach_um = float(reach_um)
+        levels = [arguments[index:index + 3] for index in range(4, len(arguments), 3)]
     else:
-        if len(sys.argv) < 5 or len(sys.argv) % 2 == 0:
+        if len(arguments) < 4 or len(arguments) % 2:
             fail("usage: fit.py OUTPUT.tcl RUN DEF SPEF [DEF SPEF ...]")
-        output, run = sys.argv[1], sys.argv[2]
-        pairs = sys.argv[3:]
+        output, run = arguments[:2]
+        levels = [[f":{def_path}", spef_path, None] for def_path, spef_path in zip(arguments[2::2], arguments[3::2])]
     rows, capacitance, resistance = [], [], []
-    for def_path, spef_path in zip(pairs[0::2], pairs[1::2]):
-        if global_route:
-            level_rows, level_capacitance, level_resistance = guide_rows(
-                def_path, spef_path, read_slow_capacitance(set_up_path))
-            rows += level_rows.tolist()
-            capacitance += level_capacitance
-            resistance += level_resistance
-            continue
+    for level, spef_path, _ in levels:
+        def_path = level.split(":", 1)[1]
         routed = read_def(def_path)
         extracted = read_spef(spef_path)
         print(f"rc_fit: {def_path}: {len(routed)} routed signal nets, {len(extracted)} extracted")
@@ -195,13 +160,7 @@ def main():
 
     # Fit capacitance on layer lengths, resistance on lengths and cuts
     c_fit = numpy.linalg.lstsq(rows[:, :len(LAYERS)], capacitance, rcond=None)[0]
-    if global_route:
-        # The guides give one via count per net, so every cut takes the same resistance
-        r_fit = numpy.linalg.lstsq(rows[:, :len(LAYERS) + 1], resistance, rcond=None)[0]
-        r_fit = numpy.concatenate([r_fit, [r_fit[-1]] * (len(CUTS) - 1)])
-        rows[:, len(LAYERS) + 1:] = 0
-    else:
-        r_fit = numpy.linalg.lstsq(rows, resistance, rcond=None)[0]
+    r_fit = numpy.linalg.lstsq(rows, resistance, rcond=None)[0]
     c_error = (rows[:, :len(LAYERS)] @ c_fit - capacitance) / capacitance
     r_error = (rows @ r_fit - resistance) / numpy.maximum(resistance, 1e-9)
     print(f"rc_fit: {len(capacitance)} nets of at least {MINIMUM_LENGTH_UM} um")
@@ -216,6 +175,15 @@ def main():
     if (c_fit[1:] <= 0).any() or (r_fit[1:] <= 0).any():
         fail("a routing layer or cut fitted to a value of zero or below")
 
+    # Fit each level's Steiner wire on the correlation check's placement side
+    # That side charges every net its Steiner wire at the set-up's wire RC.
+    steiner = {}
+    if global_route:
+        _, set_up_capacitance = read_wire_rc(set_up_path)
+        for level, _, directory in levels:
+            block = level.split(":", 1)[0]
+            steiner[block] = set_up_capacitance * steiner_scale(directory, set_up_capacitance, reach_um)
+
     # Write the layer RC in Liberty units (kohm, pF, um) for each timing corner
     c_fit[0], r_fit[0] = c_fit[1], r_fit[1]
     weights = rows[:, :len(LAYERS)].sum(axis=0)
@@ -223,12 +191,12 @@ def main():
     wire_r = (r_fit[:len(LAYERS)] * weights).sum() / weights.sum()
     total = (rows[:, :len(LAYERS)] @ c_fit).sum() / capacitance.sum() * 100 - 100
     if global_route:
-        lines = ["# Layer RC per um of wire that estimate_parasitics -global_routing charges on the guides;",
-                 "# generated by scripts/rc_fit --global-route, do not edit.",
-                 f"# Fitted on {len(capacitance)} signal nets of 20 um and more of guide in the levels of {run},",
-                 "# with the guides of a fresh global route of each routed netlist against its nominal extraction;",
-                 f"# total capacitance within {total:+.2f}%. Read it after rc.tcl for estimate_parasitics -global_routing.",
-                 "# The guides carry no Metal1, so it takes Metal2's values, and every cut takes one via resistance."]
+        lines = ["# Layer RC for the global-route estimate; generated by scripts/rc_fit --global-route, do not edit.",
+                 f"# Layers fitted on {len(capacitance)} signal nets of 20 um and more in the routed levels of {run},",
+                 f"# against the nominal extraction; total capacitance within {total:+.2f}%.",
+                 "# Metal1 carries only pin access there, so it takes Metal2's values.",
+                 f"# Each level's Steiner wire is fitted on its nets within {reach_um:g} um of Steiner wire,",
+                 "# against the same extraction at the slow corner."]
     else:
         lines = ["# Layer RC fitted to extracted routed layouts; generated by scripts/rc_fit, do not edit",
                  f"# Fitted on {len(capacitance)} signal nets of 20 um and more in the routed levels of {run},",
@@ -243,6 +211,10 @@ def main():
             lines.append(f"set_layer_rc -corner {corner} -via {cut} -resistance {r_fit[len(LAYERS) + index] / 1000:.5e}")
         lines.append(f"set_wire_rc -corner {corner} -signal -resistance {wire_r / 1000:.5e} -capacitance {wire_c * scale:.5e}")
         lines.append(f"set_wire_rc -corner {corner} -clock -resistance {wire_r / 1000:.5e} -capacitance {wire_c * scale:.5e}")
+    for block, capacitance_slow in steiner.items():
+        corners = " ".join(f"{corner} {{{wire_r / 1000:.5e} {capacitance_slow * scale / 1.12:.5e}}}"
+                           for corner, scale in (("slow", 1.12), ("fast", 0.88)))
+        lines.append(f"set steiner_wire_rc({block}) {{{corners}}}")
     with open(output, "w") as channel:
         channel.write("\n".join(lines) + "\n")
     print(f"rc_fit: wrote {output}")

@@ -3,7 +3,7 @@
 set -euo pipefail
 usage() {
   echo "usage: scripts/rc_fit/run.sh BUILD RUN [OUTPUT]" >&2
-  echo "       scripts/rc_fit/run.sh --global-route BUILD RUN CORRELATION [OUTPUT]" >&2
+  echo "       scripts/rc_fit/run.sh --global-route BUILD RUN CORRELATION REACH_UM [OUTPUT]" >&2
   exit 1
 }
 require() {
@@ -13,25 +13,26 @@ require() {
   fi
 }
 
-# Fit guide length on the correlation check's estimate side of each level
-# CORRELATION holds one output folder per level, written by scripts/correlation/run.sh with an
-# empty GLOBAL_ROUTE_RC, so that its estimate used the technology set-up's RC alone.
+# Fit the global-route estimate
+# CORRELATION holds one output folder per level, written by scripts/correlation/run.sh on the
+# build's routed levels. Its placement side gives each net's Steiner wire at the set-up's RC.
 if [ "${1:-}" = --global-route ]; then
-  [ $# -ge 4 ] || usage
+  [ $# -ge 5 ] || usage
   build=$2
   run=$3
   correlation=$4
-  output=${5:-flow/layer_rc_global_route.tcl}
+  reach=$5
+  output=${6:-flow/layer_rc_global_route.tcl}
   require "$build/tech/rc.tcl"
   inputs=()
   for block in apec_channel apec; do
-    for file in $correlation/$block/estimate.lengths $correlation/$block/estimate.nets \
-      $correlation/$block/estimate.log $build/$block/6_final_typ.spef; do
+    for file in $build/$block/6_final.def $build/$block/6_final_typ.spef $correlation/$block/extract.nets \
+      $correlation/$block/placement.nets $correlation/$block/extract.log; do
       require "$file"
     done
-    inputs+=("$correlation/$block" "$build/$block/6_final_typ.spef")
+    inputs+=("$block:$build/$block/6_final.def" "$build/$block/6_final_typ.spef" "$correlation/$block")
   done
-  python3 scripts/rc_fit/fit.py --global-route "$output" "$run" "$build/tech/rc.tcl" "${inputs[@]}"
+  python3 scripts/rc_fit/fit.py --global-route "$output" "$run" "$build/tech/rc.tcl" "$reach" "${inputs[@]}"
   exit
 fi
 

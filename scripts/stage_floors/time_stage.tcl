@@ -30,9 +30,10 @@ if {$parasitics eq "extract"} {
   source flow/extract.tcl
   extract_corners $env(OUT)/$env(STAGE)
 } elseif {$parasitics eq "global_routing"} {
-  # Charge the guides with the layer RC that the flow's global route stage uses
+  # Estimate as the flow's global route stage does
   source $env(TECH_DIR)/rc_global_route.tcl
-  estimate_parasitics -global_routing
+  source flow/estimate.tcl
+  estimate_global_route $estimate_reach
 } else {
   estimate_parasitics -$parasitics
 }
