@@ -128,12 +128,21 @@ if {$partition_masters ne ""} {
   puts [exec cat $out/reports/channels.txt]
 }
 
-# Repair slew and hold on routed parasitics
+# Repair setup on the global routes
+# On release run R8's trees the first estimate read -0.48 ns in the partition and -0.54 ns at the
+# top, against a floor of -0.25 ns. Nets that the repair changes take their guides until the
+# estimate that follows.
+set repair_start [clock seconds]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint
+puts "flow: setup repair took [expr {[clock seconds] - $repair_start}] s"
+estimate_global_route $estimate_reach
+report_timing_summary $out/reports/global_route_setup_repair_timing.txt
+
+# Repair slew and hold
 # Nets that pass round a tap SRAM first show their length here, as slew and hold misses that the
-# placement estimate did not see. Setup repair is left out, because it ran for over 15 minutes
-# without finishing a pass, and the design is routed afresh, because an incremental route after a
-# repair this size stopped with GRT-0229. Slew is repaired with 20% in hand.
+# placement estimate did not see. Slew is repaired with 20% in hand.
 if {$route_repair} {
+  set repair_start [clock seconds]
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
@@ -143,18 +152,20 @@ if {$route_repair} {
   # A delay cell can drive a long net alone. In run R1 one drove a tap SRAM data input 320 um away
   # at 0.72 ns of slew, against the SRAM's 0.595 ns limit.
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
-
-  # Legalize and route again
-  # The repair buffers of nets that pass round a tap SRAM can lie far from a free row.
-  detailed_placement -max_displacement {2000 300}
-  check_placement -verbose
-  global_connect
-  global_route -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $out/reports/congestion_repair.rpt \
-    -critical_nets_percentage $critical_nets_percentage -verbose
-  estimate_global_route $estimate_reach
-  report_timing_summary $out/reports/global_route_repair_timing.txt
+  puts "flow: slew and hold repair took [expr {[clock seconds] - $repair_start}] s"
 }
+
+# Legalize and route again
+# Repair buffers of nets that pass round a tap SRAM can lie far from a free row. The design is
+# routed afresh, because an incremental route after a repair this size stopped with GRT-0229.
+detailed_placement -max_displacement {2000 300}
+check_placement -verbose
+global_connect
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $out/reports/congestion_repair.rpt \
+  -critical_nets_percentage $critical_nets_percentage -verbose
+estimate_global_route $estimate_reach
+report_timing_summary $out/reports/global_route_repair_timing.txt
 
 # Repair antennas
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
