@@ -492,6 +492,26 @@ A dash is a figure that the stage does not give.
      - \-
      - \-
      - not recorded
+   * - N1 to N5
+     - 196a5f2's estimate with trial settings, the correlation script on R8's routed levels (see ``closure_round_three.rst``)
+     - both
+     - global route of the routed netlist, timed against its extraction
+     - N5 (the flow's estimate): partition 0 of 200 endpoints beyond 0.286 ns, top 4 of 200
+     - \-
+     - \-
+     - 0
+     - \-
+     - as R8
+   * - U1 to U3
+     - 196a5f2's global-route stage (U1 and U2 with a 3-gcell reach) on R8's ``4_cts.odb`` of each level
+     - both
+     - global route
+     - partition -0.484 first, -0.238 final (U1); top -0.640 first, +0.005 final (U2), -0.539 first, -0.051 final (U3)
+     - \-
+     - partition +0.040 (U1); top -0.062 (U2), -0.069 (U3), left to the routed ECO
+     - 0
+     - \-
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -530,3 +550,5 @@ Records of the runs that decided something:
 - ``closure_round_two.rst``: runs T16 to T19 and M1 to M4, the solver's sum
   stage, the partitions' clock feed, the spine's clock arrivals, the
   partition's global-route estimate and setup repair at global route.
+- ``closure_round_three.rst``: runs N1 to N5 and U1 to U3, the
+  global-route estimate by net length and setup repair at global route.

@@ -1,0 +1,243 @@
+Closure, third round
+====================
+
+Release run R8 signed off both levels but missed the correlation targets and
+the global-route stage floors. This round changed the global-route estimate
+and added setup repair to the global-route stage. Runs N1 to N5 timed R8's
+routed levels again with the correlation script, in a scratch tree that read
+R8's build. Runs U1 to U3 ran the global-route stage alone on R8's trees
+(``4_cts.odb``) with ``openroad -exit flow/global_route.tcl``.
+
+Estimate by net length
+----------------------
+
+The estimate of R8 charged every net its guides, with one value a layer that
+run R3 had fitted on guide length. A guide reaches the centre of each gcell
+that a pin lies in, so the excess over the route falls with the net's length.
+On R8's routed levels the extracted side of the correlation script gives this
+ratio of estimated to extracted wire capacitance, by the net's routed length.
+The guides column is R8's own estimate, and the Steiner column is the
+script's placement side, which charges each net its Steiner tree at the
+set-up's wire RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed length (um)
+     - partition nets
+     - guides
+     - Steiner
+     - top nets
+     - guides
+     - Steiner
+   * - under 5
+     - 10,270
+     - 3.30
+     - 1.08
+     - 5,413
+     - 2.86
+     - 0.92
+   * - 5 to 10
+     - 11,181
+     - 2.06
+     - 0.98
+     - 4,513
+     - 1.77
+     - 0.86
+   * - 10 to 22
+     - 14,144
+     - 1.52
+     - 0.95
+     - 5,731
+     - 1.34
+     - 0.88
+   * - 22 to 50
+     - 9,140
+     - 1.20
+     - 0.94
+     - 5,130
+     - 1.10
+     - 0.87
+   * - 50 to 100
+     - 5,429
+     - 1.12
+     - 0.97
+     - 3,517
+     - 1.02
+     - 0.89
+   * - 100 to 500
+     - 5,492
+     - 1.04
+     - 1.01
+     - 4,346
+     - 0.94
+     - 0.94
+   * - over 500
+     - 254
+     - 1.02
+     - 0.88
+     - 669
+     - 0.94
+     - 0.93
+
+The Steiner tree follows the route at every length, but each level sits at
+its own ratio. Over the nets within 72 um of Steiner wire the extraction gives
+1.050 times the Steiner capacitance in the partition and 1.143 times at the
+top, and the ratio changes by less than 0.02 between 22 and 200 um. The top's
+routes run round the partitions and the history SRAMs, and its extraction
+gives 10% more capacitance per um of routed Metal3 than the partition's.
+
+The flow's estimate (``flow/estimate.tcl``) now charges nets whose pins lie
+within ten gcells (72 um) their Steiner tree at the level's own Steiner wire
+RC, and the rest their guides. ``scripts/rc_fit/run.sh --global-route`` fits
+the layer values on routed wire (DEF against the nominal SPEF, both levels of
+R8) and each level's Steiner wire capacitance on the correlation script's
+output of R8. The global-route stage, the stage floors and the correlation
+script's estimate side call the same procedure. ``estimate_parasitics``
+gives every net its guides again, so the stage calls it after each repair and
+before each report.
+
+All runs below time R8's layouts, the ones that the fit came from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - estimate
+     - partition endpoints over 0.286 ns
+     - largest (ns)
+     - wire capacitance
+     - top endpoints over 0.286 ns
+     - largest (ns)
+     - wire capacitance
+   * - R8
+     - guides, layer values of R3
+     - 89 of 200
+     - -0.624
+     - +19.2%
+     - 30 of 200
+     - +0.385
+     - +1.9%
+   * - N1
+     - Steiner within 3 gcells at the set-up's wire RC, layer values of R8's routed wire
+     - 10 of 200
+     - -0.372
+     - +10.9%
+     - 5 of 200
+     - -0.359
+     - +2.8%
+   * - N2
+     - as N1 within 6 gcells
+     - 0 of 200
+     - -0.250
+     - +5.3%
+     - 4 of 200
+     - +0.324
+     - -0.8%
+   * - N3
+     - as N1 within 10 gcells
+     - 0 of 200
+     - +0.283
+     - +2.3%
+     - 32 of 200
+     - +0.394
+     - -3.2%
+   * - N4
+     - as N2 with each level's Steiner wire RC
+     - 1 of 200
+     - -0.288
+     - +7.4%
+     - 4 of 200
+     - -0.314
+     - +2.4%
+   * - N5
+     - as N3 with each level's Steiner wire RC (the flow's estimate)
+     - 0 of 200
+     - +0.213
+     - +5.0%
+     - 4 of 200
+     - -0.311
+     - +1.5%
+
+N3 shows the top's Steiner wire 14% short once it covers more nets: the
+solver's ``diagonal_lower_peak`` and ``norm_sum`` paths read up to 0.39 ns
+optimistic. N5 gives the partition the targets with 0.073 ns in hand.
+
+The top's four endpoints in N5 are ``u_residual_output.tail[1]``, ``[8]``,
+``[13]`` and ``[15]``, behind one path from ``res_tready`` through six
+``sg13g2_buf_1`` fanout buffers. The estimate reads each of those nets 10 to
+60% above the extraction. Their wires run 140 to 375 um near the port edge
+with few neighbours. The extraction gives them 0.137 to 0.158 fF per um of
+routed wire (``net13694``: 374 um, 51.4 fF), where the history SRAM's write
+data bus, run in parallel on Metal3, gives 0.245 fF per um (``u_history/net16434``:
+490 um, 119.9 fF). A value a layer charges both at the mean.
+
+The chain into ``g_slice[2].u_slice/lane_sum[28]_reg/D`` was compared net by
+net on R8 with M3's estimate, which read it 0.324 ns optimistic. Setting its
+27 nets to their extracted capacitance and resistance closed 0.315 ns of
+that. Wire delay differed by 3.5 ps in all and the Steiner resistance cost at
+most 18 ps, so the miss is capacitance, shown as cell delay on weak drivers.
+Routed length times the layer values matched the extraction within about
+0.1 fF a via, and the Steiner lengths matched the routed ones, so pin access
+and vias are not the cause. On the nets that missed most, 58 to 83% of the
+extracted capacitance is coupling to 170 to 470 um Metal5 runs across the
+slice (0.22 to 0.28 fF/um). A per-pin capacitance recovers about 0.09 fF a
+pin, and a scale on every wire large enough for this chain (1.136) would put
+the total 18% over the extraction. No such term went into the estimate. A
+term that follows the tracks in use around each net would serve both this
+chain and the top's port path, and was neither built nor tried.
+
+The correlation script was run once on a bad input: R8's partition with the
+global-route layer RC and both Steiner wire capacitances raised by half. It
+gave CORRELATION FAIL with 200 of 200 endpoints beyond the limit and +57.5%
+of wire capacitance.
+
+Setup repair at global route
+----------------------------
+
+The stage now repairs setup on its estimate (``repair_timing -setup
+-setup_margin 0 -repair_tns 100 -match_cell_footprint``), then slew and hold
+where the block asks for them, then legalizes and routes globally again, as
+it did after its slew and hold repair. The repair starts from the estimate's
+slack (-0.484 ns on U1, the same as the stage's first report), so it works on
+the new estimate. Nets that it changes take their guides until the estimate
+that follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level and reach
+     - first estimate (ns)
+     - after setup repair (ns)
+     - stage's final report (ns)
+     - repair time
+     - hold at fast (ns)
+   * - U1
+     - partition, 3 gcells
+     - -0.484
+     - -0.235
+     - -0.238
+     - 32 s, 91 buffers, 115 resized
+     - +0.040
+   * - U2
+     - top, 3 gcells
+     - -0.640
+     - +0.006
+     - +0.005
+     - 38 s, 19 buffers
+     - -0.062
+   * - U3
+     - top, 10 gcells
+     - -0.539
+     - -0.010
+     - -0.051
+     - 11 s
+     - -0.069
+
+The top keeps its hold for the routed ECO, as before. Legalization placed
+every new cell at the top without a DPL error. U1's worst path after repair
+ends at ``g_slice[1].u_slice/increment[24]_reg`` through 27 logic levels and
+three ``wire`` buffers that the placement's repair put on one long net. The
+partition's slew and hold repair took 237 s, and the stage 673 s in all
+(236 s in R8).
