@@ -241,3 +241,55 @@ ends at ``g_slice[1].u_slice/increment[24]_reg`` through 27 logic levels and
 three ``wire`` buffers that the placement's repair put on one long net. The
 partition's slew and hold repair took 237 s, and the stage 673 s in all
 (236 s in R8).
+
+Spine clock gates
+-----------------
+
+The tree builder separates a clock's sinks into a macro tree and a register
+tree, and puts every sink that is not a register clock pin on the macro tree,
+clock gates included. R8's top hangs all 25 ``core_clk`` gates there, behind
+7 to 19 cells, while the register tree starts behind its own seven delay
+buffers. The two share only the port, so common path pessimism removal gave
+0.000 ns on every path between a gated and an ungated register.
+
+Run K1 moved each gate after the tree onto the register tree net whose
+arrival lines the gate's registers up with the ungated ones, with 0.05 ns
+charged for each 100 um of distance and at most 8 loads a net, and removed the
+buffers left without loads. It rebuilt the top from R8's placement on R8's
+partition with the flow of cb4c01d, before the changes above (``make
+BLOCK=apec KEEP_PARTITIONS=1 THREADS=4 finish``), and ran the sign-off
+command's timing group, which holds the slack, clocks and electrical checks. Figures between registers come from OpenSTA on the flow's SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R8
+     - K1
+   * - spread of late arrivals at the spine's registers, slow (ns)
+     - 0.692
+     - 0.405
+   * - worst gated to ungated setup, slack and pessimism removed (ns)
+     - 0.372, 0.000
+     - 0.320, 0.212
+   * - worst ungated to gated setup, slack and pessimism removed (ns)
+     - 0.506, 0.000
+     - 0.767, 0.212
+   * - hold buffers after the tree
+     - 359
+     - 88
+   * - sign-off setup, hold (ns)
+     - +0.105, +0.055
+     - -0.042, +0.054
+   * - port skew, clock slew
+     - 0.383 ns, 87.5 ps
+     - 0.237 ns, 86.7 ps
+
+K1 missed setup at sign-off on seven endpoints, worst
+``u_history/g_port[2].u_sram.write_data[14]_reg`` from ``u_history/_576_``,
+a path between two ungated registers that the routed ECO left short. The
+change was not kept, and the tree stays as R8's. It also moved the eight
+``adc_clk`` gates of the receive FIFOs, and one gate
+(``u_stream_input.u_sample_gate``) ended 506 um from its new driver. No second
+run was made with the setup repair at global route, and K1 ran no routing,
+DRC, LVS, power or flat timing check.

@@ -512,6 +512,16 @@ A dash is a figure that the stage does not give.
      - 0
      - \-
      - not recorded
+   * - K1
+     - cb4c01d's flow with the spine's clock gates moved onto the register tree, the top from R8's placement on R8's partition
+     - apec
+     - GDS, sign-off's timing group
+     - -0.279 at global route, -0.079 at ECO round 2, -0.042 final and at sign-off
+     - \-
+     - +0.054 at sign-off
+     - \-
+     - \-
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -550,5 +560,6 @@ Records of the runs that decided something:
 - ``closure_round_two.rst``: runs T16 to T19 and M1 to M4, the solver's sum
   stage, the partitions' clock feed, the spine's clock arrivals, the
   partition's global-route estimate and setup repair at global route.
-- ``closure_round_three.rst``: runs N1 to N5 and U1 to U3, the
-  global-route estimate by net length and setup repair at global route.
+- ``closure_round_three.rst``: runs N1 to N5, U1 to U3 and K1, the
+  global-route estimate by net length, setup repair at global route and the
+  spine's clock gates.
