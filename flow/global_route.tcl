@@ -70,8 +70,8 @@ global_route -congestion_iterations 100 -allow_congestion -congestion_report_fil
   -critical_nets_percentage $critical_nets_percentage -verbose
 source $tech/rc_global_route.tcl
 source flow/estimate.tcl
-estimate_global_route $estimate_reach
-report_timing_summary $out/reports/global_route_first_timing.txt
+set estimate [estimate_global_route $estimate_reach]
+report_timing_summary $out/reports/global_route_first_timing.txt "global-route estimate, $estimate"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   > $out/reports/global_route_first_setup.txt
 
@@ -135,8 +135,8 @@ if {$partition_masters ne ""} {
 set repair_start [clock seconds]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint
 puts "flow: setup repair took [expr {[clock seconds] - $repair_start}] s"
-estimate_global_route $estimate_reach
-report_timing_summary $out/reports/global_route_setup_repair_timing.txt
+set estimate [estimate_global_route $estimate_reach]
+report_timing_summary $out/reports/global_route_setup_repair_timing.txt "global-route estimate, $estimate"
 
 # Repair slew and hold
 # Nets that pass round a tap SRAM first show their length here, as slew and hold misses that the
@@ -164,19 +164,19 @@ global_connect
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $out/reports/congestion_repair.rpt \
   -critical_nets_percentage $critical_nets_percentage -verbose
-estimate_global_route $estimate_reach
-report_timing_summary $out/reports/global_route_repair_timing.txt
+set estimate [estimate_global_route $estimate_reach]
+report_timing_summary $out/reports/global_route_repair_timing.txt "global-route estimate, $estimate"
 
 # Repair antennas
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 global_connect
 check_placement -verbose
 check_antennas -report_file $out/reports/global_route_antennas.txt
-estimate_global_route $estimate_reach
+set estimate [estimate_global_route $estimate_reach]
 
 # Report timing and area
 write_guides $out/reports/route.guide
-report_timing_summary $out/reports/global_route_timing.txt
+report_timing_summary $out/reports/global_route_timing.txt "global-route estimate, $estimate"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $out/reports/global_route_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \

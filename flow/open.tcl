@@ -80,8 +80,11 @@ proc slack_ns {value} {
   return [format %.3f [expr {$value * 1e9}]]
 }
 
-proc report_timing_summary {file} {
+proc report_timing_summary {file {parasitics ""}} {
   set channel [open $file w]
+  if {$parasitics ne ""} {
+    puts $channel "parasitics $parasitics"
+  }
   puts $channel "setup_wns_slow_ns [slack_ns [sta::worst_slack_scene slow max]]"
   puts $channel "setup_tns_slow_ns [slack_ns [sta::total_negative_slack_scene_cmd slow max]]"
   puts $channel "hold_wns_fast_ns [slack_ns [sta::worst_slack_scene fast min]]"

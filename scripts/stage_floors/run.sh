@@ -53,6 +53,8 @@ for stage in "${stages[@]}"; do
       slack=$(awk '$1 == "setup_wns_slow_ns" { print $2 }' "$block_dir/reports/$report")
       [[ "$slack" =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || fail "no setup_wns_slow_ns in $block_dir/reports/$report"
       source_text="reports/$report"
+      estimate=$(awk '$1 == "parasitics" { $1 = ""; print substr($0, 2) }' "$block_dir/reports/$report")
+      [ -z "$estimate" ] || source_text+=", $estimate"
     else
       echo "stage_floors: timing $block_dir/$database with $parasitics parasitics"
       views=""
