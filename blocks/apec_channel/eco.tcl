@@ -11,9 +11,10 @@ set eco_repair 1
 set eco_setup_margin 0.15
 
 # Buffers that the repairs may not use
-# The partition's repair buffers stay within a slice, and its routed ECO of run R6 left no slew or
-# capacitance miss with every buffer size allowed.
-set eco_weak_buffers {}
+# A buffer that a repair adds drives nets without parasitics until the next extraction. In release
+# run R9 slew repair put two sg13g2_buf_1 on the reset tree's 0.14 and 0.30 pF nets (1.84 ns of
+# slew), and the routed partition fell from -0.299 to -2.369 ns on a reset recovery path.
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 
 # SRAM input buffers
 # The partition's delay cells stay beside the tap SRAMs, and R6's partition met every SRAM slew
