@@ -1,7 +1,7 @@
 Release builds
 ==============
 
-Runs R1, R2, R6, R7 and R8 in the runs table. Each is ``make THREADS=8
+Runs R1, R2 and R6 to R9 in the runs table. Each is ``make THREADS=8
 signoff`` in a fresh clone of the repository with an empty build tree of its
 own, which takes both levels from the RTL to GDS and hand-off views, runs the
 sign-off command on the partition and then on the top, and runs every project
@@ -162,6 +162,74 @@ figures are R7's, as its layout is.
 The global-route floors are missed at both levels, because that stage
 repairs no setup, and the top's current density rose from 0.319 to 0.436 of
 the limit next to the new clock buffers beside the tree's root.
+
+Run R9
+------
+
+R9 ran ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from 16:41 UTC on
+26 December 2026 in a fresh clone at commit 196a5f2, the first with the
+global-route estimate by net length and setup repair at global route (run
+record Closure, third round). It was stopped at 17:52 while the partition's
+views were written, because the partition had missed setup by 2.369 ns.
+
+.. list-table:: Partition of R9 (slow setup, fast hold, ns)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - placed
+     - -0.050
+     - -0.14
+     - \-
+   * - after the tree
+     - +0.090
+     - 0
+     - +0.008
+   * - global route, first estimate
+     - -0.309
+     - -29.0
+     - -0.056
+   * - global route, after setup repair
+     - -0.086
+     - -0.09
+     - -0.056
+   * - global route, final
+     - -0.090
+     - -0.10
+     - +0.043
+   * - routed, before the ECO
+     - -0.299
+     - -2.06
+     - -0.003
+   * - after ECO round 1
+     - -1.463
+     - -119.3
+     - +0.015
+   * - final
+     - -2.369
+     - -310.6
+     - +0.050
+
+The global-route stage read -0.090 ns against R8's -0.569 ns, and the routed
+partition -0.299 ns (TNS -2.06 ns) against R8's -0.307 ns (TNS -8.33 ns). The
+first ECO round then broke the reset tree. Removing one strung rebuffer cell
+left a reset net over the fanout limit, and the round's slew and fanout repair
+inserted two ``sg13g2_buf_1``. The repairs see no parasitics on the nets that
+they make, so the buffers looked fine until the next extraction:
+
+.. code-block:: text
+
+   Worst setup path at slow: core_rst_n to g_slice[0].u_slice/finish_index[1]_reg/RESET_B, slack -2.369 ns
+   net                                              driver             arrival   wire_pF  total_pF
+   net28194                                         sg13g2_buf_1         6.642    0.1361    0.1393
+   net28240                                         sg13g2_buf_1         8.271    0.2757    0.2958
+
+The top's ECO has kept ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out of its
+repairs since run R5 for this reason. The partition's had allowed them, since
+R6's routed ECO had left no slew miss, and commit c193695 bars them there too.
+R9 ran no sign-off, and the top was not built.
 
 Run R7
 ------

@@ -522,6 +522,16 @@ A dash is a figure that the stage does not give.
      - \-
      - \-
      - not recorded
+   * - R9
+     - 196a5f2, ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` (see ``release_runs.rst``)
+     - apec_channel
+     - stopped while the partition's views were written
+     - -0.050 placed, +0.090 after the tree, -0.090 at global route, -0.299 routed, -1.463 after ECO round 1, -2.369 final
+     - -0.14, 0, -0.10, -2.06, -119.3, -310.6
+     - +0.050 final
+     - 0
+     - 0 after each ECO round
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -548,7 +558,7 @@ Records of the runs that decided something:
   buffers removed after the clock tree.
 - ``spine_routing.rst``: runs T9 and T10, global-route resources in the spine
   and the history SRAMs' clock branches.
-- ``release_runs.rst``: runs R1 to R8, ``make signoff`` from an empty
+- ``release_runs.rst``: runs R1 to R9, ``make signoff`` from an empty
   build tree, and their recorded sign-off runs. R8 is release 1.0.
 - ``signoff_timer.rst``: run S1, the flow's timer made to read as sign-off's.
 - ``slice_clock_branches.rst``: runs C1 and C2, clock branches of their own
