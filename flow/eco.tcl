@@ -194,6 +194,33 @@ if {$eco_weak_buffers ne ""} {
   set_dont_use [get_lib_cells $eco_weak_buffers]
 }
 
+# Keep diodes out of the fanout repair
+# The repairs count antenna diodes as loads, and sign-off counts them as capacitance alone. In
+# release run R10 six diodes took the partition's reset tree root to 12 loads, and the fanout
+# repair split it with two buffers that the repairs could not time (-0.555 ns on reset recovery
+# paths). A net over the kit's fanout limit of 8 by its diodes alone is left as it is.
+set diode_limited {}
+foreach net [$block_db getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+        incr diodes
+      }
+    }
+  }
+  if {$loads > 8 && $loads - $diodes <= 8} {
+    $net setDoNotTouch 1
+    lappend diode_limited $net
+  }
+}
+puts "flow: [llength $diode_limited] nets over the fanout limit by their diodes alone kept from the repairs"
+
 # Repair on the extracted parasitics
 repair_design -cap_margin 20 -match_cell_footprint
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
@@ -241,6 +268,9 @@ if {$eco_sram_input_buffers} {
 }
 puts "flow: buffered $sram_input_buffers SRAM inputs behind delay cells or near their slew limit"
 global_connect
+foreach net $diode_limited {
+  $net setDoNotTouch 0
+}
 
 # Legalize the new and resized cells alone
 # Every other cell is locked meanwhile, so that legalization moves no flop or clock buffer and
