@@ -187,6 +187,13 @@ the total 18% over the extraction. No such term went into the estimate. A
 term that follows the tracks in use around each net would serve both this
 chain and the top's port path, and was neither built nor tried.
 
+Release run R10 built both levels with this estimate, and its layouts are
+the first that the fit did not see. At the top the correlation met both
+targets (0 of 200 endpoints beyond 0.286 ns, largest -0.195 ns, +1.8%). The
+partition had 9 of 200 beyond (largest +0.338 ns, +5.1%), registers of
+``g_slice[0].u_slice/buffer`` that the estimate read optimistic. Those paths
+were not taken apart net by net.
+
 The correlation script was run once on a bad input: R8's partition with the
 global-route layer RC and both Steiner wire capacitances raised by half. It
 gave CORRELATION FAIL with 200 of 200 endpoints beyond the limit and +57.5%
@@ -293,3 +300,101 @@ change was not kept, and the tree stays as R8's. It also moved the eight
 (``u_stream_input.u_sample_gate``) ended 506 um from its new driver. No second
 run was made with the setup repair at global route, and K1 ran no routing,
 DRC, LVS, power or flat timing check.
+
+Reset tree after the antenna repair
+-----------------------------------
+
+Release runs R9 and R10 rebuilt the partition with both changes, and its
+stages up to the routed database were byte for byte the same in both. The
+global-route stage read -0.090 ns and the routed partition -0.299 ns (TNS
+-2.06 ns), against R8's -0.569 and -0.307 ns (TNS -8.33 ns). The routed ECO
+then lost the reset tree. The stage's antenna repair, its last step, had put
+six diodes on the reset tree's root net, which then had 12 loads, and the
+stage's report showed it:
+
+.. code-block:: text
+
+   max fanout
+   Pin                                   Limit Fanout  Slack
+   fanout23744/X                             8     12     -4 (VIOLATED)
+
+The ECO's first round repairs fanout before setup, and split the net with
+two buffers in series. A repair sees no parasitics on the nets that it makes,
+so the recovery paths from ``core_rst_n`` looked met until the next
+extraction, and each round's fanout repair changed the tree again. R9 allowed
+``sg13g2_buf_1`` there and ended at -2.369 ns. R10, with the weak buffers
+barred (commit c193695), ended at -0.555 ns on the same path
+(``g_slice[0].u_slice/finish_index[1]_reg/RESET_B``), the two new
+``sg13g2_buf_4`` driving 0.14 and 0.28 pF. In R8 the root net had six loads
+and the path 0.272 ns of slack.
+
+Trials F1 to F3 ran the partition's global-route stage again on R9's tree
+(``4_cts.odb``), and where it finished, detailed routing, both ECO rounds and
+the final report, with four or six threads. Trial F4 ran both ECO rounds and
+the final report on R10's routed partition (``5_route.odb``) with six
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change to the stage
+     - global route (ns)
+     - routed (ns)
+     - after ECO round 1 (ns)
+     - final (ns)
+   * - R10
+     - none (commit c193695)
+     - -0.090
+     - -0.299
+     - -0.144
+     - -0.555
+   * - F1
+     - after the antenna repair, slew and fanout repair on the placement estimate, then legalize, route again and repair antennas again
+     - -0.444
+     - -0.332
+     - -0.188
+     - -0.180
+   * - F2
+     - the antenna repair first, then routed again ahead of the timing repairs
+     - stopped
+     - \-
+     - \-
+     - \-
+   * - F3
+     - as F1, with setup repair after the fanout repair
+     - -0.141
+     - stopped
+     - \-
+     - \-
+   * - F4
+     - none; the ECO leaves nets over the fanout limit by their diodes alone untouched (commit 74b852d)
+     - -0.090
+     - -0.299
+     - -0.098
+     - -0.046
+
+In F1 the fanout repair put one ``sg13g2_buf_4`` on the root net, which
+drove 0.32 pF at 0.52 ns of slew and cost the recovery paths 0.53 ns at
+global route. Routed before the ECO, the buffer was extracted in its first
+round, but neither round repaired the path, which ended the worst at
+-0.180 ns. The second round's setup repair started at -0.064 ns on a data
+register (``g_slice[2].u_slice/buffer[183]_reg/D``) while the round's own
+report read -0.188 ns, so the repair did not take up the recovery paths. F2
+stopped in the first setup repair with EST-0104 (inconsistent parasitics
+state): after ``repair_antennas`` in the same session, ``repair_timing`` and
+``repair_design`` stop on the global-route estimate even once the design is
+routed again, and only the placement estimate served (F1). F3's setup
+repair sized the new root buffer up to ``sg13g2_buf_8`` and read -0.141 ns on
+the recovery paths at global route. F3 was stopped in detailed routing once
+R10's sign-off showed that its electrical check counts antenna diodes as
+capacitance and not as fanout, so that the diodes break no limit there.
+
+The ECO now keeps such nets out of its repairs, and F4 left the reset tree as
+routed. Its recovery paths ended at +0.22 ns, and its worst path is
+``g_slice[0].u_slice/increment[0]_reg`` to ``buffer[187]_reg`` at -0.046 ns,
+the path that R10's sign-off read at -0.060 ns. The second round's setup
+repair ended its own view of that endpoint at +0.096 ns, short of its 0.15 ns
+margin, and the nets that it changed had no parasitics until the final
+extraction. F4 ran no sign-off, and the change has had no
+release run.

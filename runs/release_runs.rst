@@ -1,7 +1,7 @@
 Release builds
 ==============
 
-Runs R1, R2 and R6 to R9 in the runs table. Each is ``make THREADS=8
+Runs R1, R2 and R6 to R10 in the runs table. Each is ``make THREADS=8
 signoff`` in a fresh clone of the repository with an empty build tree of its
 own, which takes both levels from the RTL to GDS and hand-off views, runs the
 sign-off command on the partition and then on the top, and runs every project
@@ -162,6 +162,92 @@ figures are R7's, as its layout is.
 The global-route floors are missed at both levels, because that stage
 repairs no setup, and the top's current density rose from 0.319 to 0.436 of
 the limit next to the new clock buffers beside the tree's root.
+
+Run R10
+-------
+
+R10 ran ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from 17:53 UTC on
+26 December 2026 in a fresh clone at commit c193695, whose checkout did not
+move. Its partition repeats R9's stages to the routed database byte for byte,
+and its routed ECO kept ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out. R10 is not
+a release, because neither level passes the sign-off command's slack check.
+The top's sign-off below ran beside the make in a folder of its own
+(``signoff run signoff/apec.toml -j 4 --out ...``) on R10's build.
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 160 s
+         fail recovery/func/slow_1p08V_125C: -0.53881 ns (at least 0), core_rst_n to g_slice[0].u_slice/finish_index[1]_reg/RESET_B; 40 of 312 endpoints miss, by 9.928 ns in all
+         fail setup/func/slow_1p08V_125C: -0.059746 ns (at least 0), g_slice[0].u_slice/increment[0]_reg/Q to g_slice[0].u_slice/buffer[187]_reg/D; 1 of 11693 endpoints miss, by 0.05975 ns in all
+
+   FAIL  slack        37 of 39 items passed, 210 s
+         fail hold/func/fast_1p32V_m40C: -0.012886 ns (at least 0), u_history/g_port[0].u_sram.write_enable_reg/Q to u_history/g_port[1].u_sram.u_macro/A_WEN; 2 of 7851 endpoints miss, by 0.01487 ns in all
+
+The first block is the partition's, the second the top's. The electrical
+check of both notes that antenna diodes count as capacitance, and not as
+fanout. The partition's run in the make also ended its LVS with an error,
+``magic exited with -11`` at start-up, because R10 was started with ``HOME``
+unset. Run again with ``HOME`` set (``signoff run signoff/apec_channel.toml
+--only lvs``), the partition's LVS passed (10 of 10 items). The top's LVS in
+the run beside the make then stopped at the partition, which had not been
+signed off (``nothing shows that this macro is clean``).
+
+.. list-table:: Run R10 against release 1.0 (R8)
+   :header-rows: 1
+
+   * - figure
+     - ``apec_channel`` R8
+     - ``apec_channel`` R10
+     - ``apec`` R8
+     - ``apec`` R10
+   * - placed setup (ns)
+     - -0.050
+     - -0.050
+     - +0.062
+     - +0.062
+   * - setup after the tree (ns)
+     - +0.090
+     - +0.090
+     - +0.031
+     - -0.181
+   * - setup at global route, first estimate and final (ns)
+     - -0.569 (no repair)
+     - -0.309, -0.090
+     - -0.426 (no repair)
+     - -0.488, +0.005
+   * - setup routed, before the ECO (ns)
+     - -0.307
+     - -0.299
+     - -0.831
+     - -0.260
+   * - setup after ECO rounds 1 and 2, flow extraction (ns)
+     - +0.010, +0.021
+     - -0.144, -0.555
+     - +0.107, +0.105
+     - +0.004, +0.095
+   * - hold, flow extraction, final (ns)
+     - \-
+     - +0.050
+     - \-
+     - -0.013
+   * - correlation, endpoints beyond 0.286 ns and wire capacitance
+     - 89 of 200, +19.2%
+     - 9 of 200, +5.1%
+     - 30 of 200, +1.9%
+     - 0 of 200, +1.8%
+   * - routed cell area (um2)
+     - 870,899
+     - 872,269
+     - 498,880
+     - 498,764
+
+The top met its setup at every stage from global route on, and the gap from
+global route to the routed top fell from 0.405 to 0.265 ns. Its hold miss of
+0.013 ns is at a history SRAM's write enable. The flow's final report read
+the same figure, and its cause was not looked into. The partition's misses are described in
+the run record Closure, third round (section Reset tree after the antenna
+repair). The correlation figures come from the correlation script run on
+R10's build beside the make.
 
 Run R9
 ------

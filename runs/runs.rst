@@ -532,6 +532,36 @@ A dash is a figure that the stage does not give.
      - 0
      - 0 after each ECO round
      - not recorded
+   * - R10
+     - c193695, ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` (see ``release_runs.rst``)
+     - both
+     - GDS, views, sign-off and the project checks
+     - partition as R9 to routed (-0.299), -0.144 after ECO round 1, -0.555 final; top +0.062 placed, -0.181 after the tree, +0.005 at global route, -0.260 routed, +0.004 after ECO round 1, +0.095 final
+     - partition as R9 to routed, -1.24, -10.6; top 0, -0.23, 0, -3.83, 0, 0
+     - partition +0.050 final; top -0.013 final
+     - 0 at both levels
+     - 0 after each ECO round
+     - 872,269 (partition), 498,764 (top) routed
+   * - F1, F2
+     - c193695's global-route stage with a fanout repair after the antenna repair (F1) or the antenna repair first (F2), on R9's partition tree (see ``closure_round_three.rst``)
+     - apec_channel
+     - F1 final report; F2 stopped in the global-route stage (EST-0104)
+     - F1 -0.444 at global route, -0.332 routed, -0.188 after ECO round 1, -0.180 final
+     - F1 -5.06, -5.10, -1.64, -1.53
+     - F1 +0.049 final
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - F3, F4
+     - F3 as F1 with setup repair after the fanout repair, on R9's partition tree; F4 the ECO of 74b852d on R10's routed partition (see ``closure_round_three.rst``)
+     - apec_channel
+     - F3 stopped in detailed routing; F4 final report
+     - F3 -0.141 at global route; F4 -0.098 after ECO round 1, -0.046 final
+     - F3 -1.22; F4 -0.10, -0.05
+     - F4 +0.050 final
+     - 0
+     - F4 0 after each ECO round
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -558,7 +588,7 @@ Records of the runs that decided something:
   buffers removed after the clock tree.
 - ``spine_routing.rst``: runs T9 and T10, global-route resources in the spine
   and the history SRAMs' clock branches.
-- ``release_runs.rst``: runs R1 to R9, ``make signoff`` from an empty
+- ``release_runs.rst``: runs R1 to R10, ``make signoff`` from an empty
   build tree, and their recorded sign-off runs. R8 is release 1.0.
 - ``signoff_timer.rst``: run S1, the flow's timer made to read as sign-off's.
 - ``slice_clock_branches.rst``: runs C1 and C2, clock branches of their own
@@ -570,6 +600,6 @@ Records of the runs that decided something:
 - ``closure_round_two.rst``: runs T16 to T19 and M1 to M4, the solver's sum
   stage, the partitions' clock feed, the spine's clock arrivals, the
   partition's global-route estimate and setup repair at global route.
-- ``closure_round_three.rst``: runs N1 to N5, U1 to U3 and K1, the
-  global-route estimate by net length, setup repair at global route and the
-  spine's clock gates.
+- ``closure_round_three.rst``: runs N1 to N5, U1 to U3, K1 and F1 to F3, the
+  global-route estimate by net length, setup repair at global route, the
+  spine's clock gates and the partition's reset tree after antenna repair.

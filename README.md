@@ -36,6 +36,33 @@ pass both levels too. Two of the project's own checks still fail, the stage
 floors at global route and the correlation of the global-route estimate with
 extraction (see What is closed and what is open).
 
+## After release 1.0: run R10
+
+The flow after release 1.0 estimates global routes by net length and repairs
+setup at global route (run record Closure, third round). Release run R10,
+`make THREADS=8 signoff` in an empty build tree at commit c193695 with its
+checkout unmoved, rebuilt both levels with it. It is not a release, because
+the sign-off command's slack check fails at both levels: the partition misses
+recovery by 0.539 ns and setup by 0.060 ns, the top misses hold by 0.013 ns
+at a history SRAM's write enable. Release 1.0 is built by commit 37dcee1.
+
+| figure | R8 (release 1.0) | R10 |
+|---|---|---|
+| global route, partition and top (floor -0.25 ns) | -0.569, -0.426 ns | -0.090, +0.005 ns |
+| routed before the ECO, partition and top | -0.307, -0.831 ns | -0.299, -0.260 ns |
+| correlation, partition | 89 of 200 beyond 0.286 ns, +19.2% | 9 of 200 (largest +0.338 ns), +5.1% |
+| correlation, top | 30 of 200 beyond, +1.9% | 0 of 200 (largest -0.195 ns), +1.8%, met |
+| final setup, partition and top (flow's extraction) | +0.021, +0.105 ns | -0.555, +0.095 ns |
+
+The partition's recovery miss is on the reset paths from `core_rst_n`. The
+global-route stage's antenna repair put six diodes on the reset tree's root
+net, which then had 12 loads against the limit of 8, and the routed ECO's
+fanout repair split it with two buffers that it could not time. Sign-off
+counts diodes as capacitance and not as fanout, so the ECO now leaves such a
+net alone (commit 74b852d). Run again on R10's routed partition, the ECO then
+ended at -0.046 ns on one data path, with the reset paths at +0.22 ns (trial
+F4, no sign-off). That change has had no release run.
+
 ## Targets
 
 Figures come from release run R8 unless the row says otherwise. The runs
@@ -68,7 +95,7 @@ table (run record Runs) gives each stage.
 | DRC, LVS | clean | the kit's DRC and LVS clean at both levels | R8 sign-off |
 | electrical limits | Liberty's slew, capacitance and fanout | met at both levels | R8 sign-off |
 | grid current density | within the kit's DC limits | worst Metal1 rail at 0.318 (apec_channel) and 0.436 (apec) of its limit, testbench activity | R8 |
-| correlation | 4% of the period, 10% of wire capacitance | global route against extraction on the same netlist: apec 30 of 200 endpoints over, +1.9%; apec_channel 89 of 200 over, +19.2% (`runs/correlation_*.txt`, the top's with the script of c9ce7f0) | R8 |
+| correlation | 4% of the period, 10% of wire capacitance | global route against extraction on the same netlist: apec 30 of 200 endpoints over, +1.9% (with the script of c9ce7f0); apec_channel 89 of 200 over, +19.2%; R10 in the section above and in `runs/correlation_*.txt` | R8 |
 | power, typical corner, workload activity | no limit | apec_channel 74.1 mW, apec 327.9 mW | R8 sign-off |
 
 ## What is closed and what is open
@@ -136,7 +163,8 @@ The project needs these tools on the path: `signoff` (the sign-off command,
 which judges every level; only its SIGNOFF PASS signs a level off), `yosys`
 with `read_slang`, `openroad` and `sta`, `verilator`, `iverilog`, `klayout`,
 and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under
-`$FLOW_HOME`.
+`$FLOW_HOME`. Run `make signoff` with `HOME` set, because magic, which the
+sign-off command runs for LVS, crashed at start-up without it (run R10).
 
 | command | what it does |
 |---|---|
