@@ -190,7 +190,12 @@ fanout. The partition's run in the make also ended its LVS with an error,
 unset. Run again with ``HOME`` set (``signoff run signoff/apec_channel.toml
 --only lvs``), the partition's LVS passed (10 of 10 items). The top's LVS in
 the run beside the make then stopped at the partition, which had not been
-signed off (``nothing shows that this macro is clean``).
+signed off (``nothing shows that this macro is clean``), and in the make's
+own run of the top it met the same crash of magic. The make was stopped at
+21:24 UTC during the top's DRC, before the project checks, which it runs
+after both sign-off runs. The correlation and the stage floors were run on
+R10's build beside it, and the other project checks were not run on R10.
+``runs/signoff.csv`` stays R8's record.
 
 .. list-table:: Run R10 against release 1.0 (R8)
    :header-rows: 1
