@@ -42,26 +42,32 @@ $(OUT_DIR)/5_route.odb: $(STAMPS)/detail_route
 	$(call openroad,detail_route)
 
 # Timing ECO on the extracted routed layout
+# Each round extracts its input in a session of its own and judges it. Rounds go on while the
+# extraction misses setup, hold, recovery or removal at either corner, up to ECO_ROUNDS; one more
+# round judges the last, and the stage fails on a miss. reports/eco_rounds.txt gives each round's
+# extracted figures, reports/runtime.txt each session's time.
+ECO_ROUNDS := 4
 eco: $(OUT_DIR)/5_3_eco.odb
 
-$(STAMPS)/eco: flow/eco.tcl flow/rebuffer.tcl flow/eco_extract.tcl flow/extract.tcl blocks/$(BLOCK)/eco.tcl \
-  $(CLOCK_SETUP) $(OPEN) $(SDC_FILE) $(OUT_DIR)/5_route.odb $(PARTITION_VIEWS) FORCE
-	$(call stamp)
+$(STAMPS)/eco: flow/eco.tcl flow/eco_rounds.tcl flow/rebuffer.tcl flow/eco_extract.tcl flow/extract.tcl \
+  blocks/$(BLOCK)/eco.tcl $(CLOCK_SETUP) $(OPEN) $(SDC_FILE) $(OUT_DIR)/5_route.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp,$(ECO_ROUNDS))
 
 $(OUT_DIR)/5_3_eco.odb: $(STAMPS)/eco
-	$(call openroad_round,eco_extract,1)
-	$(call openroad_round,eco,1)
-	$(call openroad_round,eco_extract,2)
-	$(call openroad_round,eco,2)
-
-# Run one round of a stage
-define openroad_round
 	@mkdir -p $(LOGS) $(OUT_DIR)/reports
-	@echo "flow: $(BLOCK) $(1) round $(2) with $(THREADS) threads, log in $(LOGS)/$(1)_$(2).log"
-	ECO_ROUND=$(2) /usr/bin/time -f "flow: $(BLOCK) $(1) round $(2) took %e s, %M kB" -a -o $(OUT_DIR)/reports/runtime.txt \
-	  openroad -no_init -threads $(THREADS) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1)_$(2).log
-	@tail -1 $(OUT_DIR)/reports/runtime.txt
-endef
+	@rm -f $@ $(OUT_DIR)/5_2_eco_*.odb $(OUT_DIR)/reports/eco_rounds.txt
+	@for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	  if [ -e $@ ]; then break; fi; \
+	  for step in eco_extract eco; do \
+	    echo "flow: $(BLOCK) $$step round $$round with $(THREADS) threads, log in $(LOGS)/$${step}_$$round.log"; \
+	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) \
+	      /usr/bin/time -f "flow: $(BLOCK) $$step round $$round took %e s, %M kB" -a -o $(OUT_DIR)/reports/runtime.txt \
+	      openroad -no_init -threads $(THREADS) -exit flow/$$step.tcl 2>&1 | tee $(LOGS)/$${step}_$$round.log; \
+	    tail -1 $(OUT_DIR)/reports/runtime.txt; \
+	  done; \
+	done
+	@test -e $@ || { echo "flow: $(BLOCK) ECO ended without $@"; exit 1; }
+	@cat $(OUT_DIR)/reports/eco_rounds.txt
 
 # Fill, final checks and GDS
 finish: $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.gds

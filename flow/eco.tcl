@@ -8,14 +8,19 @@ stage_start eco
 read_partition_views
 
 # Pick the round's databases
-# Repairs see no parasitics on the nets that they change, so a second round repairs again on the
-# extraction of the first. In run R3 the partition's repair read +0.053 ns and its rerouted layout
-# -0.125 ns.
+# Repairs see no parasitics of the routes that they change, so each round starts from the extraction
+# of the one before and judges it: in run R3 the partition's repair read +0.053 ns and its rerouted
+# layout -0.125 ns, and in trial F4 the second round read +0.096 ns and the final extraction
+# -0.046 ns. Rounds go on while the extraction misses a check, up to the level's cap; the round
+# after the cap only judges, and stops the stage on a miss.
+source flow/eco_rounds.tcl
 set eco_round $env(ECO_ROUND)
-set eco_input [dict get {1 5_route 2 5_2_eco} $eco_round]
-set eco_output [dict get {1 5_2_eco 2 5_3_eco} $eco_round]
+set eco_rounds $env(ECO_ROUNDS)
+set eco_input [eco_round_input $eco_round]
+set eco_output 5_2_eco_$eco_round
 open_database $out/$eco_input.odb
 source $tech/routing.tcl
+source $tech/rc_global_route.tcl
 source blocks/$block/clock.tcl
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -31,11 +36,32 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/${eco_input}_$corner.spef
 }
 report_timing_summary $out/reports/eco_${eco_round}_start_timing.txt
-if {!$eco_repair} {
-  puts "flow: no timing ECO for $block"
-  write_stage $out/$eco_output.odb
+set figures [extracted_figures]
+set summary [join [lmap {name value} $figures {format "%s %s" $name $value}] ", "]
+set channel [open $out/reports/eco_rounds.txt a]
+puts $channel "round $eco_round start ($eco_input extracted): $summary"
+close $channel
+puts "flow: round $eco_round starts from $eco_input, extracted: $summary"
+if {[figures_met $figures] || !$eco_repair} {
+  if {!$eco_repair} {
+    puts "flow: no timing ECO for $block"
+  } else {
+    puts "flow: $eco_input meets every check on its extraction, so it is the ECO's result"
+  }
+  write_stage $out/5_3_eco.odb
   stage_end
   exit
+}
+if {$eco_round > $eco_rounds} {
+  error "flow: $eco_input still misses after $eco_rounds ECO rounds: $summary"
+}
+
+# Repair by sizing alone in the last rounds
+# A round that only resizes cells within their footprints makes no new net, so what it sees is the
+# extraction of routes that stay, with the resized cells' pins.
+set sizing_only [expr {$eco_round >= $eco_sizing_round}]
+if {$sizing_only} {
+  puts "flow: round $eco_round repairs setup by sizing within the footprint alone"
 }
 
 # Note the SRAM inputs near their slew limit
@@ -105,8 +131,10 @@ global_route -end_incremental
 puts "flow: routed $diode_nets nets with antenna diodes globally again"
 
 # Remove strings of repair buffers
-# The repair below buffers the joined nets again where it must.
-remove_strung_rebuffers
+# The repair below buffers the joined nets again where it must. Sizing rounds keep them.
+if {!$sizing_only} {
+  remove_strung_rebuffers
+}
 
 # Track the edits for an incremental route
 # Buffers are removed ahead of this, because the incremental route stopped with GRT-0703 on nets that
@@ -187,8 +215,8 @@ puts "flow: upsized $detour_buffers clock buffers on long tree nets"
 
 # Keep weak buffers out of the repairs
 # The repairs see the extracted values of every net that they do not touch, but a net that they make
-# has no parasitics until the next extraction, and the timer then uses wire load models (EST-0027).
-# In run R5 two sg13g2_buf_1 from the top's second round were left driving 0.20 and 0.25 pF at 1.3
+# has only its estimate until the next extraction (before the estimate, none at all, and the timer
+# took wire load models, EST-0027). In run R5 two sg13g2_buf_1 from the top's second round were left driving 0.20 and 0.25 pF at 1.3
 # and 1.6 ns of slew, and the routed top fell from -0.750 to -2.016 ns.
 if {$eco_weak_buffers ne ""} {
   set_dont_use [get_lib_cells $eco_weak_buffers]
@@ -221,9 +249,51 @@ foreach net [$block_db getNets] {
 }
 puts "flow: [llength $diode_limited] nets over the fanout limit by their diodes alone kept from the repairs"
 
+# Estimate the nets that the repairs make
+# The placement's Steiner estimate at the level's Steiner wire RC, which the global-route stage
+# uses on short nets, gives each net that a repair makes or changes parasitics at once. Without it
+# such a net has none until the next extraction, and the timer takes wire load models (EST-0027).
+# The extraction, read again over the estimate, stands on every net whose pins are as routed; the
+# nets whose pins changed above keep the estimate. The estimate is made here, after the edits
+# above, because the repairs stop with EST-0104 on nets edited after it.
+if {$eco_estimate} {
+  if {![info exists steiner_wire_rc($block)]} {
+    error "flow: the global-route layer RC has no Steiner wire RC for $block"
+  }
+  foreach {corner values} $steiner_wire_rc($block) {
+    lassign $values resistance capacitance
+    set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
+    set_wire_rc -corner $corner -clock -resistance $resistance -capacitance $capacitance
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/${eco_input}_$corner.spef
+  }
+  set estimated 0
+  foreach net [$block_db getNets] {
+    if {[$net isSpecial] || [dict exists $nets_before [$net getName]] &&
+        [dict get $nets_before [$net getName]] eq [net_pins $net]} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net ne ""} {
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
+  }
+  sta::delays_invalid
+  puts "flow: $estimated nets changed since the extraction take the estimate"
+  report_timing_summary $out/reports/eco_${eco_round}_repair_start_timing.txt
+}
+
 # Repair on the extracted parasitics
 repair_design -cap_margin 20 -match_cell_footprint
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
+if {$sizing_only} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
+}
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 set_dont_use [get_lib_cells $hold_cells]

@@ -19,3 +19,15 @@ set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 # without a delay cell ended at 0.60 to 0.63 ns.
 set eco_sram_input_buffers 1
 set eco_sram_input_slew 0.45
+
+# Rounds that repair setup by sizing alone
+# From this round on, setup repair resizes cells within their footprints and adds, clones or removes
+# no buffer, so that it sees the extraction of the routes that stay.
+set eco_sizing_round 3
+
+# Estimate for the nets that the repairs make
+# The top's repairs take wire load models on the nets that they make. On R10's routed top one round
+# with the estimate read +0.308 ns and ended at -0.359 ns on its extraction (a history SRAM write
+# data path through two buffers that its slew repair had added), where R10's first round without it
+# ended at +0.004 ns.
+set eco_estimate 0

@@ -20,3 +20,13 @@ set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 # The partition's delay cells stay beside the tap SRAMs, and R6's partition met every SRAM slew
 # limit without these buffers.
 set eco_sram_input_buffers 0
+
+# Rounds that repair setup by sizing alone
+# From this round on, setup repair resizes cells within their footprints and adds, clones or removes
+# no buffer, so that it sees the extraction of the routes that stay.
+set eco_sizing_round 3
+
+# Estimate for the nets that the repairs make
+# On R10's routed partition one round with the estimate ended at +0.008 ns on its extraction, where
+# R10's first round without it ended at -0.144 ns.
+set eco_estimate 1
