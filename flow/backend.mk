@@ -43,8 +43,8 @@ $(OUT_DIR)/5_route.odb: $(STAMPS)/detail_route
 
 # Timing ECO on the extracted routed layout
 # Each round extracts its input in a session of its own and judges it. Rounds go on while the
-# extraction misses setup, hold, recovery or removal at either corner, up to ECO_ROUNDS; one more
-# round judges the last, and the stage fails on a miss. reports/eco_rounds.txt gives each round's
+# extraction misses setup, hold, recovery or removal at either corner, or a slew or capacitance
+# limit, up to ECO_ROUNDS; one more round judges the last, and the stage fails on a miss. reports/eco_rounds.txt gives each round's
 # extracted figures, reports/runtime.txt each session's time.
 ECO_ROUNDS := 4
 eco: $(OUT_DIR)/5_3_eco.odb

@@ -29,7 +29,6 @@ source blocks/$block/eco.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_max_transition $max_transition [current_design]
 
 # Time the extracted layout
 foreach corner {slow fast} {
@@ -55,6 +54,9 @@ if {[figures_met $figures] || !$eco_repair} {
 if {$eco_round > $eco_rounds} {
   error "flow: $eco_input still misses after $eco_rounds ECO rounds: $summary"
 }
+
+# Hold every net to the flow's slew target
+set_max_transition $max_transition [current_design]
 
 # Repair by sizing alone in the last rounds
 # A round that only resizes cells within their footprints makes no new net, so what it sees is the
@@ -152,22 +154,22 @@ foreach net [$block_db getNets] {
 # Buffer SRAM outputs over their capacitance limit
 # repair_design leaves a macro's output alone: in release run R2 two history SRAM read outputs
 # kept 80.6 and 67.7 fF against their 64 fF limit through the ECO. A buffer next to each such pin
-# now drives the net's loads.
-tee -variable capacitance_report {report_check_types -max_capacitance -violators}
-set over [regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\))} $capacitance_report]
+# now drives the net's loads. The worst pin is read again after each buffer.
 set sram_buffers 0
-foreach name $over {
+while {$sram_buffers < 64} {
+  lassign [worst_limit_pin capacitance] name slack
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "output" ||
+  if {$slack >= 0 || $pin eq "" || [get_property $pin direction] ne "output" ||
       [get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} {
-    continue
+    break
   }
   set net [get_nets -of_objects $pin]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -buffer_cell $port_driver -net $net \
     -load_pins [get_pins -of_objects $net -filter "direction == input"] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name sram_output_buffer_$sram_buffers -net_name sram_output_net_$sram_buffers
+    -buffer_name sram_output_buffer_${eco_round}_$sram_buffers \
+    -net_name sram_output_net_${eco_round}_$sram_buffers
   incr sram_buffers
 }
 puts "flow: buffered $sram_buffers SRAM outputs over their capacitance limit"

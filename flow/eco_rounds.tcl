@@ -38,7 +38,28 @@ proc extracted_figures {} {
       error "flow: no $name path in the extracted layout"
     }
   }
+
+  # Read the worst slew and capacitance slack
+  # They are read against the Liberty and SDC limits alone, as sign-off reads them. In trial V3 the
+  # top's one round met timing and left a history SRAM output at 64.32 fF against its 64 fF limit.
+  # Fanout is left out, because a route changes no fanout, and the diodes that antenna repair adds
+  # count as capacitance at sign-off.
+  foreach check {slew capacitance} {
+    dict set figures ${check}_slack [lindex [worst_limit_pin $check] 1]
+  }
   return $figures
+}
+
+# Find the pin with the least slack to its slew or capacitance limit
+# report_check_types lists no violators here, though its worst pin is one (a history SRAM output at
+# 64.3 fF against 64 fF in trial V3), so the worst pin alone is read.
+proc worst_limit_pin {check} {
+  tee -variable report [list report_check_types -max_$check -digits 4]
+  if {![regexp -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((VIOLATED|MET)\)$} $report \
+      line pin slack]} {
+    error "flow: no $check limit found in report_check_types"
+  }
+  return [list $pin $slack]
 }
 
 # Say whether every check is met
