@@ -4,6 +4,13 @@
 # Metal1 carries only pin access there, so it takes Metal2's values.
 # Each level's Steiner wire is fitted on its nets within 72 um of Steiner wire,
 # against the same extraction at the slow corner.
+# Each level's usage term {intercept slope low high} scales the wire capacitance of a Steiner
+# net by intercept + slope x usage, clipped to low and high, where usage is the mean guide
+# count over tracks in the gcells of the net's own Metal2 to Metal5 guides. It is fitted on
+# the Steiner nets of 20 um and more in the routed levels of release run R8 and release run R10,
+# against the same extraction at the slow corner.
+# apec_channel: 33777 nets, weighted spread of extracted over Steiner capacitance 0.175, 0.156 with the term
+# apec: 20194 nets, weighted spread of extracted over Steiner capacitance 0.167, 0.149 with the term
 # slow: capacitance x 1.12, as sign-off scales the nominal extraction
 set_layer_rc -corner slow -layer Metal1 -resistance 4.36998e-04 -capacitance 1.66455e-04
 set_layer_rc -corner slow -layer Metal2 -resistance 4.36998e-04 -capacitance 1.66455e-04
@@ -30,3 +37,5 @@ set_wire_rc -corner fast -signal -resistance 4.38770e-04 -capacitance 1.35844e-0
 set_wire_rc -corner fast -clock -resistance 4.38770e-04 -capacitance 1.35844e-04
 set steiner_wire_rc(apec_channel) {slow {4.38770e-04 1.82539e-04} fast {4.38770e-04 1.43424e-04}}
 set steiner_wire_rc(apec) {slow {4.38770e-04 1.98670e-04} fast {4.38770e-04 1.56097e-04}}
+set steiner_usage_term(apec_channel) {0.6902 0.4707 0.7 1.5}
+set steiner_usage_term(apec) {0.7068 0.3860 0.7 1.5}

@@ -275,7 +275,7 @@ if {$side eq "extract"} {
   }
   source flow/estimate.tcl
   set reach [expr {[info exists env(ESTIMATE_REACH)] ? $env(ESTIMATE_REACH) : $estimate_reach}]
-  progress "layer RC on the global routes, [estimate_global_route $reach]"
+  progress "layer RC on the global routes, [estimate_global_route $reach $out/estimate.usage]"
 
   write_net_capacitance $out/estimate.nets
   write_endpoint_slacks $out/estimate.endpoints

@@ -9,6 +9,8 @@ import numpy
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CUTS = ["Via1", "Via2", "Via3", "Via4"]
 MINIMUM_LENGTH_UM = 20.0
+USAGE_SCALE_LIMITS = (0.7, 1.5)
+USAGE_SPREAD_GAIN = 0.05
 
 
 def fail(message):
@@ -122,12 +124,113 @@ def steiner_scale(directory, wire_capacitance, reach_um):
     return scale
 
 
+def read_routed_lengths(path):
+    """Routed length (um) of each net in a correlation side's lengths by layer."""
+    lengths = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) > 2 and fields[0] == "drt:":
+            try:
+                lengths[fields[1].replace("\\", "")] = float(fields[2])
+            except ValueError:
+                fail(f"unread line in {path}: {line.strip()}")
+    if not lengths:
+        fail(f"{path} holds no routed lengths")
+    return lengths
+
+
+def read_usage(path):
+    """Guide usage and applied scale of each Steiner net, as the estimate wrote them."""
+    lines = open(path).read().split("\n")
+    while lines and not lines[-1]:
+        lines.pop()
+    if not lines or lines[-1] != "end":
+        fail(f"{path} is incomplete")
+    usage = {}
+    for line in lines[:-1]:
+        fields = line.rsplit(" ", 2)
+        try:
+            usage[fields[0].replace("\\", "")] = (float(fields[1]), float(fields[2]))
+        except (IndexError, ValueError):
+            fail(f"unread line in {path}: {line}")
+    return usage
+
+
+def usage_samples(directory):
+    """Usage, unscaled Steiner and extracted capacitance of the Steiner nets of 20 um and more."""
+    log = open(f"{directory}/estimate.log").read()
+    if "correlation: estimate: done" not in log:
+        fail(f"{directory} holds no finished estimate side")
+    usage = read_usage(f"{directory}/estimate.usage")
+    estimate = read_pairs(f"{directory}/estimate.nets")
+    extracted = read_pairs(f"{directory}/extract.nets")
+    routed = read_routed_lengths(f"{directory}/extract.lengths")
+    rows = []
+    for name, (net_usage, scale) in usage.items():
+        if name in estimate and name in extracted and routed.get(name, 0.0) >= MINIMUM_LENGTH_UM \
+                and estimate[name] > 0 and extracted[name] > 0:
+            rows.append((net_usage, estimate[name] / scale, extracted[name]))
+    if len(rows) < 1000:
+        fail(f"only {len(rows)} Steiner nets of {directory} have usage and {MINIMUM_LENGTH_UM:g} um of route")
+    return numpy.array(rows)
+
+
+def fit_usage(samples):
+    """Extracted over Steiner capacitance as intercept + slope x usage, weighted by capacitance."""
+    usage, steiner, extracted = samples.T
+    ratio = extracted / steiner
+    design = numpy.vstack([numpy.ones(len(usage)), usage]).T
+    root = numpy.sqrt(steiner)
+    intercept, slope = numpy.linalg.lstsq(design * root[:, None], ratio * root, rcond=None)[0]
+    mean = numpy.average(ratio, weights=steiner)
+    before = numpy.sqrt(numpy.average((ratio - mean) ** 2, weights=steiner))
+    after = numpy.sqrt(numpy.average((ratio - intercept - slope * usage) ** 2, weights=steiner))
+    return intercept, slope, before, after
+
+
+def usage_term(block, runs):
+    """The level's usage term, or a scale of 1 with the reason when the runs do not support it."""
+    pooled = []
+    slopes = []
+    for run, directory in runs:
+        samples = usage_samples(f"{directory}/{block}")
+        intercept, slope, before, after = fit_usage(samples)
+        print(f"rc_fit: {block} {run}: {len(samples)} Steiner nets, extracted over Steiner "
+              f"{intercept:.3f} + {slope:.3f} x usage, weighted spread {before:.3f} to {after:.3f}")
+        pooled.append(samples)
+        slopes.append(slope)
+    samples = numpy.vstack(pooled)
+    intercept, slope, before, after = fit_usage(samples)
+    names = " and ".join(run for run, _ in runs)
+    print(f"rc_fit: {block} {names}: {len(samples)} Steiner nets, extracted over Steiner "
+          f"{intercept:.3f} + {slope:.3f} x usage, weighted spread {before:.3f} to {after:.3f}")
+    low, high = USAGE_SCALE_LIMITS
+    if min(slopes) <= 0 or slope <= 0:
+        reason = "a run's fit gives no rise with usage"
+    elif after > before * (1 - USAGE_SPREAD_GAIN):
+        reason = f"the term narrows the spread of extracted over Steiner by {(1 - after / before) * 100:.1f}% only"
+    else:
+        comment = (f"# {block}: {len(samples)} nets, weighted spread of extracted over Steiner capacitance "
+                   f"{before:.3f}, {after:.3f} with the term")
+        return comment, f"set steiner_usage_term({block}) {{{intercept:.4f} {slope:.4f} {low:g} {high:g}}}"
+    print(f"rc_fit: {block}: usage term left at 1, since {reason}")
+    comment = f"# {block}: scale 1, since {reason} ({intercept:.3f} + {slope:.3f} x usage on {len(samples)} nets)"
+    return comment, f"set steiner_usage_term({block}) {{1 0 1 1}}"
+
+
 def main():
     global_route = sys.argv[1:2] == ["--global-route"]
     arguments = sys.argv[2:] if global_route else sys.argv[1:]
+    usage_runs = []
+    while global_route and arguments[:1] == ["--usage"] and len(arguments) > 1:
+        run, _, directory = arguments[1].partition("=")
+        if not directory:
+            fail(f"--usage takes RUN=CORRELATION, not {arguments[1]}")
+        usage_runs.append((run, directory))
+        arguments = arguments[2:]
     if global_route:
         if len(arguments) < 7 or (len(arguments) - 4) % 3:
-            fail("usage: fit.py --global-route OUTPUT.tcl RUN RC.tcl REACH_UM "
+            fail("usage: fit.py --global-route [--usage RUN=CORRELATION ...] OUTPUT.tcl RUN RC.tcl REACH_UM "
                  "BLOCK:DEF SPEF CORRELATION [BLOCK:DEF SPEF CORRELATION ...]")
         output, run, set_up_path, reach_um = arguments[:4]
         reach_um = float(reach_um)
@@ -184,6 +287,15 @@ def main():
             block = level.split(":", 1)[0]
             steiner[block] = set_up_capacitance * steiner_scale(directory, set_up_capacitance, reach_um)
 
+    # Fit each level's usage term on the Steiner nets of every run
+    usage_terms = {}
+    if global_route:
+        if not usage_runs:
+            fail("the usage term needs at least one --usage RUN=CORRELATION")
+        for level, _, _ in levels:
+            block = level.split(":", 1)[0]
+            usage_terms[block] = usage_term(block, usage_runs)
+
     # Write the layer RC in Liberty units (kohm, pF, um) for each timing corner
     c_fit[0], r_fit[0] = c_fit[1], r_fit[1]
     weights = rows[:, :len(LAYERS)].sum(axis=0)
@@ -197,6 +309,14 @@ def main():
                  "# Metal1 carries only pin access there, so it takes Metal2's values.",
                  f"# Each level's Steiner wire is fitted on its nets within {reach_um:g} um of Steiner wire,",
                  "# against the same extraction at the slow corner."]
+        if usage_terms:
+            names = " and ".join(name for name, _ in usage_runs)
+            lines += ["# Each level's usage term {intercept slope low high} scales the wire capacitance of a Steiner",
+                      "# net by intercept + slope x usage, clipped to low and high, where usage is the mean guide",
+                      "# count over tracks in the gcells of the net's own Metal2 to Metal5 guides. It is fitted on",
+                      f"# the Steiner nets of {MINIMUM_LENGTH_UM:g} um and more in the routed levels of {names},",
+                      "# against the same extraction at the slow corner."]
+            lines += [comment for comment, _ in usage_terms.values()]
     else:
         lines = ["# Layer RC fitted to extracted routed layouts; generated by scripts/rc_fit, do not edit",
                  f"# Fitted on {len(capacitance)} signal nets of 20 um and more in the routed levels of {run},",
@@ -215,6 +335,8 @@ def main():
         corners = " ".join(f"{corner} {{{wire_r / 1000:.5e} {capacitance_slow * scale / 1.12:.5e}}}"
                            for corner, scale in (("slow", 1.12), ("fast", 0.88)))
         lines.append(f"set steiner_wire_rc({block}) {{{corners}}}")
+    for _, setting in usage_terms.values():
+        lines.append(setting)
     with open(output, "w") as channel:
         channel.write("\n".join(lines) + "\n")
     print(f"rc_fit: wrote {output}")

@@ -3,7 +3,7 @@
 set -euo pipefail
 usage() {
   echo "usage: scripts/rc_fit/run.sh BUILD RUN [OUTPUT]" >&2
-  echo "       scripts/rc_fit/run.sh --global-route BUILD RUN CORRELATION REACH_UM [OUTPUT]" >&2
+  echo "       scripts/rc_fit/run.sh --global-route BUILD RUN CORRELATION REACH_UM [OUTPUT [RUN=CORRELATION ...]]" >&2
   exit 1
 }
 require() {
@@ -16,6 +16,7 @@ require() {
 # Fit the global-route estimate
 # CORRELATION holds one output folder per level, written by scripts/correlation/run.sh on the
 # build's routed levels. Its placement side gives each net's Steiner wire at the set-up's RC.
+# The usage term is fitted on the estimate sides of CORRELATION and of each further RUN=CORRELATION.
 if [ "${1:-}" = --global-route ]; then
   [ $# -ge 5 ] || usage
   build=$2
@@ -23,16 +24,28 @@ if [ "${1:-}" = --global-route ]; then
   correlation=$4
   reach=$5
   output=${6:-flow/layer_rc_global_route.tcl}
+  shift $(( $# < 6 ? $# : 6 ))
   require "$build/tech/rc.tcl"
+  usage_runs=(--usage "$run=$correlation")
+  for item in "$@"; do
+    [[ $item == ?*=?* ]] || usage
+    usage_runs+=(--usage "$item")
+  done
   inputs=()
   for block in apec_channel apec; do
     for file in $build/$block/6_final.def $build/$block/6_final_typ.spef $correlation/$block/extract.nets \
       $correlation/$block/placement.nets $correlation/$block/extract.log; do
       require "$file"
     done
+    for item in "$run=$correlation" "$@"; do
+      for file in estimate.usage estimate.nets estimate.log extract.nets extract.lengths; do
+        require "${item#*=}/$block/$file"
+      done
+    done
     inputs+=("$block:$build/$block/6_final.def" "$build/$block/6_final_typ.spef" "$correlation/$block")
   done
-  python3 scripts/rc_fit/fit.py --global-route "$output" "$run" "$build/tech/rc.tcl" "$reach" "${inputs[@]}"
+  python3 scripts/rc_fit/fit.py --global-route "${usage_runs[@]}" "$output" "$run" "$build/tech/rc.tcl" "$reach" \
+    "${inputs[@]}"
   exit
 fi
 
