@@ -174,6 +174,26 @@ while {$sram_buffers < 64} {
 }
 puts "flow: buffered $sram_buffers SRAM outputs over their capacitance limit"
 
+# Buffer SRAM inputs near their slew limit
+# This is done ahead of the repairs, so that hold repair sees the buffer. In release run R10 a
+# buffer put on a history SRAM write enable after hold repair sharpened its edge, and the pin
+# missed hold by 0.013 ns.
+proc buffer_sram_input {pin} {
+  set net [get_nets -of_objects $pin]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $::port_driver -net $net -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_input_buffer_${::eco_round}_$::sram_input_buffers \
+    -net_name sram_input_net_${::eco_round}_$::sram_input_buffers
+  incr ::sram_input_buffers
+}
+set sram_input_buffers 0
+foreach name $slow_sram_inputs {
+  buffer_sram_input [get_pins $name]
+}
+set near_limit $sram_input_buffers
+puts "flow: buffered $near_limit SRAM inputs near their slew limit"
+
 # Upsize clock buffers that drive register clock pins too slowly
 # Sign-off holds clock pin slew to 150 ps at the typical corner, about 200 ps at slow. In release
 # run R2 a leaf buffer of the sample clock reached four registers over a 900 um detour at 160 ps
@@ -305,12 +325,10 @@ set_dont_use [get_lib_cells $hold_cells]
 # shared address round the stack at 1.4 ns of slew.
 repair_design -cap_margin 20 -match_cell_footprint
 
-# Buffer SRAM inputs behind delay cells or near their slew limit
+# Buffer SRAM inputs behind delay cells
 # A delay cell has one size, and the one that hold repair puts on an SRAM input can drive other
 # loads far off as well. In release run R6 one drove a history SRAM address and a scan path
 # round the SRAM stack, and the address pin saw 1.204 ns of slew against its 0.595 ns limit.
-# Each such SRAM input, and each one noted above as near its limit, gets a buffer beside its pin.
-set sram_input_buffers 0
 if {$eco_sram_input_buffers} {
   foreach cell [get_cells *] {
     if {[get_property $cell ref_name] ni $sram_masters} {
@@ -322,23 +340,13 @@ if {$eco_sram_input_buffers} {
         continue
       }
       set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $drivers] != 1} {
-        continue
+      if {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] in $hold_cells} {
+        buffer_sram_input $pin
       }
-      if {[get_property [get_cells -of_objects $drivers] ref_name] ni $hold_cells &&
-          [get_full_name $pin] ni $slow_sram_inputs} {
-        continue
-      }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell $port_driver -net $net -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name sram_input_buffer_${eco_round}_$sram_input_buffers \
-        -net_name sram_input_net_${eco_round}_$sram_input_buffers
-      incr sram_input_buffers
     }
   }
 }
-puts "flow: buffered $sram_input_buffers SRAM inputs behind delay cells or near their slew limit"
+puts "flow: buffered [expr {$sram_input_buffers - $near_limit}] SRAM inputs behind delay cells"
 global_connect
 foreach net $diode_limited {
   $net setDoNotTouch 0

@@ -25,7 +25,7 @@ proc extracted_figures {} {
           -endpoint_path_count 1] {
         set pin [get_property $path_end endpoint]
         set kind [expr {[get_property $pin lib_pin_name] in $::async_pins ? $async : $data}]
-        set slack [format %.3f [get_property $path_end slack]]
+        set slack [format %.4f [get_property $path_end slack]]
         set worst [dict get $figures ${kind}_$corner]
         if {$worst eq "" || $slack < $worst} {
           dict set figures ${kind}_$corner $slack

@@ -562,6 +562,56 @@ A dash is a figure that the stage does not give.
      - 0
      - F4 0 after each ECO round
      - not recorded
+   * - V1
+     - 00f4ff4, on R10's routed partition (see ``closure_round_four.rst``)
+     - apec_channel
+     - sign-off timing and electrical groups
+     - +0.105 in round 1's own view, +0.008 on its extraction and at sign-off
+     - 0
+     - +0.023
+     - 0
+     - 0 after the ECO round
+     - not recorded
+   * - V2
+     - 00f4ff4 with the Steiner estimate at the top, on R10's routed top
+     - apec
+     - ECO round 2, stopped
+     - +0.308 in round 1's own view, -0.359 on its extraction
+     - not recorded
+     - +0.023
+     - 0
+     - 0 after the ECO round
+     - not recorded
+   * - V3, V4
+     - V3 00f4ff4 and V4 cf18552, on R10's routed top with V1's partition views
+     - apec
+     - sign-off timing and electrical groups
+     - V3 +0.004 after round 1 (electrical missed at sign-off); V4 +0.078 after round 2 and at sign-off
+     - 0
+     - V3 +0.029; V4 +0.000 (+0.0003 at sign-off)
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - V5
+     - the ECO of commit NEXT on R10's routed top with V1's partition views
+     - apec
+     - sign-off timing and electrical groups
+     - +0.042 after round 1, +0.045 after round 2, at sign-off +0.045
+     - 0
+     - +0.034, +0.038; +0.057 at sign-off
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - U4
+     - d96a6bd's global-route stage on R10's trees after the clock tree
+     - both
+     - global route
+     - partition -0.341 first, -0.027 at the stage's end; top -0.572, -0.018
+     - not recorded
+     - partition +0.048, top -0.026
+     - 0
+     - \-
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -603,3 +653,6 @@ Records of the runs that decided something:
 - ``closure_round_three.rst``: runs N1 to N5, U1 to U3, K1 and F1 to F3, the
   global-route estimate by net length, setup repair at global route, the
   spine's clock gates and the partition's reset tree after antenna repair.
+- ``closure_round_four.rst``: trials V1 to V5 and U4, the routed ECO in rounds that
+  end on their extraction, the top's hold at the history SRAM write enable,
+  the partition's correlation net by net, and release run R11.
