@@ -593,7 +593,7 @@ A dash is a figure that the stage does not give.
      - 0 after each ECO round
      - not recorded
    * - V5
-     - the ECO of commit NEXT on R10's routed top with V1's partition views
+     - the ECO of commit 1a65458 on R10's routed top with V1's partition views
      - apec
      - sign-off timing and electrical groups
      - +0.042 after round 1, +0.045 after round 2, at sign-off +0.045
