@@ -1233,7 +1233,7 @@ Results
      - ``apec`` 28 of 30 and 18 of 20, ``apec_channel`` 30 of 30 and 19 of 20
    * - line and branch coverage
      - 90%
-     - sign-off coverage check of release run R8
+     - sign-off coverage check of release run R11
      - ``apec`` 99.31% and 98.41%, ``apec_channel`` 99.49% and 99.12%
    * - placed setup slack, slow corner
      - better than -0.357 ns
@@ -1241,17 +1241,17 @@ Results
      - ``apec_channel`` -0.050 ns (TNS -0.14 ns), ``apec`` +0.062 ns
    * - setup slack after routing, slow corner
      - 0 ns
-     - sign-off of release run R8
-     - ``apec_channel`` +0.021 ns, ``apec`` +0.105 ns; hold, recovery and
-       removal met at both levels
+     - sign-off of release run R11
+     - ``apec_channel`` +0.008 ns, ``apec`` +0.078 ns; hold (+0.023 and
+       +0.0003 ns), recovery and removal met at both levels
    * - static IR drop, each level
      - 1.5%
-     - sign-off of release run R8
-     - ``apec_channel`` 0.14%, ``apec`` 0.22%
+     - sign-off of release run R11
+     - ``apec_channel`` 0.14%, ``apec`` 0.19%
 
 The mutant check draws its mutants afresh in each sign-off run. The table
 lists every mutant that has survived a run, with the reason that no port
-shows it where that has been worked out. In release runs R6, R7 and R8 four
+shows it where that has been worked out. In release runs R6, R7, R8 and R11 four
 survived at the top (``update_active`` stuck at 1 in a tap slice's window
 compare, drawn in two partitions, the ``config_valid`` reset and the solver's
 ``pending == 0``) and one in the partition (the ``clear_active`` reset).

@@ -356,4 +356,13 @@ not see.
 Release run R11
 ---------------
 
-R11_SECTION
+Release run R11 (commit cf18552) built both levels with the ECO in rounds.
+Its layouts repeat R10's to the routed database, and its ECO repeats trials
+V1 (partition, met after one round) and V4 (top, met after two). The
+sign-off command passes both levels, in the make's recording runs and in the
+release bars. The project's checks on it are in the run record Release
+builds. Of this round's targets it closes the slack at both levels and every
+stage floor. The partition's correlation still misses (8 of 200 endpoints,
++0.321 ns, without the usage term, which R11 predates). Commits 1a65458 (SRAM
+input buffers ahead of the repairs) and d96a6bd (the usage term) came after
+R11's start and have had no release run.

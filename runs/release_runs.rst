@@ -1,12 +1,166 @@
 Release builds
 ==============
 
-Runs R1, R2 and R6 to R10 in the runs table. Each is ``make THREADS=8
+Runs R1, R2 and R6 to R11 in the runs table. Each is ``make THREADS=8
 signoff`` in a fresh clone of the repository with an empty build tree of its
 own, which takes both levels from the RTL to GDS and hand-off views, runs the
 sign-off command on the partition and then on the top, and runs every project
 check. R8 is release 1.0, the first release run that the sign-off command
-passes at both levels.
+passes at both levels, and R11 is release 1.1.
+
+Release 1.1: run R11
+--------------------
+
+R11 ran ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` with ``HOME`` set
+from 23:09 UTC on 26 December 2026 in a fresh clone at commit cf18552, whose checkout did not move. It is the first release
+run with the routed ECO in rounds that end on their extraction (run record
+Closure, fourth round). The flow is deterministic at eight threads, so both
+levels repeat R10's stages to the routed database byte for byte. The
+partition's ECO met every check after one round (+0.008 ns setup, +0.023 ns
+hold), and the top's after two (+0.078 ns setup, +0.000 ns hold). R11 had
+been started once before at commit 00f4ff4 and was stopped during the
+partition's detailed routing, when trial V3 showed that the ECO's judge read
+no electrical limit.
+
+Both recording runs in the make:
+
+.. code-block:: text
+
+   SIGNOFF PASS apec_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS apec: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The release bars, each level in a run of its own on R11's build with its own
+``--out`` (``signoff run signoff/NAME.toml --release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS apec_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS apec: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release run was started beside the make once the partition
+was built. The top's first release run, started before the make's recording
+run of the top had renewed ``runs/signoff.csv``, failed only its record check
+against R8's figures (``excepted_endpoints: 7512, recorded as 7508``). It was
+run again after that recording run, and the line above is that second run's.
+
+.. list-table:: Run R11 against R10 and release 1.0 (R8)
+   :header-rows: 1
+
+   * - figure
+     - ``apec_channel`` R8
+     - ``apec_channel`` R11
+     - ``apec`` R8
+     - ``apec`` R11
+   * - setup at global route, first estimate and final (ns)
+     - -0.569 (no repair)
+     - -0.309, -0.090
+     - -0.426 (no repair)
+     - -0.488, +0.005
+   * - setup routed, before the ECO (ns)
+     - -0.307
+     - -0.299
+     - -0.831
+     - -0.260
+   * - setup at each ECO round's start, extracted (ns)
+     - \-
+     - -0.299, +0.008
+     - \-
+     - -0.260, +0.004, +0.078
+   * - setup at sign-off, slow corner (ns)
+     - +0.021
+     - +0.008
+     - +0.105
+     - +0.078
+   * - hold at sign-off, fast corner (ns)
+     - +0.049
+     - +0.023
+     - +0.055
+     - +0.0003
+   * - clock pin slew at typical, port skew at slow (ns)
+     - 93.5 ps, 0.250
+     - 90.5 ps, 0.303
+     - 87.5 ps, 0.383
+     - 80.3 ps, 0.372
+   * - static IR drop
+     - 0.14%
+     - 0.14%
+     - 0.22%
+     - 0.19%
+   * - routed cell area (um2)
+     - 870,899
+     - 872,387
+     - 498,880
+     - 498,779
+   * - power, typical corner, workload activity
+     - 74.1 mW
+     - 74.2 mW
+     - 327.9 mW
+     - 328.2 mW
+
+The top's hold at sign-off, +0.0003 ns, is the history SRAM write enable of
+R10's miss (run record Closure, fourth round). R11's second ECO round put a
+buffer on it for slew after its hold repair, as R10's did, and the
+extraction read +0.000 ns. Commit 1a65458 buffers such inputs ahead of the
+repairs, and trial V5 with it ended the same top at +0.057 ns. R11 ran
+without that commit.
+
+The make's own project checks run one after another after both sign-off
+runs. By 02:56 UTC its scan flush of both levels and the partition's
+four-state reset check had passed, and the top's reset check was running.
+So that every check's verdict is on record, the remaining checks were run
+beside the make on R11's build, from a second clone at cf18552 with a build
+tree of its own for their outputs:
+
+.. list-table:: Project checks of R11
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - scan flush, both levels (the make)
+     - SCAN FLUSH PASS
+     - every chain shifts at both levels
+   * - four-state reset, partition (the make)
+     - RESET XCHECK PASS
+     - no control output unknown after reset
+   * - four-state reset, top (the make)
+     - still running at 02:56 UTC
+     - \-
+   * - hold-buffer share
+     - HOLD SHARE PASS
+     - 1.53% (819 cells) and 1.52% (464 cells) of cell area, limit 8%
+   * - stage floors, partition
+     - STAGE FLOORS PASS
+     - -0.050, +0.090, -0.090, +0.008 ns
+   * - stage floors, top
+     - STAGE FLOORS PASS
+     - +0.062, -0.181, +0.005, +0.078 ns
+   * - correlation, partition
+     - CORRELATION FAIL
+     - 8 of 200 endpoints beyond 0.286 ns (largest +0.321 ns), wire capacitance +5.1%
+   * - correlation, top
+     - CORRELATION PASS
+     - 0 of 200 beyond (largest -0.235 ns), +1.9%
+   * - grid current density, both levels
+     - EM PASS
+     - worst Metal1 rail at 0.295 and 0.461 of its limit
+   * - TopMetal2 spacing
+     - TM2 SPACING PASS
+     - no place under 5 um among 76 straps
+   * - flat timing
+     - FLAT TIMING PASS
+     - functional setup +0.028 ns at slow, hold +0.0003 ns at fast (shown as 0.000) and +0.158 ns at slow, in both modes
+   * - solver latency
+     - SOLVER LATENCY PASS
+     - at most 143 cycles from the accept to index 10, limit 198
+
+``runs/signoff.csv`` is R11's record, and ``runs/correlation_*.txt`` the
+correlation steps run beside the make (the build folder in them is written
+as ``build/``). The partition's correlation misses only on
+``g_slice[0].u_slice/buffer`` registers, as in R10. The usage term of commit
+d96a6bd meets both targets on R11's layouts (partition 0 of 200, largest
+-0.224 ns, +6.0%; top 0 of 200, -0.221 ns, +1.9%), but those layouts through
+routing are R10's, which the term was fitted on.
 
 Release 1.0: run R8
 -------------------

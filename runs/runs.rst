@@ -612,6 +612,16 @@ A dash is a figure that the stage does not give.
      - 0
      - \-
      - not recorded
+   * - R11
+     - cf18552, ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` (see ``release_runs.rst``), release 1.1
+     - both
+     - GDS, views, sign-off and the project checks
+     - partition as R10 to routed (-0.299), +0.008 after ECO round 1 and at sign-off; top as R10 to routed (-0.260), +0.004 after ECO round 1, +0.078 after round 2 and at sign-off
+     - 0 at both levels after the ECO
+     - partition +0.023, top +0.0003 at sign-off
+     - 0 at both levels
+     - 0 after each ECO round; the kit's DRC and LVS clean at both levels
+     - 872,387 (partition), 498,779 (top) routed
 
 Records of the runs that decided something:
 
@@ -638,8 +648,9 @@ Records of the runs that decided something:
   buffers removed after the clock tree.
 - ``spine_routing.rst``: runs T9 and T10, global-route resources in the spine
   and the history SRAMs' clock branches.
-- ``release_runs.rst``: runs R1 to R10, ``make signoff`` from an empty
-  build tree, and their recorded sign-off runs. R8 is release 1.0.
+- ``release_runs.rst``: runs R1 to R11, ``make signoff`` from an empty
+  build tree, and their recorded sign-off runs. R8 is release 1.0 and R11
+  release 1.1.
 - ``signoff_timer.rst``: run S1, the flow's timer made to read as sign-off's.
 - ``slice_clock_branches.rst``: runs C1 and C2, clock branches of their own
   for the tap slices, not kept.

@@ -14,7 +14,7 @@ per transmit port.
 
 ![apec routed](runs/release_apec.png)
 
-The routed partition and top of release run R8. In the partition each tap
+The routed partition and top of release run R11. In the partition each tap
 slice lies below its own tap SRAM on the west side, the error history and
 combine logic on the east side, and the signal pins on the east edge, which
 faces the spine. The top places the four partitions on either side of the
@@ -22,122 +22,98 @@ spine, whose three history SRAMs sit in the middle of its column. Cells are
 coloured by unit. The pictures are written by `flow/layout_image.py` with
 `make gds`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is release run R8, `make THREADS=8 signoff` in an empty build tree
-at commit 37dcee1, whose checkout did not move (run record Release builds).
-The sign-off command passes both levels:
+Release 1.1 is release run R11, `make THREADS=8 signoff` with `HOME` set in an
+empty build tree at commit cf18552, whose checkout did not move (run record
+Release builds). The sign-off command passes both levels, in the make's
+recording runs and in the release bars run on R11's build:
 
-    SIGNOFF PASS apec_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS apec: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS apec_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS apec: 31 passed; not applicable: frozen, rebuilt, faults
 
-The release bars (`signoff run signoff/NAME.toml --release` on R8's build)
-pass both levels too. Two of the project's own checks still fail, the stage
-floors at global route and the correlation of the global-route estimate with
-extraction (see What is closed and what is open).
+R11 is the first release with setup repair at global route, the global-route
+estimate by net length, and the routed ECO in rounds that end on their
+extraction (run records Closure, third round and Closure, fourth round).
+The project's own checks on R11 pass (scan flush, the partition's four-state
+reset, hold share, stage floors, current density, TopMetal2 spacing, flat
+timing, solver latency, and the top's correlation), except the partition's
+correlation, which has 8 of 200 endpoints beyond its limit. The top's
+four-state reset check was still running in the make when these records
+were written. Commits 1a65458 and d96a6bd, after cf18552, change the routed
+ECO and the global-route estimate, so `make signoff` at a later commit builds
+a different layout from R11's.
 
-## After release 1.0: run R10
-
-The flow after release 1.0 estimates global routes by net length and repairs
-setup at global route (run record Closure, third round). Release run R10,
-`make THREADS=8 signoff` in an empty build tree at commit c193695 with its
-checkout unmoved, rebuilt both levels with it. It is not a release, because
-the sign-off command's slack check fails at both levels: the partition misses
-recovery by 0.539 ns and setup by 0.060 ns, the top misses hold by 0.013 ns
-at a history SRAM's write enable. Release 1.0 is built by commit 37dcee1.
-
-| figure | R8 (release 1.0) | R10 |
-|---|---|---|
-| global route, partition and top (floor -0.25 ns) | -0.569, -0.426 ns | -0.090, +0.005 ns |
-| routed before the ECO, partition and top | -0.307, -0.831 ns | -0.299, -0.260 ns |
-| correlation, partition | 89 of 200 beyond 0.286 ns, +19.2% | 9 of 200 (largest +0.338 ns), +5.1% |
-| correlation, top | 30 of 200 beyond, +1.9% | 0 of 200 (largest -0.195 ns), +1.8%, met |
-| final setup, partition and top (flow's extraction) | +0.021, +0.105 ns | -0.555, +0.095 ns |
-
-The partition's recovery miss is on the reset paths from `core_rst_n`. The
-global-route stage's antenna repair put six diodes on the reset tree's root
-net, which then had 12 loads against the limit of 8, and the routed ECO's
-fanout repair split it with two buffers that it could not time. Sign-off
-counts diodes as capacitance and not as fanout, so the ECO now leaves such a
-net alone (commit 74b852d). Run again on R10's routed partition, the ECO then
-ended at -0.046 ns on one data path, with the reset paths at +0.22 ns (trial
-F4, no sign-off). That change has had no release run.
+Release 1.0 is release run R8 at commit 37dcee1. It passed the sign-off
+command at both levels but missed the global-route stage floors and the
+correlation targets. Release runs R9 and R10 between the two releases were
+not signed off (run record Release builds).
 
 ## Targets
 
-Figures come from release run R8 unless the row says otherwise. The runs
+Figures come from release run R11 unless the row says otherwise. The runs
 table (run record Runs) gives each stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel: setup +0.021 ns, hold +0.049 ns; apec: setup +0.105 ns, hold +0.055 ns; recovery and removal met | R8 sign-off |
-| flat timing across both levels | no negative slack | met in both modes: setup +0.021 ns at slow (inside the partition), hold +0.049 ns at fast and +0.179 ns at slow | R8 |
-| placed setup slack | better than -0.357 ns | apec_channel -0.050 ns (TNS -0.14 ns), apec +0.062 ns | R8 |
-| stage floors | placement -0.357, tree -0.30, global route -0.25, route 0 ns | apec_channel -0.050, +0.090, -0.569 (missed), +0.021 ns; apec +0.062, +0.031, -0.426 (missed), +0.105 ns | R8 |
-| sample period | 80 cycles | 80 | bench `workload`, R8 sign-off |
-| update period | 640 cycles | 640 | bench `workload`, R8 sign-off |
-| residual latency | under 80 cycles | 17 | bench `workload`, R8 sign-off |
-| solver result at the partitions | within 200 cycles | at most 143 (`scripts/solver_latency`); the RTL assertion at 198 passes in every run | R8 |
+| core clock, slow corner | 7.142 ns, no negative slack at sign-off | apec_channel: setup +0.008 ns, hold +0.023 ns; apec: setup +0.078 ns, hold +0.0003 ns; recovery and removal met | R11 sign-off |
+| flat timing across both levels | no negative slack | met in both modes: setup +0.028 ns at slow, hold +0.0003 ns at fast and +0.158 ns at slow | R11 |
+| placed setup slack | better than -0.357 ns | apec_channel -0.050 ns, apec +0.062 ns | R11 |
+| stage floors | placement -0.357, tree -0.30, global route -0.25, route 0 ns | apec_channel -0.050, +0.090, -0.090, +0.008 ns; apec +0.062, -0.181, +0.005, +0.078 ns; all met | R11 |
+| sample period | 80 cycles | 80 | bench `workload`, R11 sign-off |
+| update period | 640 cycles | 640 | bench `workload`, R11 sign-off |
+| residual latency | under 80 cycles | 17 | bench `workload`, R11 sign-off |
+| solver result at the partitions | within 200 cycles | at most 143 (`scripts/solver_latency`); the RTL assertion at 198 passes in every run | R11 |
 | step size bound | stable up to mu = 1 | every code up to 32 stable | `model/stability.py`, 28833c0 |
-| partition size | about 18,000 instances | 49,524 synthesised, 55,859 placed and routed | R8 |
-| top's own size | about 14,000 instances | 24,210 synthesised, 30,040 placed and routed | R8 |
-| partition outline | at most 1,751,000 um2 (outline at RTL freeze) | 1,559.52 x 1,122.66 um, 1,750,811 um2, 60.4% utilization | R8 sign-off |
-| top outline | at most 8,658,000 um2 | 3,779.52 x 2,290.68 um, 8,657,671 um2 | R8 sign-off |
-| plain channel between partitions | at most 30 um | 22.68 um | R8 |
-| spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow | R8 |
-| mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20; apec 28/30, 18/20; every survivor explained (the plan, section Verification) | R8 sign-off |
-| line and branch coverage | 90% | apec_channel 99.49%, 99.12%; apec 99.31%, 98.41% | R8 sign-off |
-| hold buffers | under 8% of cell area | apec_channel 1.51%, apec 1.52% | R8 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no place under 5 um (76 straps) | R8 |
-| clock skew at port registers | within the sign-off window | met at both levels (0.250 and 0.383 ns) | R8 sign-off |
-| clock slew | 150 ps at the typical corner | met: 93.5 ps (apec_channel), 87.5 ps (apec) | R8 sign-off |
-| static IR drop | 1.5% per level | apec_channel 0.14%, apec 0.22% | R8 sign-off |
-| DRC, LVS | clean | the kit's DRC and LVS clean at both levels | R8 sign-off |
-| electrical limits | Liberty's slew, capacitance and fanout | met at both levels | R8 sign-off |
-| grid current density | within the kit's DC limits | worst Metal1 rail at 0.318 (apec_channel) and 0.436 (apec) of its limit, testbench activity | R8 |
-| correlation | 4% of the period, 10% of wire capacitance | global route against extraction on the same netlist: apec 30 of 200 endpoints over, +1.9% (with the script of c9ce7f0); apec_channel 89 of 200 over, +19.2%; R10 in the section above and in `runs/correlation_*.txt` | R8 |
-| power, typical corner, workload activity | no limit | apec_channel 74.1 mW, apec 327.9 mW | R8 sign-off |
+| partition size | about 18,000 instances | 49,524 synthesised, 55,941 placed and routed | R11 |
+| top's own size | about 14,000 instances | 24,210 synthesised, 30,037 placed and routed | R11 |
+| partition outline | at most 1,751,000 um2 (outline at RTL freeze) | 1,559.52 x 1,122.66 um, 1,750,811 um2, 60.5% utilization | R11 sign-off |
+| top outline | at most 8,658,000 um2 | 3,779.52 x 2,290.68 um, 8,657,671 um2 | R11 sign-off |
+| plain channel between partitions | at most 30 um | 22.68 um | R8 (same floorplan in R11) |
+| spine channels | at least 100 um, confirmed by a top-level global route | 111.84 um, no overflow | R8 (same floorplan in R11) |
+| mutants | 26 of 30, 14 of 20 | apec_channel 30/30, 19/20; apec 28/30, 18/20; every survivor explained (the plan, section Verification) | R11 sign-off |
+| line and branch coverage | 90% | apec_channel 99.49%, 99.12%; apec 99.31%, 98.41% | R11 sign-off |
+| hold buffers | under 8% of cell area | apec_channel 1.53% (819 cells), apec 1.52% (464 cells) | R11 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no place under 5 um (76 straps) | R11 |
+| clock skew at port registers | within the sign-off window | met at both levels (0.303 and 0.372 ns at slow) | R11 sign-off |
+| clock slew | 150 ps at the typical corner | met: 90.5 ps (apec_channel), 80.3 ps (apec) | R11 sign-off |
+| static IR drop | 1.5% per level | apec_channel 0.14%, apec 0.19% | R11 sign-off |
+| DRC, LVS | clean | the kit's DRC and LVS clean at both levels | R11 sign-off |
+| electrical limits | Liberty's slew, capacitance and fanout | met at both levels | R11 sign-off |
+| grid current density | within the kit's DC limits | worst Metal1 rail at 0.295 (apec_channel) and 0.461 (apec) of its limit, testbench activity | R11 |
+| correlation | 4% of the period, 10% of wire capacitance | global route against extraction on the same netlist: apec 0 of 200 endpoints over (largest -0.235 ns), +1.9%, met; apec_channel 8 of 200 over (largest +0.321 ns), +5.1%, missed | R11 |
+| power, typical corner, workload activity | no limit | apec_channel 74.2 mW, apec 328.2 mW | R11 sign-off |
 
 ## What is closed and what is open
 
-Closed in R8:
+Closed in R11:
 
-- setup at the top's sign-off, +0.105 ns where R7 missed by 0.064 ns. The
-  solver now registers the sum of its multiply-add ahead of saturation and the
-  register write, which costs 8 cycles of the solver's 200-cycle bound (at
-  most 143 used);
-- flat timing across both levels. Each partition's clock pin is now driven
-  by a buffer beside it, so the pins see 0.03 ns of slew at fast instead of up
-  to 0.61 ns, which the partitions' timing models cannot carry, and the four
-  pins lie within 0.028 ns of each other (0.216 ns in R7);
-- the top's route floor of 0 ns, met at +0.105 ns.
+- the global-route stage floor at both levels (-0.090 and +0.005 ns against
+  -0.25 ns), with setup repair at global route and the estimate by net
+  length;
+- the top's correlation, which had 30 of 200 endpoints beyond 0.286 ns in R8;
+- the routed ECO's end: each round is judged on its extraction, so the stage
+  leaves no slack, slew or capacitance miss that sign-off then finds.
 
-Closed earlier: the partition's sign-off (R7, the same layout since R6), the
-top's electrical limits and reset route into the partitions (R7), the step
-code's two-cycle paths under the `step_settled` assertion, the flow's timer
-against sign-off's, the clock slew at the top's registers and the history
-SRAM output loads (R6).
+Open after R11:
 
-Open in R8:
-
-- the global-route stage floor of -0.25 ns at both levels (-0.569 and
-  -0.426 ns), because that stage repairs no setup. On R8's global routes
-  setup repair took a minute or less and reached -0.02 and 0.00 ns (run T19),
-  but it changes both layouts and is not in the flow until a release run
-  has checked it;
-- correlation of the global-route estimate with extraction. The partition has
-  89 of 200 endpoints beyond 0.286 ns and +19.2% of wire capacitance, because
-  guides on short nets run long. Four estimate trials came to 1 of 200 and
-  +5.2% at best, and none went into the flow (run record Closure, second
-  round). The top has 30 of 200 beyond, at +1.9%: its path nets carry 25% more
-  capacitance per um of Metal3 than the estimate's layer values, which
-  makes the history SRAM write data paths read optimistic;
+- correlation of the partition's global-route estimate with extraction: 8 of
+  200 endpoints beyond 0.286 ns (largest +0.321 ns), at +5.1% of wire
+  capacitance. The misses are slice 0's buffer registers, where the
+  extraction carries more coupling per um than elsewhere. Commit d96a6bd
+  scales each Steiner net by a term on the global route's usage along it,
+  which meets both targets on R8's, R10's and R11's layouts, but R11's
+  layouts through routing are R10's, on which it was fitted, and no release
+  run has built with it yet (run record Closure, fourth round);
+- the top's hold at sign-off is +0.0003 ns, at a history SRAM write enable.
+  Commit 1a65458 changes the ECO's order of steps, which took the same top
+  to +0.057 ns in trial V5, and it has had no release run;
 - the spine's clock gates hang on the tree that the builder makes for the
-  SRAMs and partitions, which shares only the clock port with the register
-  tree, so a path between a gated and an ungated register loses about
-  0.3 ns to the derate. This is not a miss, and it was not changed.
+  SRAMs and partitions, so a path between a gated and an ungated register
+  loses about 0.3 ns to the derate. This is not a miss (trial K1 moved them
+  and lost setup at the top).
 
-The first two stand in `signoff/pending` with their figures.
+The first stands in `signoff/pending` with its figures.
 
 ## Hand-off views
 
