@@ -13,15 +13,16 @@ central spine. You integrate ``apec`` into the chip. ``apec_channel`` is
 described here as well, because the views of ``apec`` refer to it and you
 need its views to read them.
 
-Every figure in this guide comes from release run R8
+Every figure in this guide comes from release run R11
 (``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build tree)
-unless it names another run. R8 was started at commit 37dcee1, and its
-checkout did not move. The partition of R8 is the one of R7, with the same
-DEF, netlist, parasitics, constraints, abstract and timing models, so its
-figures are those of R7. The bad-input tests of the view check were made on
-release run R2 (commit 43d3fc3), and the sentence that gives them names R2.
-Both levels are signed off. The project's own checks that still fail are
-listed under Open items.
+unless it names another run. R11 was started at commit cf18552, and its
+checkout did not move. Up to detailed routing both levels of R11 are those
+of release run R10, because the flow is deterministic at a fixed thread
+count. The routed ECO then met every check after one round in the partition
+and after two rounds in the top. The bad-input tests of the view check were
+made on release run R2 (commit 43d3fc3), and the sentence that gives them
+names R2. Both levels are signed off. The project's own check that
+still fails is listed under Open items.
 
 Views
 =====
@@ -275,10 +276,10 @@ net, where the spine's TopMetal1 straps reach the north and south edges
 (x = 1,610.18 to 2,145.58 um). They are not needed for the connection.
 
 The static IR drop of 3% per rail is shared, 1.5% for the top and 1.5% for
-the partition, because the two drops add. The sign-off of R8 measured them
+the partition, because the two drops add. The sign-off of R11 measured them
 with the testbench's workload at the typical corner:
 
-.. list-table:: Static IR drop, release run R8
+.. list-table:: Static IR drop, release run R11
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -287,17 +288,17 @@ with the testbench's workload at the typical corner:
      - ``VDD``
      - ``VSS``
    * - ``apec_channel``
-     - 74.1 mW
-     - 0.14% (1.67 mV)
-     - 0.11% (1.27 mV)
+     - 74.2 mW
+     - 0.14% (1.63 mV)
+     - 0.11% (1.29 mV)
    * - ``apec``
-     - 327.9 mW, each partition counted at 74.1 mW
-     - 0.22% (2.65 mV)
-     - 0.19% (2.25 mV)
+     - 328.2 mW, each partition counted at 74.2 mW
+     - 0.19% (2.26 mV)
+     - 0.17% (2.01 mV)
 
-The worst Metal1 rail carries 0.318 (partition) and 0.436 (top) of the kit's
+The worst Metal1 rail carries 0.295 (partition) and 0.461 (top) of the kit's
 DC current-density limit with the testbench's activity, at the fast corner
-(the project's current density check in R8).
+(the project's current density check, run on R11's final databases).
 
 Clocks and resets
 =================
@@ -321,7 +322,7 @@ Clocks and resets
      - 40 ns (25 MHz)
      - scan shift
 
-The insertion delay below was measured on R8's final views with OpenSTA,
+The insertion delay below was measured on R11's final views with OpenSTA,
 one corner per session. Each session read the final netlist, the corner's
 parasitics and ``6_final.sdc``, with propagated clocks and without the 5%
 derate, and with the Liberty files that sign-off reads (the flow platform's
@@ -329,7 +330,7 @@ standard cells, the kit's SRAMs). The figures run from the clock port to the
 clock pins. The spread is the largest late arrival less the smallest early
 one.
 
-.. list-table:: Clock insertion delay, release run R8 (ns)
+.. list-table:: Clock insertion delay, release run R11 (ns)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -341,77 +342,77 @@ one.
      - spread
    * - ``apec_channel`` registers (5,711)
      - slow
-     - 1.402
-     - 1.662
-     - 1.907
-     - 0.505
+     - 1.417
+     - 1.689
+     - 1.995
+     - 0.578
    * - ``apec_channel`` registers (5,711)
      - fast
-     - 0.585
-     - 0.706
-     - 0.858
-     - 0.272
+     - 0.594
+     - 0.713
+     - 0.886
+     - 0.292
    * - ``apec_channel`` tap SRAMs (3)
      - slow
-     - 1.751
-     - 1.779
-     - 1.811
-     - 0.060
+     - 1.764
+     - 1.794
+     - 1.827
+     - 0.063
    * - ``apec`` spine registers on ``core_clk`` (3,124)
      - slow
-     - 2.345
-     - 2.728
-     - 3.004
-     - 0.659
+     - 2.495
+     - 2.887
+     - 3.158
+     - 0.663
    * - ``apec`` spine registers on ``core_clk`` (3,124)
      - fast
-     - 1.031
-     - 1.185
-     - 1.325
-     - 0.293
+     - 1.120
+     - 1.269
+     - 1.409
+     - 0.289
    * - ``apec`` history SRAMs (3)
      - slow
-     - 1.955
-     - 2.183
-     - 2.298
-     - 0.343
+     - 2.134
+     - 2.409
+     - 2.552
+     - 0.418
    * - ``apec`` partition ``core_clk`` pins (4)
      - slow
-     - 1.218
-     - 1.235
-     - 1.250
-     - 0.031
+     - 1.334
+     - 1.363
+     - 1.393
+     - 0.059
    * - ``apec`` partition ``core_clk`` pins (4)
      - fast
-     - 0.548
-     - 0.563
-     - 0.576
-     - 0.028
+     - 0.619
+     - 0.641
+     - 0.662
+     - 0.043
    * - ``apec`` registers on ``adc_clk`` (468)
      - slow
-     - 0.919
-     - 0.963
-     - 0.995
-     - 0.077
+     - 0.923
+     - 0.961
+     - 0.985
+     - 0.063
    * - ``apec`` registers on ``adc_clk`` (468)
      - fast
-     - 0.395
-     - 0.413
-     - 0.432
-     - 0.037
+     - 0.398
+     - 0.414
+     - 0.425
+     - 0.027
 
-A partition register is therefore about 2.90 ns from the top's ``core_clk``
-pin at the slow corner (1.235 + 1.662 ns on average), 0.17 ns later than the
-spine's mean of 2.728 ns. Each partition's ``core_clk`` pin is driven by its
-own ``sg13g2_buf_16`` beside the pin, and sees at most 0.078 ns of slew at
+A partition register is therefore about 3.05 ns from the top's ``core_clk``
+pin at the slow corner (1.363 + 1.689 ns on average), 0.17 ns later than the
+spine's mean of 2.887 ns. Each partition's ``core_clk`` pin is driven by its
+own ``sg13g2_buf_16`` beside the pin, and sees at most 0.079 ns of slew at
 the slow corner and 0.033 ns at the fast corner. The history SRAMs are
 clocked early on purpose, to give their read data more of the period. The
 skew among the registers at the ports is measured by the sign-off command.
-At the slow corner R8's sign-off measured 0.250 ns in the partition (461 port
-registers) and 0.383 ns on the top's ``core_clk`` (274), within the limit of
-0.5 ns, and 0.032 ns on ``adc_clk`` (51). The timing models carry their own
+At the slow corner R11's sign-off measured 0.303 ns in the partition (461 port
+registers) and 0.372 ns on the top's ``core_clk`` (274), within the limit of
+0.5 ns, and 0.016 ns on ``adc_clk`` (51). The timing models carry their own
 minimum and maximum clock tree paths (slow, rising edge: ``apec_channel``
-1.150 and 1.655 ns, ``apec`` ``core_clk`` 1.632 and 2.681 ns), which a
+1.165 and 1.743 ns, ``apec`` ``core_clk`` 1.829 and 2.853 ns), which a
 chip-level timer uses in place of the figures above.
 
 Both resets are asserted low asynchronously and released through a two-flop
@@ -447,7 +448,7 @@ its flip-flops directly. It must be 1 in scan shift and 0 in functional
 operation. The partition's ``test_mode`` pin is not connected inside. Because
 of that bypass, the top's timing models have combinational arcs from
 ``adc_rst_n``, ``core_rst_n`` and ``test_mode`` to ``rx_tready`` (2.5 to
-3.0 ns at the slow corner into 10 fF).
+3.1 ns at the slow corner into 10 fF).
 
 Port timing
 ===========
@@ -527,18 +528,18 @@ The partition budgets are derived in the section Partition port budgets of the
 apec echo canceller plan. The sign-off configurations repeat each budget with
 its driver and load.
 
-R8's ``6_final.sdc`` of the top takes
-``u_history/g_port[0].u_sram.write_data[20]_reg`` as the reference register of
-``core_clk`` and ``u_rx_fifo.g_entry[0].entry[24]_reg`` as that of
+R11's ``6_final.sdc`` of the top takes ``_4592_`` as the reference register
+of ``core_clk`` and ``u_rx_fifo.g_entry[0].entry[24]_reg`` as that of
 ``adc_clk``. Read with it, the top's worst setup at the slow corner is
-+0.105 ns, from ``u_solver/select_diagonal_reg`` to
-``u_solver/norm_sum[34]_reg``, and its worst hold at the fast corner is
-+0.055 ns. R8's sign-off reads the same two figures.
++0.078 ns, from ``u_solver/issue_b[19]_reg`` to
+``u_solver/part_high[24]_reg``, and its worst hold at the fast corner is
++0.0003 ns, at the write enable of history SRAM 1. R11's sign-off reads the
+same two figures.
 
 The timing models give you the window at each pin. With the block's clock
-pin as the reference, R8's models give:
+pin as the reference, R11's models give:
 
-.. list-table:: Timing models of release run R8, one pin each (ns)
+.. list-table:: Timing models of release run R11, one pin each (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -547,33 +548,33 @@ pin as the reference, R8's models give:
      - typ
      - fast
    * - ``apec_channel`` ``desired_valid`` setup
-     - -0.833
-     - -0.538
-     - -0.383
+     - -0.842
+     - -0.546
+     - -0.389
    * - ``apec_channel`` ``desired_valid`` hold
-     - 0.943
-     - 0.601
-     - 0.424
+     - 0.952
+     - 0.609
+     - 0.431
    * - ``apec_channel`` clock to ``residual_valid``
-     - 2.003 to 2.082
-     - 1.253 to 1.302
-     - 0.845 to 0.873
+     - 1.942 to 1.986
+     - 1.231 to 1.255
+     - 0.831 to 0.850
    * - ``apec`` ``tx_tvalid`` setup
-     - 1.251
-     - 0.652
-     - 0.315
+     - 0.926
+     - 0.437
+     - 0.180
    * - ``apec`` ``tx_tvalid`` hold
-     - 1.696
-     - 1.122
-     - 0.815
+     - 1.819
+     - 1.209
+     - 0.884
    * - ``apec`` clock to ``res_tvalid``
-     - 3.343 to 3.433
-     - 2.123 to 2.183
-     - 1.454 to 1.486
+     - 3.492 to 3.573
+     - 2.228 to 2.281
+     - 1.534 to 1.564
 
-The hold of about 1.7 ns at the top's inputs is the top's own clock tree,
+The hold of about 1.8 ns at the top's inputs is the top's own clock tree,
 seen from its clock pin. A chip register that is clocked as late as the top's
-registers (2.7 ns after the pin at the slow corner) meets it with the
+registers (2.9 ns after the pin at the slow corner) meets it with the
 budget's minimum delay of 0 ns.
 
 Scan
@@ -584,9 +585,9 @@ clock domains. Each partition has four chains, which the top passes through
 unchanged as its chains 4k to 4k+3 for partition k. The spine adds four
 ``core_clk`` chains and one ``adc_clk`` chain. The lengths below were counted
 by tracing each chain from ``scan_in[i]`` to the next scan input through the
-final netlists of release run R8.
+final netlists of release run R11.
 
-.. list-table:: Scan chains, release run R8
+.. list-table:: Scan chains, release run R11
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -624,7 +625,7 @@ shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 40 ns, the
 clock gates are open and the reset synchronisers are bypassed. The tester must
 hold both resets inactive while it shifts. The shift SDC gives every port
 10 ns at the top and 12 ns at the partition, and the top's bounds both
-reset ports to 30 ns. The scan flush of R8's final netlists shifted 64 bits
+reset ports to 30 ns. The scan flush of R11's final netlists shifted 64 bits
 through every chain of both levels without a mismatch (``SCAN FLUSH PASS`` at
 each level), with each partition standing in at the top as one shift stage
 per chain.
@@ -658,30 +659,30 @@ order (slow, typical, fast). The tool logs go to ``VIEWS_LOGS`` or to a new
 temporary folder. Note that ``report_lib_cell`` crashes both tools on these
 models, so the script lists pins and arcs itself.
 
-On release run R8 it was run from the repository's root on the partition
+On release run R11 it was run from the repository's root on the partition
 alone and then on both levels::
 
    scripts/views/run.sh BUILD apec_channel
    scripts/views/run.sh BUILD apec apec_channel
 
-Both runs end with ``VIEWS PASS``, the second after 133 s. These are some of
+Both runs end with ``VIEWS PASS``, the second after 204 s. These are some of
 the second run's lines, in the order in which it prints them::
 
    views: apec has no abstract, because no level places it as a partition
-   views: apec clock to res_tvalid 3.4331, 2.1826, 1.4863 ns at slow, typ, fast
-   views: netlist func slow setup worst slack 0.105 ns, total 0.000 ns
-   views: netlist func fast hold worst slack 0.055 ns, total 0.000 ns
+   views: apec clock to res_tvalid 3.5726, 2.2807, 1.5642 ns at slow, typ, fast
+   views: netlist func slow setup worst slack 0.078 ns, total 0.000 ns
+   views: netlist func fast hold worst slack 0.000 ns, total 0.000 ns
    views: lef apec_channel outline 1559.52 x 1122.66 um
    views: lef   160 on Metal3, east edge
    views: lef routing layers left open over the block: TopMetal2
-   views: apec_channel clock to residual_valid 2.0816, 1.3024, 0.8728 ns at slow, typ, fast
+   views: apec_channel clock to residual_valid 1.9857, 1.2547, 0.8496 ns at slow, typ, fast
    views: apec_channel abstract and timing models have the same 160 signal pins
-   views: netlist func slow setup worst slack 0.021 ns, total 0.000 ns
-   views: netlist func fast hold worst slack 0.049 ns, total 0.000 ns
-   views: every view read (133 s)
+   views: netlist func slow setup worst slack 0.008 ns, total 0.000 ns
+   views: netlist func fast hold worst slack 0.023 ns, total 0.000 ns
+   views: every view read (204 s)
    VIEWS PASS
 
-.. list-table:: Views read on release run R8
+.. list-table:: Views read on release run R11
    :header-rows: 1
    :widths: 30 70
 
@@ -700,15 +701,15 @@ the second run's lines, in the order in which it prints them::
        paths of each kind. Each file at its corner's voltage and temperature,
        in corner order.
    * - ``apec_channel`` netlist, functional
-     - 55,862 instances. Setup +0.021 ns (slow), hold +0.192 ns (slow) and
-       +0.049 ns (fast). ``check_setup`` reports nothing.
+     - 55,944 instances. Setup +0.008 ns (slow), hold +0.167 ns (slow) and
+       +0.023 ns (fast). ``check_setup`` reports nothing.
    * - ``apec`` netlist, functional
-     - 30,047 instances. Setup +0.105 ns (slow), hold +0.179 ns (slow) and
-       +0.055 ns (fast). ``check_setup`` finds no input delay on the two
+     - 30,044 instances. Setup +0.078 ns (slow), hold +0.158 ns (slow) and
+       +0.0003 ns (fast). ``check_setup`` finds no input delay on the two
        reset ports, which are bounded by a maximum delay only.
    * - shift mode
-     - Setup met by 24.731 ns (partition) and 4.436 ns (top) at the slow
-       corner, hold by 0.049 and 0.055 ns at the fast corner. At the top
+     - Setup met by 24.784 ns (partition) and 4.355 ns (top) at the slow
+       corner, hold by 0.023 and 0.0003 ns at the fast corner. At the top
        ``check_setup`` lists ``rx_tready`` and the partitions' ``core_rst_n``
        pins as unconstrained, because the reset ports reach them through the
        bypass without a clock.
@@ -719,54 +720,57 @@ the second run's lines, in the order in which it prints them::
        ``residual_valid`` and one solver gate whose output ``solver_busy``
        has no load (312 in all).
 
-The script does not read every view of R8. The GDS of both levels is checked
+The script does not read every view of R11. The GDS of both levels is checked
 for presence only. The top's abstract ``apec.lef`` and the ``6_final_shift.sdc``
 of both levels are not read, because the script reads an abstract only for a
 level that another level places and times the shift mode with the
 repository's shift SDC. The kit's DRC and LVS read the GDS in the sign-off
-run. R8's sign-off found both levels clean (862 KLayout rules, with the SRAMs
+run. R11's sign-off found both levels clean (862 KLayout rules, with the SRAMs
 and, at the top, the partitions as black boxes).
 
 On release run R2, three bad inputs were tried in a scratch tree: a Liberty
 file cut short (the fast model failed with a syntax error at its line 2,497),
 the slow model renamed as the fast one (failed because its clock-to-output of
 2.185 ns equals the slow one) and a missing typical parasitics file. Each run
-ended with ``VIEWS FAIL``. These cases were not repeated on R8.
+ended with ``VIEWS FAIL``. These cases were not repeated on R11.
 
 Open items
 ==========
 
-In release run R8 the sign-off command passes both levels (``SIGNOFF
-PASS``). The partition meets setup by 0.021 ns and hold by 0.049 ns, with the
-worst tap SRAM data input slew at 0.592 ns against 0.595 ns, and the top meets
-setup by 0.105 ns and hold by 0.055 ns. Flat timing across both levels passes
-in both modes. Two of the project's own checks still fail:
+In release run R11 the sign-off command passes both levels (``SIGNOFF
+PASS``). The partition meets setup by 0.008 ns and hold by 0.023 ns, with the
+worst tap SRAM data input slew at 0.493 ns against 0.595 ns, and the top meets
+setup by 0.078 ns and hold by 0.0003 ns. Flat timing across both levels passes
+in both modes. One of the project's own checks still fails:
 
-- Global route reads -0.569 ns in the partition and -0.426 ns in the top
-  (the flow's stage timing reports), below the stage floor of -0.25 ns,
-  because that stage repairs no setup. Placement, the clock tree and the
-  route meet their floors at both levels.
 - The correlation of the global-route estimate with extraction misses its
-  targets in the partition (89 of 200 endpoints beyond 0.286 ns, wire
-  capacitance +19.2%), so the partition's global-route figures read
-  pessimistic. The top has 30 of 200 endpoints beyond 0.286 ns, history SRAM
-  write data registers that the estimate reads optimistic, at +1.9% of wire
-  capacitance. Their nets carry about 25% more capacitance per um of Metal3
-  than the estimate's layer values.
+  endpoint target in the partition. Eight of 200 endpoints differ by more
+  than 0.286 ns, all of them tap buffer registers of slice 0
+  (``g_slice[0].u_slice/buffer[*]_reg``) that the estimate reads up to
+  0.321 ns optimistic. Wire capacitance differs by +5.1%, within its target.
+  The top meets both targets (no endpoint beyond 0.286 ns, wire capacitance
+  +1.9%).
+
+Every stage meets its setup floor at both levels. Global route reads
+-0.090 ns in the partition and +0.005 ns in the top (the flow's stage timing
+reports), against the floor of -0.25 ns.
 
 The reset route into the partitions, which missed setup in release run R6,
 now meets it. The four ``core_rst_n`` pins are fed from one
-``sg13g2_buf_8`` on the reset tree's root net, and their setup is met by
-2.12 ns at the slow corner. The top also
+``sg13g2_buf_8`` on the reset tree's root net, those of ``u_channel1`` and
+``u_channel3`` through a second ``sg13g2_buf_8`` that it drives, and their
+setup is met by 2.04 ns at the slow corner. The top also
 meets every slew, capacitance and fanout limit, because the ECO buffers each
 history SRAM input that is driven through a hold delay cell or sees more
-than 0.45 ns of slew. The worst slew left at the slow corner is 0.433 ns,
-on ``A_ADDR[5]`` of SRAM 2, against 0.595 ns.
+than 0.45 ns of slew at the start of a round. The worst slew left at the
+slow corner is 0.451 ns, on ``A_DIN[12]`` of SRAM 0, against 0.595 ns.
 
 Both levels end the routed ECO with no routing or antenna violation. Of the
-project's own checks in R8, the scan flush, four-state reset, hold-buffer
-share, current density, TopMetal2 spacing, flat timing and solver latency
-pass, and the stage floors and the correlation fail as listed above.
+project's own checks in R11, the scan flush, four-state reset and
+hold-buffer share pass. The stage floors, correlation, current density,
+TopMetal2 spacing, flat timing and solver latency checks were run with R11's
+commit on its final databases, and all of them pass but the correlation,
+which fails as listed above.
 
 These figures are estimates:
 

@@ -105,8 +105,8 @@ repairs, and trial V5 with it ended the same top at +0.057 ns. R11 ran
 without that commit.
 
 The make's own project checks run one after another after both sign-off
-runs. By 02:56 UTC its scan flush of both levels and the partition's
-four-state reset check had passed, and the top's reset check was running.
+runs. By 03:04 UTC its scan flush and four-state reset checks of both levels
+and its hold-buffer share had passed, and it was running the stage floors.
 So that every check's verdict is on record, the remaining checks were run
 beside the make on R11's build, from a second clone at cf18552 with a build
 tree of its own for their outputs:
@@ -124,8 +124,8 @@ tree of its own for their outputs:
      - RESET XCHECK PASS
      - no control output unknown after reset
    * - four-state reset, top (the make)
-     - still running at 02:56 UTC
-     - \-
+     - RESET XCHECK PASS
+     - no control output unknown after reset
    * - hold-buffer share
      - HOLD SHARE PASS
      - 1.53% (819 cells) and 1.52% (464 cells) of cell area, limit 8%

@@ -35,12 +35,10 @@ recording runs and in the release bars run on R11's build:
 R11 is the first release with setup repair at global route, the global-route
 estimate by net length, and the routed ECO in rounds that end on their
 extraction (run records Closure, third round and Closure, fourth round).
-The project's own checks on R11 pass (scan flush, the partition's four-state
-reset, hold share, stage floors, current density, TopMetal2 spacing, flat
-timing, solver latency, and the top's correlation), except the partition's
-correlation, which has 8 of 200 endpoints beyond its limit. The top's
-four-state reset check was still running in the make when these records
-were written. Commits 1a65458 and d96a6bd, after cf18552, change the routed
+The project's own checks on R11 pass (scan flush, four-state reset, hold
+share, stage floors, current density, TopMetal2 spacing, flat timing, solver
+latency, and the top's correlation), except the partition's correlation,
+which has 8 of 200 endpoints beyond its limit. Commits 1a65458 and d96a6bd, after cf18552, change the routed
 ECO and the global-route estimate, so `make signoff` at a later commit builds
 a different layout from R11's.
 
