@@ -437,9 +437,9 @@ never drive it directly.
      - FIFO, lost count, ``rx_active``
      - taps, history, lags, block position, settings, jobs, pending clear
 
-``tx_tready`` first rises 325 ``core_clk`` cycles after ``core_rst_n`` is
-released, and ``rx_tready`` two ``adc_clk`` edges after the later of the two
-releases. After an ``adc_rst_n`` alone the residuals are flagged in
+The first transmit sample can be taken at the 325th rising ``core_clk`` edge
+after ``core_rst_n`` rises, and the first receive sample at the third rising
+``adc_clk`` edge after the later of the two releases. After an ``adc_rst_n`` alone the residuals are flagged in
 ``res_tuser`` until the first receive sample after the reset is paired. The
 section Resets of the apec echo canceller plan gives the full behaviour.
 

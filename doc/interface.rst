@@ -38,7 +38,8 @@ Top ports
      - in
      - 1
      -
-     - 35 MHz converter clock, asynchronous to core_clk
+     - 35 MHz converter clock, asynchronous to core_clk. adc_clk may have
+       any frequency up to 35 MHz and any phase relative to core_clk.
    * - ``adc_rst_n``
      - in
      - 1
@@ -279,8 +280,12 @@ memory word, FIFO entry or handshake.
    * - case
      - outcome
    * - configuration word in the wait state
-     - Accepted. It updates the staging copy (and the live settings at
-       ``tx_tlast``) and the pass goes on waiting for a sample word.
+     - Accepted while ``tx_tready`` is high, that is when d(n) is in the
+       FIFO or ``rx_active`` is clear, and an output entry is free. It
+       updates the staging copy (and the live settings at ``tx_tlast``) and
+       the pass goes on waiting for a sample word. A configuration word
+       therefore waits, like a sample, while the pass waits on the receive
+       side or on the output buffer.
    * - configuration word outside the wait state
      - Not accepted, because ``tx_tready`` is low.
    * - packet split by sample words
@@ -342,12 +347,15 @@ memory word, FIFO entry or handshake.
      - Samples in the pipeline and results in the output buffer are dropped,
        and no residual appears for them.
    * - first receive access after a reset
-     - ``rx_tready`` rises two adc_clk edges after the later of the two
-       releases. The first sample accepted is written to the empty FIFO.
+     - The first receive sample can be taken at the third rising adc_clk
+       edge after the later of the two releases (``rx_tready`` rises at the
+       second). It is written to the empty FIFO.
    * - first transmit access after a core reset
-     - ``tx_tready`` rises 325 core cycles after ``core_rst_n`` is released
-       (2 synchroniser cycles, 256 initialisation cycles and 67 cycles of
-       pass 0). The first sample accepted is x(0), with block position 0.
+     - The first sample can be taken at the 325th rising core_clk edge
+       after ``core_rst_n`` rises (the 389th with one lane). ``tx_tready``
+       rises at the 324th, after 2 synchroniser cycles, 256 initialisation
+       cycles and the cycles of pass 0 up to its wait position. The first
+       sample accepted is x(0), with block position 0.
    * - first receive sample after an adc reset alone
      - Passes go on with d = 0 and flagged residuals until the sample is in
        the FIFO and ``rx_active`` is set. The sample then pairs with the next

@@ -228,9 +228,11 @@ extra pipeline stages add latency and do not raise the throughput.
 After a core reset the spine first writes zeros to all 256 history words (the
 three SRAMs in parallel) and, in 64 of those cycles, presents ZERO slots that
 make every partition write zero to every word of its tap SRAMs.
-``tx_tready`` stays low until this is done, and it first rises 325 cycles
-after the core reset is released (2 synchroniser cycles, 256 zeroing cycles
-and 67 cycles of pass 0 up to its wait position). The zeroed history matters
+``tx_tready`` stays low until this is done. The first transmit sample can
+be taken at the 325th rising core_clk edge after the core reset is released
+(2 synchroniser cycles, 256 zeroing cycles and 67 cycles of pass 0 up to its
+wait position, the 389th edge with one lane), and ``tx_tready`` rises at the
+324th. The zeroed history matters
 because the Gram recursion subtracts old samples, and an exact integer lag
 would keep a stale value for ever. It also makes gate-level runs, which start from random
 memories, repeatable.
@@ -479,12 +481,20 @@ drops an uncommitted packet. An adc reset does not touch them.
 Pairing and lost samples
 ========================
 
-Transmit and receive samples are paired by order. The converter cannot wait,
+Transmit and receive samples are paired by order. The two streams must carry
+the same number of samples over time. Keep a transmit sample offered whenever
+``tx_tready`` is high, so that the receive stream sets the pace, or take both
+streams from one converter clock. A transmit stream that falls behind fills
+the FIFO, which is then flushed with restart. One that runs ahead waits on
+``tx_tready``. The converter cannot wait,
 so ``rx_tready`` is low only in reset, and every receive sample is accepted.
 The receive FIFO has ``FIFO_DEPTH`` entries of 49 bits (a lost flag and
 ``rx_tdata``). Its storage and write pointer are in the adc_clk domain, its
 read pointer is in the core_clk domain, and Gray pointers cross through
-``apec_sync``.
+``apec_sync``. A receive sample is written at the first adc_clk edge after
+its handshake, and the core sees it two core_clk edges after that write. The
+write side sees a pop two adc_clk edges after it. Either can take one edge
+more where the first edge falls within the synchroniser's capture window.
 
 On every adc_clk cycle with ``rx_tvalid`` and ``rx_tready`` high, the write
 side writes the sample if the lost count is zero and the FIFO is not full.
@@ -543,7 +553,9 @@ flagged) until the first receive sample after the reset is in the FIFO. That
 sample pairs with the next transmit sample, and its residual is not flagged.
 ``tx_tready`` and ``res_tvalid`` are low while the core domain is in reset or
 initialising, and ``rx_tready`` is low while either side of the FIFO is in
-reset.
+reset. The interface gives the edge at which the first transfer can be taken
+after each reset (apec interface specification, section Where requests
+meet).
 
 Either reset must stay low for at least 8 adc_clk periods (229 ns, or 32
 core_clk periods). A reset must pass the two-flop synchronisers of both domains
@@ -571,7 +583,8 @@ Clocks and modes
      - 28.571 ns (35 MHz)
      - func
      - receive input register, FIFO write side, lost count, its reset
-       synchroniser
+       synchroniser. adc_clk may have any frequency up to 35 MHz and any
+       phase relative to core_clk.
    * - core_clk, adc_clk
      - 40 ns (25 MHz)
      - shift
