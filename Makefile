@@ -135,41 +135,56 @@ ci-solver_latency: ci-lock
 
 # Sign-off
 # Rebuild both levels to GDS and their views, then run the sign-off command at each level and the
-# project's own checks. Every step runs, and the summary names each one that failed.
+# project's own checks. The partition's steps run beside the top's build, and the top's sign-off
+# beside its own checks. Every step runs, and the summary names each one that failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_LOGS := $(BUILD)/signoff_run
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := \
+SIGNOFF_CHANNEL_STEPS := \
   "signoff-apec_channel|signoff run signoff/apec_channel.toml -j 8 $(SIGNOFF_FLAGS)" \
-  "signoff-apec|signoff run signoff/apec.toml -j 8 $(SIGNOFF_FLAGS)" \
   "scan-apec_channel|$(MAKE) --no-print-directory BLOCK=apec_channel CHECKED_DB=$(BUILD)/apec_channel/6_final.odb check-scan" \
-  "scan-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-scan" \
   "reset-apec_channel|$(MAKE) --no-print-directory BLOCK=apec_channel CHECKED_DB=$(BUILD)/apec_channel/6_final.odb check-reset" \
+  "stage_floors-apec_channel|BUILD=$(BUILD) scripts/stage_floors/run.sh apec_channel" \
+  "correlation-apec_channel|BUILD=$(BUILD) scripts/correlation/run.sh --record apec_channel" \
+  "em-apec_channel|scripts/em/run.sh $(BUILD)/apec_channel/6_final.odb" \
+  "solver_latency|scripts/solver_latency/run.sh"
+SIGNOFF_TOP_CHECKS := \
+  "scan-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-scan" \
   "reset-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-reset" \
   "hold_share|scripts/hold_share/run.sh $(BUILD)/apec_channel/6_final.odb $(BUILD)/apec/6_final.odb" \
-  "stage_floors-apec_channel|BUILD=$(BUILD) scripts/stage_floors/run.sh apec_channel" \
   "stage_floors-apec|BUILD=$(BUILD) scripts/stage_floors/run.sh apec" \
-  "correlation-apec_channel|BUILD=$(BUILD) scripts/correlation/run.sh --record apec_channel" \
   "correlation-apec|BUILD=$(BUILD) scripts/correlation/run.sh --record apec" \
-  "em-apec_channel|scripts/em/run.sh $(BUILD)/apec_channel/6_final.odb" \
   "em-apec|scripts/em/run.sh $(BUILD)/apec/6_final.odb" \
   "tm2_spacing|scripts/tm2_spacing/run.sh $(BUILD)/apec/6_final.gds" \
-  "flat_timing|scripts/flat_timing/run.sh" \
-  "solver_latency|scripts/solver_latency/run.sh"
+  "flat_timing|scripts/flat_timing/run.sh"
+SIGNOFF_TOP_STEPS := "signoff-apec|signoff run signoff/apec.toml -j 8 $(SIGNOFF_FLAGS)"
+
+# Run steps one after another, each into its own log, and mark each that fails
+define signoff_steps
+for step in $(1); do \
+  name=$${step%%|*}; command=$${step#*|}; \
+  echo "signoff: $$name started"; \
+  if bash -c "$$command" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+    echo "signoff: $$name passed, $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
+  else \
+    echo "signoff: $$name failed, $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; touch $(SIGNOFF_LOGS)/$$name.failed; \
+  fi; \
+done
+endef
 
 .PHONY: signoff
 signoff:
-	$(call block_make,apec) gds views
+	$(call block_make,apec_channel) gds views
+	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; \
-	  for step in $(SIGNOFF_STEPS); do \
-	    name=$${step%%|*}; command=$${step#*|}; \
-	    echo "signoff: $$name"; \
-	    if bash -c "$$command" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
-	      echo "signoff: $$name passed, $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
-	    else \
-	      echo "signoff: $$name failed, $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; failed=$$((failed + 1)); \
-	    fi; \
-	  done; \
-	  echo "signoff: $$failed steps failed, logs in $(SIGNOFF_LOGS)"; \
-	  [ $$failed -eq 0 ]
+	@{ $(call signoff_steps,$(SIGNOFF_CHANNEL_STEPS)); } & channel=$$!; \
+	  $(call block_make,apec) gds views || touch $(SIGNOFF_LOGS)/build-apec.failed; \
+	  wait $$channel; \
+	  if [ ! -f $(SIGNOFF_LOGS)/build-apec.failed ]; then \
+	    { $(call signoff_steps,$(SIGNOFF_TOP_STEPS)); } & top=$$!; \
+	    $(call signoff_steps,$(SIGNOFF_TOP_CHECKS)); \
+	    wait $$top; \
+	  fi; \
+	  failed=$$(cd $(SIGNOFF_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ' | sed 's/ $$//'); \
+	  echo "signoff: $$(echo $$failed | wc -w) steps failed $${failed:+($$failed)}, logs in $(SIGNOFF_LOGS)"; \
+	  [ -z "$$failed" ]
