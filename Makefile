@@ -37,7 +37,7 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS := 3
 CI_CORES := 4
 CI_STEPS := lock signoff-apec signoff-apec_channel place-apec_channel floorplan-apec_channel \
-  early-apec_channel synth-apec early-apec unit-solver unit-channel unit-spine solver_latency
+  early-apec_channel synth-apec launch_registers early-apec unit-solver unit-channel unit-spine solver_latency
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CHANNEL_DB := $(BUILD)/apec_channel/3_place.odb
 
@@ -116,6 +116,12 @@ ci-synth-apec: ci-place-apec_channel
 	$(call ci_run,$(call block_make,apec) synth,^flow: )
 	$(ci_pass)
 
+# Launch registers of each side
+ci-launch_registers: ci-synth-apec
+	$(call ci_run,scripts/launch_registers/run.sh $(BUILD)/apec/1_synth.v,^launch_registers: |LAUNCH REGISTERS)
+	$(call ci_verdict,LAUNCH REGISTERS PASS)
+	$(ci_pass)
+
 ci-early-apec: ci-synth-apec
 	$(call ci_run,signoff run signoff/apec.toml -j $(CI_CORES) --early $(BUILD)/apec/1_synth.v \
 	  --out $(CI_DIR)/apec.early,.)
@@ -142,6 +148,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
   "signoff-apec_channel|signoff run signoff/apec_channel.toml -j 8 $(SIGNOFF_FLAGS)" \
   "signoff-apec|signoff run signoff/apec.toml -j 8 $(SIGNOFF_FLAGS)" \
+  "launch_registers|scripts/launch_registers/run.sh $(BUILD)/apec/1_synth.v $(BUILD)/apec/6_final.v" \
   "scan-apec_channel|$(MAKE) --no-print-directory BLOCK=apec_channel CHECKED_DB=$(BUILD)/apec_channel/6_final.odb check-scan" \
   "scan-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-scan" \
   "reset-apec_channel|$(MAKE) --no-print-directory BLOCK=apec_channel CHECKED_DB=$(BUILD)/apec_channel/6_final.odb check-reset" \

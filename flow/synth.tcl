@@ -46,6 +46,18 @@ read_slang {*}$slang_args {*}[dict get $design files]
 setattr -unset init
 hierarchy -check -top $block
 
+# Keep duplicated registers
+# Mark the flops behind each named wire of the top with keep, because opt_merge would otherwise
+# merge register sets that the RTL writes from the same inputs on purpose.
+foreach pattern $synth_keep_registers {
+  set flops [string trim [tee -q -s result.string select -list $block/w:$pattern %ci1 $block/t:\$*dff* %i]]
+  if {$flops eq ""} {
+    error "synth: no flops drive $pattern"
+  }
+  puts "synth: keeping [llength [split $flops \n]] flop cells behind $pattern"
+  setattr -set keep 1 $block/w:$pattern %ci1 $block/t:\$*dff* %i
+}
+
 # Elaborate and keep the chosen modules
 puts "synth: elaborating"
 synth -top $block -booth -run :fine

@@ -259,7 +259,7 @@ module apec
   );
 
   // Launch the partition buses from one register set per side. The two sets are identical, so
-  // synthesis must keep both instead of merging them.
+  // the top's synthesis set-up marks them keep, since opt_merge would otherwise merge them.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       left_regressor_slot <= SLOT_IDLE;

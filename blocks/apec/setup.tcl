@@ -3,6 +3,8 @@
 # Synthesis
 set synth_keep_modules {apec_solver* apec_gram* apec_reciprocal* apec_history*}
 set synth_blackboxes {apec_channel}
+# Each side's launch registers feed only its own two partitions, so the two identical sets stay.
+set synth_keep_registers {left_* right_*}
 set synth_period_ps 7142
 set build_dir [expr {[info exists ::env(OUT_DIR)] ? [file dirname $::env(OUT_DIR)] : "build"}]
 set block_lefs [list $build_dir/apec_channel/apec_channel.lef]

@@ -3,6 +3,7 @@
 # Synthesis
 set synth_keep_modules {apec_tap_slice* apec_combine* apec_error_history*}
 set synth_blackboxes {}
+set synth_keep_registers {}
 set synth_period_ps 7142
 set block_lefs {}
 
