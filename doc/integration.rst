@@ -21,8 +21,8 @@ of release run R10, because the flow is deterministic at a fixed thread
 count. The routed ECO then met every check after one round in the partition
 and after two rounds in the top. The bad-input tests of the view check were
 made on release run R2 (commit 43d3fc3), and the sentence that gives them
-names R2. Both levels are signed off. The project's own check that
-still fails is listed under Open items.
+names R2. Both levels are signed off. The project's own checks that
+still fail are listed under Open items.
 
 Views
 =====
@@ -741,7 +741,7 @@ In release run R11 the sign-off command passes both levels (``SIGNOFF
 PASS``). The partition meets setup by 0.008 ns and hold by 0.023 ns, with the
 worst tap SRAM data input slew at 0.493 ns against 0.595 ns, and the top meets
 setup by 0.078 ns and hold by 0.0003 ns. Flat timing across both levels passes
-in both modes. One of the project's own checks still fails:
+in both modes. Two of the project's own checks still fail:
 
 - The correlation of the global-route estimate with extraction misses its
   endpoint target in the partition. Eight of 200 endpoints differ by more
@@ -750,8 +750,12 @@ in both modes. One of the project's own checks still fails:
   0.321 ns optimistic. Wire capacitance differs by +5.1%, within its target.
   The top meets both targets (no endpoint beyond 0.286 ns, wire capacitance
   +1.9%).
+- The stage floors miss at route, which is read on the routed database before
+  the routed ECO. There R11 reads -0.299 ns in the partition and -0.260 ns in
+  the top, against the floor of 0 ns. The ECO then ends at +0.008 and
+  +0.078 ns, which meets its own floor of 0 ns.
 
-Every stage meets its setup floor at both levels. Global route reads
+Every other stage meets its setup floor at both levels. Global route reads
 -0.090 ns in the partition and +0.005 ns in the top (the flow's stage timing
 reports), against the floor of -0.25 ns.
 
@@ -767,10 +771,10 @@ slow corner is 0.451 ns, on ``A_DIN[12]`` of SRAM 0, against 0.595 ns.
 
 Both levels end the routed ECO with no routing or antenna violation. Of the
 project's own checks in R11, the scan flush, four-state reset and
-hold-buffer share pass. The stage floors, correlation, current density,
-TopMetal2 spacing, flat timing and solver latency checks were run with R11's
-commit on its final databases, and all of them pass but the correlation,
-which fails as listed above.
+hold-buffer share pass. The correlation, current density, TopMetal2 spacing,
+flat timing and solver latency checks were run with R11's commit on its final
+databases, and all of them pass but the correlation, which fails as listed
+above.
 
 These figures are estimates:
 

@@ -1196,6 +1196,44 @@ written taps and checks the regularisation floor (see Stability).
 24,000 samples it reaches 54.1 dB of echo return loss enhancement on a tone
 and 29.0 dB on band-limited noise, where 20 dB is reached by sample 10,000.
 
+Stage floors
+------------
+
+Each stage of the flow from placement to the routed ECO must reach a floor of
+worst setup slack at the slow corner, at both levels. The route floor is read
+before the routed ECO, so the ECO is never counted on to win back the setup
+that routing loses. ``scripts/stage_floors`` judges every stage, and
+``make signoff`` runs it at both levels.
+
+.. list-table:: Stage floors
+   :header-rows: 1
+   :widths: 20 30 32 18
+
+   * - stage
+     - database
+     - parasitics
+     - floor (ns)
+   * - placement
+     - ``3_place.odb``
+     - placement estimate, ideal clocks
+     - -0.357
+   * - clock tree
+     - ``4_cts.odb``
+     - placement estimate
+     - -0.30
+   * - global route
+     - ``5_1_grt.odb``
+     - global-route estimate
+     - -0.25
+   * - route
+     - ``5_route.odb``, before the routed ECO
+     - extraction
+     - 0
+   * - routed ECO
+     - ``6_final.odb``, after the ECO and fill
+     - extraction
+     - 0
+
 Results
 -------
 

@@ -14,10 +14,19 @@ set stage_floors(place) -0.357
 set stage_floors(cts) -0.30
 
 # Global route
-# The global route estimate reads slower than the extracted layout on this kit, and detailed
-# routing repairs nothing, so no more than 0.25 ns may be left for extraction to win back.
+# Detailed routing repairs nothing, so route starts from this slack less whatever the extraction
+# reads slower than this stage's estimate (0.209 ns in the partition and 0.265 ns at the top in
+# release run R11). A stage at this floor then misses the route floor unless the extraction reads
+# better than the estimate.
 set stage_floors(global_route) -0.25
 
 # Detailed route
-# Sign-off needs positive slack on the extracted layout, and no repair follows this stage.
+# Judged on the extraction of 5_route.odb, before the routed ECO. The ECO repairs setup too, but
+# each of its repairs moves cells and reroutes nets on a finished layout, so routing must already
+# hand it a layout that meets setup.
 set stage_floors(route) 0.0
+
+# Routed ECO
+# Judged on the extraction of 6_final.odb. Sign-off needs positive slack on the extracted layout,
+# and only fill follows the ECO.
+set stage_floors(eco) 0.0

@@ -14,7 +14,7 @@ fail() {
 block=$1
 shift
 stages=("$@")
-[ ${#stages[@]} -gt 0 ] || stages=(place cts global_route route)
+[ ${#stages[@]} -gt 0 ] || stages=(place cts global_route route eco)
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BUILD:-build}
@@ -31,8 +31,10 @@ floors=$(tclsh <<<'source flow/stage_floors.tcl; foreach stage [array names stag
 # Find each stage's slack
 # The flow writes a stage's report just before its database, so a report is taken as current when it
 # is newer than the stage's input database. Otherwise the stage's own database is timed. The routed
-# stage is always timed here on its own extraction, because extract_parasitics without read_spef
+# stages are always timed here on their own extraction, because extract_parasitics without read_spef
 # leaves the timer without parasitics, and a report written so reads far better than the layout.
+# Route is read before the routed ECO and the ECO on the final database, and neither stands in for
+# the other.
 failures=0
 for stage in "${stages[@]}"; do
   floor=$(awk -v stage="$stage" '$1 == stage { print $2 }' <<<"$floors")
@@ -41,7 +43,8 @@ for stage in "${stages[@]}"; do
     place) candidates="3_1_global_place.odb:3_place.odb:place_timing.txt:placement" ;;
     cts) candidates="3_place.odb:4_cts.odb:cts_timing.txt:placement" ;;
     global_route) candidates="4_cts.odb:5_1_grt.odb:global_route_timing.txt:global_routing" ;;
-    route) candidates="5_route.odb:6_final.odb::extract 5_1_grt.odb:5_route.odb::extract" ;;
+    route) candidates="5_1_grt.odb:5_route.odb::extract" ;;
+    eco) candidates="5_route.odb:6_final.odb::extract" ;;
     *) fail "unknown stage $stage" ;;
   esac
   slack=""
