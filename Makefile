@@ -153,6 +153,8 @@ SIGNOFF_STEPS := \
   "scan-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-scan" \
   "reset-apec_channel|$(MAKE) --no-print-directory BLOCK=apec_channel CHECKED_DB=$(BUILD)/apec_channel/6_final.odb check-reset" \
   "reset-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-reset" \
+  "scan_enable-apec_channel|BUILD=$(BUILD) scripts/scan_enable/run.sh apec_channel" \
+  "scan_enable-apec|BUILD=$(BUILD) scripts/scan_enable/run.sh apec" \
   "hold_share|scripts/hold_share/run.sh $(BUILD)/apec_channel/6_final.odb $(BUILD)/apec/6_final.odb" \
   "stage_floors-apec_channel|BUILD=$(BUILD) scripts/stage_floors/run.sh apec_channel" \
   "stage_floors-apec|BUILD=$(BUILD) scripts/stage_floors/run.sh apec" \

@@ -500,6 +500,10 @@ that every output sees 10 fF.
      - 10.0
      - a quarter of the shift period for the tester, and 30.0 at most from
        each reset port
+   * - ``scan_en``
+     - none
+     - untimed, 30.0 to settle (see Scan)
+     - the shift period less the tester's 10.0
 
 .. list-table:: Partition port budgets (ns)
    :header-rows: 1
@@ -523,6 +527,9 @@ that every output sees 10 fF.
    * - every port in shift mode
      - 12.0
      - the top's 10 ns for the tester and 2 ns of top-level route
+   * - ``scan_en``
+     - untimed, 28.0 to settle
+     - the shift period less the 12 ns above (see Scan)
 
 The partition budgets are derived in the section Partition port budgets of the
 apec echo canceller plan. The sign-off configurations repeat each budget with
@@ -629,6 +636,26 @@ reset ports to 30 ns. The scan flush of R11's final netlists shifted 64 bits
 through every chain of both levels without a mismatch (``SCAN FLUSH PASS`` at
 each level), with each partition standing in at the top as one shift stage
 per chain.
+
+``scan_en`` is not timed in either mode, because the shift constraints hold it
+at 1 and the functional constraints at 0. You must change it as you change
+the other shift inputs, within 10 ns after an active edge of the shift clocks,
+and leave it stable until the next active edge. That gives it 30 ns to settle
+at every scan flip-flop and clock gate (their SCE pins), counted from the
+clock edge at the top's ports. A partition has 28 ns from its own
+``scan_en`` pin, because its shift budget adds 2 ns of top-level route.
+
+``scripts/scan_enable`` holds each level to its settling time in
+``make signoff``. It reads the level's final database and parasitics at the
+slow and fast corners with the shift constraints, frees ``scan_en``, launches
+it at the active edge and times it to every SCE pin (and at the top to the
+partitions' ``scan_en`` pins, through their timing models). It reports the
+largest and smallest arrival after the clock edge at each register and the
+settling time that the worst pin needs, with its setup time and the clock
+uncertainty. It fails where that time is over 30 ns at the top or 28 ns in the
+partition, or where an SCE pin has no path from ``scan_en``. The smallest
+arrival is reported and not judged. The check was not run on R11, so this
+guide gives the limits and no measured settling time.
 
 Reading the views
 =================

@@ -64,7 +64,8 @@ proc read_constraints {{free_test_ports 1}} {
   set ::sdc_warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $::sdc_messages]
 
   # Free the scan enable, so that repair buffers its net and sees the shift paths too. The enable
-  # itself is left untimed here, because the shift mode's own SDC times it at sign-off.
+  # itself stays untimed, as in both modes' SDC, which hold it by case analysis. Its settling time
+  # at the SCE pins is measured by scripts/scan_enable instead.
   set test_ports [get_ports -quiet $::flow_free_ports]
   if {$free_test_ports && [llength $test_ports]} {
     unset_case_analysis $test_ports

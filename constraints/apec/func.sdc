@@ -18,6 +18,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # Hold scan_en and test_mode low, because the functional mode neither shifts the chains nor bypasses the reset synchronisers.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is untimed in both modes. The tester changes it within 10 ns after an active edge of the 40 ns shift
+# clocks, which leaves it 30 ns to settle at every SCE pin before the next.
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

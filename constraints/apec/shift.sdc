@@ -16,6 +16,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # Hold scan_en and test_mode high, so every flip-flop takes its scan input, the clock gates stay open and the reset synchronisers are bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is untimed in both modes. The tester changes it within 10 ns after an active edge, as any shift input,
+# which leaves it 30 ns to settle at every SCE pin before the next.
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

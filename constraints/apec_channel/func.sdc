@@ -13,6 +13,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # Hold scan_en and test_mode low, because the functional mode neither shifts the chains nor bypasses the reset.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is untimed in both modes. It reaches the pin within 12 ns after an active edge of the 40 ns shift clock,
+# which leaves it 28 ns to settle at every SCE pin before the next.
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

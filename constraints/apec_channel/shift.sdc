@@ -13,6 +13,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # Hold scan_en and test_mode high, so every flip-flop takes its scan input and the clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is untimed in both modes. It reaches the pin within the 12 ns shift budget below, which leaves it
+# 28 ns to settle at every SCE pin before the next active edge.
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
