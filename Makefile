@@ -37,7 +37,7 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS := 3
 CI_CORES := 4
 CI_STEPS := lock signoff-apec signoff-apec_channel place-apec_channel floorplan-apec_channel \
-  early-apec_channel synth-apec early-apec unit-solver unit-channel unit-spine solver_latency
+  early-apec_channel synth-apec launch_registers early-apec unit-solver unit-channel unit-spine solver_latency
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CHANNEL_DB := $(BUILD)/apec_channel/3_place.odb
 
@@ -116,6 +116,12 @@ ci-synth-apec: ci-place-apec_channel
 	$(call ci_run,$(call block_make,apec) synth,^flow: )
 	$(ci_pass)
 
+# Launch registers of each side
+ci-launch_registers: ci-synth-apec
+	$(call ci_run,scripts/launch_registers/run.sh $(BUILD)/apec/1_synth.v,^launch_registers: |LAUNCH REGISTERS)
+	$(call ci_verdict,LAUNCH REGISTERS PASS)
+	$(ci_pass)
+
 ci-early-apec: ci-synth-apec
 	$(call ci_run,signoff run signoff/apec.toml -j $(CI_CORES) --early $(BUILD)/apec/1_synth.v \
 	  --out $(CI_DIR)/apec.early,.)
@@ -147,10 +153,13 @@ SIGNOFF_CHANNEL_STEPS := \
   "stage_floors-apec_channel|BUILD=$(BUILD) scripts/stage_floors/run.sh apec_channel" \
   "correlation-apec_channel|BUILD=$(BUILD) scripts/correlation/run.sh --record apec_channel" \
   "em-apec_channel|scripts/em/run.sh $(BUILD)/apec_channel/6_final.odb" \
+  "scan_enable-apec_channel|BUILD=$(BUILD) scripts/scan_enable/run.sh apec_channel" \
   "solver_latency|scripts/solver_latency/run.sh"
 SIGNOFF_TOP_CHECKS := \
+  "launch_registers|scripts/launch_registers/run.sh $(BUILD)/apec/1_synth.v $(BUILD)/apec/6_final.v" \
   "scan-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-scan" \
   "reset-apec|$(MAKE) --no-print-directory BLOCK=apec CHECKED_DB=$(BUILD)/apec/6_final.odb check-reset" \
+  "scan_enable-apec|BUILD=$(BUILD) scripts/scan_enable/run.sh apec" \
   "hold_share|scripts/hold_share/run.sh $(BUILD)/apec_channel/6_final.odb $(BUILD)/apec/6_final.odb" \
   "stage_floors-apec|BUILD=$(BUILD) scripts/stage_floors/run.sh apec" \
   "correlation-apec|BUILD=$(BUILD) scripts/correlation/run.sh --record apec" \

@@ -21,8 +21,8 @@ of release run R10, because the flow is deterministic at a fixed thread
 count. The routed ECO then met every check after one round in the partition
 and after two rounds in the top. The bad-input tests of the view check were
 made on release run R2 (commit 43d3fc3), and the sentence that gives them
-names R2. Both levels are signed off. The project's own check that
-still fails is listed under Open items.
+names R2. Both levels are signed off. The project's own checks that
+still fail are listed under Open items.
 
 Views
 =====
@@ -500,6 +500,10 @@ that every output sees 10 fF.
      - 10.0
      - a quarter of the shift period for the tester, and 30.0 at most from
        each reset port
+   * - ``scan_en``
+     - none
+     - untimed, 30.0 to settle (see Scan)
+     - the shift period less the tester's 10.0
 
 .. list-table:: Partition port budgets (ns)
    :header-rows: 1
@@ -523,6 +527,9 @@ that every output sees 10 fF.
    * - every port in shift mode
      - 12.0
      - the top's 10 ns for the tester and 2 ns of top-level route
+   * - ``scan_en``
+     - untimed, 28.0 to settle
+     - the shift period less the 12 ns above (see Scan)
 
 The partition budgets are derived in the section Partition port budgets of the
 apec echo canceller plan. The sign-off configurations repeat each budget with
@@ -629,6 +636,26 @@ reset ports to 30 ns. The scan flush of R11's final netlists shifted 64 bits
 through every chain of both levels without a mismatch (``SCAN FLUSH PASS`` at
 each level), with each partition standing in at the top as one shift stage
 per chain.
+
+``scan_en`` is not timed in either mode, because the shift constraints hold it
+at 1 and the functional constraints at 0. You must change it as you change
+the other shift inputs, within 10 ns after an active edge of the shift clocks,
+and leave it stable until the next active edge. That gives it 30 ns to settle
+at every scan flip-flop and clock gate (their SCE pins), counted from the
+clock edge at the top's ports. A partition has 28 ns from its own
+``scan_en`` pin, because its shift budget adds 2 ns of top-level route.
+
+``scripts/scan_enable`` holds each level to its settling time in
+``make signoff``. It reads the level's final database and parasitics at the
+slow and fast corners with the shift constraints, frees ``scan_en``, launches
+it at the active edge and times it to every SCE pin (and at the top to the
+partitions' ``scan_en`` pins, through their timing models). It reports the
+largest and smallest arrival after the clock edge at each register and the
+settling time that the worst pin needs, with its setup time and the clock
+uncertainty. It fails where that time is over 30 ns at the top or 28 ns in the
+partition, or where an SCE pin has no path from ``scan_en``. The smallest
+arrival is reported and not judged. The check was not run on R11, so this
+guide gives the limits and no measured settling time.
 
 Reading the views
 =================
@@ -741,7 +768,7 @@ In release run R11 the sign-off command passes both levels (``SIGNOFF
 PASS``). The partition meets setup by 0.008 ns and hold by 0.023 ns, with the
 worst tap SRAM data input slew at 0.493 ns against 0.595 ns, and the top meets
 setup by 0.078 ns and hold by 0.0003 ns. Flat timing across both levels passes
-in both modes. One of the project's own checks still fails:
+in both modes. Two of the project's own checks still fail:
 
 - The correlation of the global-route estimate with extraction misses its
   endpoint target in the partition. Eight of 200 endpoints differ by more
@@ -750,8 +777,12 @@ in both modes. One of the project's own checks still fails:
   0.321 ns optimistic. Wire capacitance differs by +5.1%, within its target.
   The top meets both targets (no endpoint beyond 0.286 ns, wire capacitance
   +1.9%).
+- The stage floors miss at route, which is read on the routed database before
+  the routed ECO. There R11 reads -0.299 ns in the partition and -0.260 ns in
+  the top, against the floor of 0 ns. The ECO then ends at +0.008 and
+  +0.078 ns, which meets its own floor of 0 ns.
 
-Every stage meets its setup floor at both levels. Global route reads
+Every other stage meets its setup floor at both levels. Global route reads
 -0.090 ns in the partition and +0.005 ns in the top (the flow's stage timing
 reports), against the floor of -0.25 ns.
 
@@ -767,10 +798,10 @@ slow corner is 0.451 ns, on ``A_DIN[12]`` of SRAM 0, against 0.595 ns.
 
 Both levels end the routed ECO with no routing or antenna violation. Of the
 project's own checks in R11, the scan flush, four-state reset and
-hold-buffer share pass. The stage floors, correlation, current density,
-TopMetal2 spacing, flat timing and solver latency checks were run with R11's
-commit on its final databases, and all of them pass but the correlation,
-which fails as listed above.
+hold-buffer share pass. The correlation, current density, TopMetal2 spacing,
+flat timing and solver latency checks were run with R11's commit on its final
+databases, and all of them pass but the correlation, which fails as listed
+above.
 
 These figures are estimates:
 
