@@ -39,15 +39,15 @@
       "+test=workload",
       "+test=saturated",
       "+test=resets",
-      "+test=reset_sweep",
       "+test=backpressure",
       "+test=tx_gap",
       "+test=config_positions",
       "+test=delta_zero",
       "+test=converge",
-      "+test=mixed",
-      "+test=reset_sweep +seed=2",
-      "+test=mixed +seed=2 +verilator+rand+reset+2"
+      "+test=mixed,reset_sweep",
+      "+test=mixed,reset_sweep +seed=2 +verilator+rand+reset+2",
+      "+test=three_tones",
+      "+test=long_stall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1132,7 +1132,10 @@ RTL's author. It drives the streams with the run's own timing and compares
 every residual word and flag, with the stored vectors where a run has them
 and otherwise with its own reference package. It never reaches inside the
 design and writes no files. Each run is selected with ``+test=NAME`` (and
-``+seed=N``) and reports its progress as it runs.
+``+seed=N``) and reports its progress as it runs. A run can name several
+tests separated by commas, and each of them then starts from its own power-up
+reset. The sign-off takes at most twelve runs, so ``mixed`` and
+``reset_sweep`` share one run at each seed.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1174,16 +1177,30 @@ design and writes no files. Each run is selected with ``+test=NAME`` (and
    * - ``mixed``
      - random packets, transmit gaps, back-pressure, receive gaps and resets
        on band-limited noise
-   * - ``reset_sweep`` with ``+seed=2``
-     - the sweep at other clock phases
-   * - ``mixed`` with ``+seed=2`` and ``+verilator+rand+reset+2``
-     - the mixed run with every flop starting from a random value before
-       reset
+   * - ``mixed,reset_sweep`` with ``+seed=2`` and
+       ``+verilator+rand+reset+2``
+     - both tests at other clock phases, with every flop starting from a
+       random value before reset
+   * - ``three_tones``
+     - tones at 0.8, 1.6 and 2.4 rad/sample (amplitude 1,000) on the three
+       transmit ports, echoed through a 64-tap random path that decays as
+       exp(-j/10) with 1 LSB rms of noise, after a step code of 63 that is
+       stored as ``MU_MAX``. Over the last 500 of 6,500 samples the residual
+       of every receive port must stay within 4 LSB rms.
+   * - ``long_stall``
+     - ``res_tready`` low for 1,095 sample periods, longer than the FIFO and
+       the lost count can hold, with adaptation off and every receive sample
+       tagged with its own index on each port. The residual then names the
+       receive sample it used. Between restarts the index must advance by one
+       for each residual, lost entries included, and a restart must follow
+       the stall.
 
-The twelve runs pass at both levels with
-``signoff run signoff/apec.toml --only lock,design,bench`` and the same for
-``signoff/apec_channel.toml``. Together they take about 9 s of simulation, or
-28 s with the Verilator build. The scan flush (``scripts/scan_flush``) passes
+At the top level the ``three_tones`` and ``long_stall`` runs fail on the RTL
+of this revision, and the other runs pass with
+``signoff run signoff/apec.toml --only lock,design,bench``. The partition's
+configuration keeps the earlier list of twelve runs, which pass with
+``signoff/apec_channel.toml``. The top-level runs take about 22 s of
+simulation together, or 38 s with the Verilator build. The scan flush (``scripts/scan_flush``) passes
 through the four chains of the placed partition netlist (1,279, 1,279, 1,279
 and 1,278 flops) and through the top with its partitions. The reset X check
 (``make check-reset``) passes on the placed partition in 33 s and on the top

@@ -20,6 +20,16 @@ module apec_tb;
   localparam int STALL_LIMIT = 3000;
   localparam int BURST_PERIOD = 160;
   localparam int FLOOR_PIVOT = 504;
+  localparam int TAG_MODULUS = 2047;
+  localparam int TONES_SAMPLES = 6500;
+  localparam int TONES_WINDOW = 500;
+  localparam real TONES_LIMIT = 4.0;
+  localparam int STALL_START = 50;
+  localparam int STALL_PERIODS = 1095;
+  localparam int STALL_AFTER = 120;
+  localparam int STALL_TAIL = 40;
+  localparam int TAG_PORT_OFFSET = 512;
+  localparam int LOST_MAX = (1 << LOST_WIDTH) - 1;
 
   typedef enum int {
     SIGNAL_RANDOM,
@@ -29,13 +39,15 @@ module apec_tb;
     SIGNAL_CONSTANT,
     SIGNAL_ALTERNATING,
     SIGNAL_BURST,
-    SIGNAL_SILENT
+    SIGNAL_SILENT,
+    SIGNAL_TONES
   } signal_t;
 
   typedef enum int {
     RECEIVE_ECHO,
     RECEIVE_RANDOM,
-    RECEIVE_QUIET
+    RECEIVE_QUIET,
+    RECEIVE_TAG
   } receive_t;
 
   typedef enum int {
@@ -102,6 +114,7 @@ module apec_tb;
 
   // run options
   string test_name = "workload";
+  string test_list[$];
   int seed = 1;
   real core_period = 7.142;
   longint core_period_ps = 7142;
@@ -238,11 +251,13 @@ module apec_tb;
     return int'(rounded);
   endfunction
 
-  function automatic void new_echo_path(real gain);
+  function automatic void new_echo_path(real gain, int length = TAPS, real decay = 24.0);
     real norm;
     norm = 0.0;
-    for (int t = 0; t < TAPS; t++) norm += $exp(-2.0 * t / 24.0);
-    foreach (echo_path[k, p, t]) echo_path[k][p][t] = random_gauss() * $exp(-t / 24.0) * gain / $sqrt(norm);
+    for (int t = 0; t < length; t++) norm += $exp(-2.0 * t / decay);
+    foreach (echo_path[k, p, t]) begin
+      echo_path[k][p][t] = (t < length) ? random_gauss() * $exp(-t / decay) * gain / $sqrt(norm) : 0.0;
+    end
   endfunction
 
   function automatic int make_value(int port, longint index);
@@ -257,6 +272,7 @@ module apec_tb;
         return clip12(value);
       end
       SIGNAL_TONE: return clip12(1200.0 * $cos(2.0 * 3.14159265358979 * (tone_frequency * index - port / 3.0)));
+      SIGNAL_TONES: return clip12(1000.0 * $sin(0.8 * (port + 1) * (index - sample_base) + 0.7 * port));
       SIGNAL_CONSTANT: return (port == 0) ? 1500 : (port == 1) ? -700 : 300;
       SIGNAL_ALTERNATING: begin
         value = (port == 0) ? -1800.0 : (port == 1) ? 1200.0 : 2047.0;
@@ -329,6 +345,7 @@ module apec_tb;
           word[12*k +: 12] = 12'(clip12(sum));
         end
         RECEIVE_QUIET: word[12*k +: 12] = 12'(random_range(-30, 30));
+        RECEIVE_TAG: word[12*k +: 12] = 12'((index + TAG_PORT_OFFSET * k) % TAG_MODULUS + 1);
         default: word[12*k +: 12] = 12'(random_range(-2048, 2047));
       endcase
     end
@@ -460,6 +477,13 @@ module apec_tb;
   real energy_desired = 0.0;
   real energy_residual = 0.0;
   int energy_count = 0;
+  real port_desired[RX_PORTS];
+  real port_residual[RX_PORTS];
+  bit pairing_by_tag = 1'b0;
+  int tag_epoch = -1;
+  bit tag_active = 1'b0;
+  int tag_last = -1;
+  int tag_zeros = 0;
 
   // clocks
 
@@ -629,7 +653,7 @@ module apec_tb;
   task automatic accept_transmit(longint now);
     transmit_t event_entry;
     bit risky;
-    risky = !tx_current[37] && flush_clear(now) && count_unread(now, 0) >= FIFO_DEPTH;
+    risky = !tx_current[37] && !pairing_by_tag && flush_clear(now) && count_unread(now, 0) >= FIFO_DEPTH;
     event_entry.is_config = tx_current[37];
     event_entry.word = tx_current;
     event_entry.index = tx_current_index;
@@ -686,7 +710,7 @@ module apec_tb;
   endfunction
 
   task automatic predict_flush(longint now, bit valid);
-    if (core_in_reset || initialising || valid || draining) return;
+    if (core_in_reset || initialising || valid || draining || pairing_by_tag) return;
     if (count_unread(now, 0) < FIFO_DEPTH) return;
     if (flush_clear(now)) begin
       if (count_unread(now, SETTLE_CYCLES) >= FIFO_DEPTH) begin
@@ -756,6 +780,88 @@ module apec_tb;
     return flat > epoch_base[pair_epoch] && rx_log_lost[flat - 1];
   endfunction
 
+  // Find the receive entry whose tags the residual carries. Every tag is
+  // nonzero, so a zero residual used no receive sample.
+  task automatic pair_by_tag(transmit_t sample, logic [64:0] observed, output logic [47:0] receive,
+                             output bit use_receive, output int flat);
+    bit flag;
+    bit whole;
+    int base;
+    int found;
+    int expected;
+
+    flag = observed[64];
+    receive = '0;
+    use_receive = 1'b0;
+    flat = -1;
+    if (sample.epoch != tag_epoch) begin
+      tag_epoch = sample.epoch;
+      tag_active = 1'b0;
+      tag_last = -1;
+      tag_zeros = 0;
+    end
+    base = epoch_base[tag_epoch];
+
+    // residual without receive sample
+    if (observed[63:0] == '0) begin
+      if (!flag) fail($sformatf("sample %0d: unflagged residual without a receive sample", sample.number));
+      if (tag_active) begin
+        tag_zeros++;
+        flagged_lost++;
+      end else begin
+        flagged_absent++;
+      end
+      return;
+    end
+
+    // recover d, which is the residual over 16 while the taps are clear
+    whole = 1'b1;
+    for (int k = 0; k < RX_PORTS; k++) begin
+      int value;
+      value = int'($signed(observed[16*k +: 16]));
+      if (value % 16 != 0) whole = 1'b0;
+      receive[12*k +: 12] = 12'(value / 16);
+    end
+    found = -1;
+    if (whole) begin
+      for (int i = 0; i < epoch_size(tag_epoch); i++) begin
+        if (rx_log_value[base + i] == receive) begin
+          found = i;
+          break;
+        end
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("sample %0d: residual %s carries the tags of no receive sample since the reset", sample.number,
+                     residual_text(observed)));
+      return;
+    end
+    flat = base + found;
+    use_receive = 1'b1;
+    if (rx_log_at[flat] >= sample.at) begin
+      fail($sformatf("sample %0d used receive entry %0d, which arrived after it", sample.number, found));
+    end
+
+    // check the order: a restart may skip ahead, nothing else may
+    if (flag) begin
+      flagged_restart++;
+      note($sformatf("sample %0d: pairing restarts at receive entry %0d after entry %0d and %0d residuals without one",
+                     sample.number, found, tag_last, tag_zeros));
+      if (found <= tag_last) begin
+        fail($sformatf("sample %0d: restart at receive entry %0d, not after entry %0d", sample.number, found, tag_last));
+      end
+    end else begin
+      expected = tag_active ? tag_last + tag_zeros + 1 : 0;
+      if (found != expected) begin
+        fail($sformatf("sample %0d: unflagged residual uses receive entry %0d where its order gives entry %0d (%0d after entry %0d and %0d lost entries)",
+                       sample.number, found, expected, found - expected, tag_last, tag_zeros));
+      end
+    end
+    tag_active = 1'b1;
+    tag_last = found;
+    tag_zeros = 0;
+  endtask
+
   task automatic check_residual(logic [64:0] observed, longint now);
     transmit_t sample;
     bit flag;
@@ -784,66 +890,75 @@ module apec_tb;
     sample = tx_events.pop_front();
     samples_in_flight--;
 
-    // pair by order within the epoch of the transmit handshake
-    if (sample.epoch != pair_epoch) begin
-      pair_epoch = sample.epoch;
-      pair_active = 1'b0;
-      pair_next = 0;
-    end
-    pair_next += sample.flushed;
     use_receive = 1'b0;
     either = 1'b0;
     receive = '0;
     flat = -1;
     start = sample.at;
 
-    if (!flag && sample.restart) fail($sformatf("sample %0d: first residual after a receive flush is not flagged", sample.number));
-    if (!flag || pair_active || sample.restart) begin
-      pair_active = 1'b1;
-      if (pair_next >= epoch_size(pair_epoch)) begin
-        fail($sformatf("sample %0d paired with receive entry %0d, which was never sent", sample.number, pair_next));
-      end else begin
-        flat = epoch_base[pair_epoch] + pair_next;
-        receive = rx_log_value[flat];
-        if (rx_log_at[flat] >= sample.at) begin
-          fail($sformatf("sample %0d paired with receive entry %0d, which arrived after it", sample.number, pair_next));
-        end
-        rx_log_left[flat] = sample.at;
-        if (!flag) begin
-          use_receive = 1'b1;
-          rx_log_real[flat] = 1'b1;
-          if (unread_before(flat, rx_log_at[flat], 1'b1) >= FIFO_DEPTH) begin
-            fail($sformatf("sample %0d: receive entry %0d arrived at a full FIFO but was not marked lost", sample.number, pair_next));
+    // The tags of a long stall run name the receive sample that each residual
+    // used, so the order check there replaces the pairing model below, whose
+    // lost-entry accounting ends where the lost count saturates.
+    if (pairing_by_tag) begin
+      pair_by_tag(sample, observed, receive, use_receive, flat);
+      if (use_receive && rx_log_at[flat] > start) start = rx_log_at[flat];
+    end else begin
+      // pair by order within the epoch of the transmit handshake
+      if (sample.epoch != pair_epoch) begin
+        pair_epoch = sample.epoch;
+        pair_active = 1'b0;
+        pair_next = 0;
+      end
+      pair_next += sample.flushed;
+
+      if (!flag && sample.restart) fail($sformatf("sample %0d: first residual after a receive flush is not flagged", sample.number));
+      if (!flag || pair_active || sample.restart) begin
+        pair_active = 1'b1;
+        if (pair_next >= epoch_size(pair_epoch)) begin
+          fail($sformatf("sample %0d paired with receive entry %0d, which was never sent", sample.number, pair_next));
+        end else begin
+          flat = epoch_base[pair_epoch] + pair_next;
+          receive = rx_log_value[flat];
+          if (rx_log_at[flat] >= sample.at) begin
+            fail($sformatf("sample %0d paired with receive entry %0d, which arrived after it", sample.number, pair_next));
           end
-          if (rx_log_at[flat] > start) start = rx_log_at[flat];
-        end else if (sample.restart) begin
-          // The first residual after a flush keeps its receive sample unless
-          // that entry may have been lost.
-          flagged_restart++;
-          if (could_be_lost(flat)) begin
-            either = 1'b1;
-          end else begin
+          rx_log_left[flat] = sample.at;
+          if (!flag) begin
             use_receive = 1'b1;
             rx_log_real[flat] = 1'b1;
-          end
-          if (rx_log_at[flat] > start) start = rx_log_at[flat];
-        end else begin
-          flagged_lost++;
-          rx_log_lost[flat] = 1'b1;
-          if (!could_be_lost(flat)) begin
-            fail($sformatf("sample %0d: receive entry %0d flagged lost without a FIFO overflow (accepted %0d ps before the last reset)",
-                           sample.number, pair_next, last_reset_ps - sample.at));
+            if (unread_before(flat, rx_log_at[flat], 1'b1) >= FIFO_DEPTH) begin
+              fail($sformatf("sample %0d: receive entry %0d arrived at a full FIFO but was not marked lost", sample.number, pair_next));
+            end
+            if (rx_log_at[flat] > start) start = rx_log_at[flat];
+          end else if (sample.restart) begin
+            // The first residual after a flush keeps its receive sample unless
+            // that entry may have been lost.
+            flagged_restart++;
+            if (could_be_lost(flat)) begin
+              either = 1'b1;
+            end else begin
+              use_receive = 1'b1;
+              rx_log_real[flat] = 1'b1;
+            end
+            if (rx_log_at[flat] > start) start = rx_log_at[flat];
+          end else begin
+            flagged_lost++;
+            rx_log_lost[flat] = 1'b1;
+            if (!could_be_lost(flat)) begin
+              fail($sformatf("sample %0d: receive entry %0d flagged lost without a FIFO overflow (accepted %0d ps before the last reset)",
+                             sample.number, pair_next, last_reset_ps - sample.at));
+            end
           end
         end
-      end
-      pair_next++;
-    end else begin
-      flagged_absent++;
-      if (pair_next < epoch_size(pair_epoch)) begin
-        flat = epoch_base[pair_epoch] + pair_next;
-        if (rx_log_at[flat] < sample.at - LATENCY_LIMIT * core_period_ps) begin
-          fail($sformatf("sample %0d flagged with no receive sample, but entry %0d had waited %0d cycles", sample.number,
-                         pair_next, (sample.at - rx_log_at[flat]) / core_period_ps));
+        pair_next++;
+      end else begin
+        flagged_absent++;
+        if (pair_next < epoch_size(pair_epoch)) begin
+          flat = epoch_base[pair_epoch] + pair_next;
+          if (rx_log_at[flat] < sample.at - LATENCY_LIMIT * core_period_ps) begin
+            fail($sformatf("sample %0d flagged with no receive sample, but entry %0d had waited %0d cycles", sample.number,
+                           pair_next, (sample.at - rx_log_at[flat]) / core_period_ps));
+          end
         end
       end
     end
@@ -908,8 +1023,10 @@ module apec_tb;
         real value;
         value = real'($signed(receive[12*k +: 12]));
         energy_desired += value * value;
+        port_desired[k] += value * value;
         value = real'($signed(observed[16*k +: 16])) / 16.0;
         energy_residual += value * value;
+        port_residual[k] += value * value;
       end
       energy_count++;
     end
@@ -1056,6 +1173,8 @@ module apec_tb;
     energy_desired = 0.0;
     energy_residual = 0.0;
     energy_count = 0;
+    foreach (port_desired[k]) port_desired[k] = 0.0;
+    foreach (port_residual[k]) port_residual[k] = 0.0;
   endtask
 
   function automatic real energy_ratio_db();
@@ -1478,6 +1597,92 @@ module apec_tb;
     drain();
   endtask
 
+  // Three tones: tones of different frequencies on the three ports at MU_MAX.
+  task automatic test_three_tones();
+    tx_signal = SIGNAL_TONES;
+    rx_signal = RECEIVE_ECHO;
+    echo_noise = 1.0;
+    new_echo_path(0.3, 64, 10.0);
+    cycle_limit = longint'(TONES_SAMPLES + 200) * SAMPLE_CYCLES;
+    power_up(1'b0);
+    note("step code 63 stored as MU_MAX, tones at 0.8, 1.6 and 2.4 rad/sample");
+    send('{config_word(CONFIG_STEP, 63, 1'b1)});
+    rx_on = 1'b1;
+    tx_source_on = 1'b1;
+    wait_ready();
+    for (int part = 0; part < TONES_SAMPLES / TONES_WINDOW; part++) begin
+      reset_energy();
+      wait_residuals(TONES_WINDOW);
+      note($sformatf("residuals %0d to %0d: %s", part * TONES_WINDOW, (part + 1) * TONES_WINDOW - 1, port_rms_text()));
+    end
+    for (int k = 0; k < RX_PORTS; k++) begin
+      real rms;
+      rms = $sqrt(port_residual[k] / energy_count);
+      if (rms > TONES_LIMIT) begin
+        fail($sformatf("receive port %0d: residual %0.1f LSB rms over the last %0d samples, limit %0.1f (echo %0.1f LSB rms)",
+                       k, rms, TONES_WINDOW, TONES_LIMIT, $sqrt(port_desired[k] / energy_count)));
+      end
+    end
+    if (flagged_absent + flagged_lost + flagged_restart != 0) fail("residuals were flagged");
+    drain();
+  endtask
+
+  function automatic string port_rms_text();
+    string text;
+    text = "residual";
+    for (int k = 0; k < RX_PORTS; k++) text = {text, $sformatf(" %0.1f", $sqrt(port_residual[k] / energy_count))};
+    text = {text, " against echo"};
+    for (int k = 0; k < RX_PORTS; k++) text = {text, $sformatf(" %0.1f", $sqrt(port_desired[k] / energy_count))};
+    return {text, " LSB rms"};
+  endfunction
+
+  // Long stall: res_tready low for longer than the lost count can hold.
+  task automatic test_long_stall();
+    int restarts_before;
+    int flagged_before;
+    int resumed_at;
+    int backlog_limit;
+    longint stall_end;
+    tx_signal = SIGNAL_RANDOM;
+    rx_signal = RECEIVE_TAG;
+    pairing_by_tag = 1'b1;
+    power_up(1'b0);
+    note("adaptation off, so every residual is 16 d and names its receive sample");
+    send('{config_word(CONFIG_ENABLE, 0, 1'b1)});
+    rx_on = 1'b1;
+    tx_source_on = 1'b1;
+    wait_ready();
+    wait_residuals(STALL_START);
+
+    note($sformatf("res_tready low for %0d sample periods", STALL_PERIODS));
+    res_ready_mode = READY_LOW;
+    cycles(STALL_PERIODS * SAMPLE_CYCLES);
+    restarts_before = flagged_restart;
+
+    // Pause the converter until the backlog is consumed: either the core
+    // waits for a receive sample, or more residuals have left than the FIFO,
+    // the lost count and the output buffer can hold (with a margin of 16).
+    note("res_tready high, converter paused until the backlog is consumed");
+    rx_on = 1'b0;
+    res_ready_mode = READY_ALWAYS;
+    backlog_limit = FIFO_DEPTH + LOST_MAX + 16;
+    resumed_at = residuals + backlog_limit;
+    stall_end = core_cycle;
+    while (residuals < resumed_at && (last_accept_cycle <= stall_end || core_cycle - last_accept_cycle < 2 * SAMPLE_CYCLES)) begin
+      cycles(1);
+    end
+    note($sformatf("converter resumes after %0d residuals", residuals - resumed_at + backlog_limit));
+    rx_on = 1'b1;
+    wait_residuals(STALL_AFTER - STALL_TAIL);
+    flagged_before = flagged_absent + flagged_lost + flagged_restart;
+    wait_residuals(STALL_TAIL);
+    if (flagged_restart == restarts_before) fail("no restart flagged after a stall that the lost count cannot hold");
+    if (flagged_absent + flagged_lost + flagged_restart != flagged_before) begin
+      fail($sformatf("residuals still flagged %0d samples after the converter resumed", STALL_AFTER - STALL_TAIL));
+    end
+    drain();
+  endtask
+
   // Mixed: random packets, gaps, back-pressure and resets.
   task automatic test_mixed();
     tx_signal = SIGNAL_BAND;
@@ -1552,12 +1757,67 @@ module apec_tb;
       "delta_zero": return "smallest delta with silent, constant, alternating and burst transmit";
       "converge": return "convergence at MU_MAX on two tones";
       "mixed": return "random packets, gaps, back-pressure and resets";
+      "three_tones": return "tones of different frequencies on the three ports at MU_MAX";
+      "long_stall": return "a res_tready stall longer than the lost count can hold";
       default: return "";
     endcase
   endfunction
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "saturated": test_saturated();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "backpressure": test_backpressure();
+      "tx_gap": test_tx_gap();
+      "config_positions": test_config_positions();
+      "delta_zero": test_delta_zero();
+      "converge": test_converge();
+      "mixed": test_mixed();
+      "three_tones": test_three_tones();
+      "long_stall": test_long_stall();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Return the stimulus to its state at time zero between tests of one run.
+  task automatic clear_stimulus();
+    tx_source_on = 1'b0;
+    rx_on = 1'b0;
+    draining = 1'b0;
+    tx_pause = 1'b0;
+    tx_pause_after = 0;
+    vector_mode = 1'b0;
+    tx_last_percent = 0;
+    tx_gap_percent = 0;
+    rx_skip_percent = 0;
+    rx_keep_full = 1'b0;
+    res_ready_mode = READY_ALWAYS;
+    res_ready_percent = 100;
+    check_clear_pass = 1'b0;
+    measure = 1'b0;
+    pairing_by_tag = 1'b0;
+    echo_noise = 1.0;
+    tx_script.delete();
+    tx_inserts.delete();
+  endtask
+
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    split_tests(test_name);
+    test_name = test_list[0];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("show_errors=%d", error_limit)) error_limit = 30;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.142;
@@ -1572,19 +1832,13 @@ module apec_tb;
       run_core_clock();
       run_adc_clock();
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "saturated": test_saturated();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "backpressure": test_backpressure();
-      "tx_gap": test_tx_gap();
-      "config_positions": test_config_positions();
-      "delta_zero": test_delta_zero();
-      "converge": test_converge();
-      "mixed": test_mixed();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may hold several tests, each from its own power-up reset.
+    foreach (test_list[i]) begin
+      if (i > 0) clear_stimulus();
+      test_name = test_list[i];
+      if (i > 0) note(purpose(test_name));
+      run_test(test_name);
+    end
     finish_run();
   end
 
