@@ -416,7 +416,8 @@ minimum and maximum clock tree paths (slow, rising edge: ``apec_channel``
 chip-level timer uses in place of the figures above.
 
 Both resets are asserted low asynchronously and released through a two-flop
-synchroniser in their own domain. Either reset must stay low for at least
+synchroniser in their own domain, and the core takes ``adc_rst_n`` through a
+synchroniser on ``core_clk`` as well. Either reset must stay low for at least
 8 ``adc_clk`` periods (229 ns, 32 ``core_clk`` periods), so that it passes the
 synchronisers of both domains and clears both sides of the receive FIFO. The
 partition's ``core_rst_n`` is the spine's synchronised core reset, and you
@@ -431,10 +432,10 @@ never drive it directly.
      - kept
    * - ``core_rst_n``
      - every core register, history and taps (zeroed in 256 cycles after the
-       release), settings, jobs, FIFO and lost count
+       release), settings, jobs, FIFO, lost count and overrun
      - nothing
    * - ``adc_rst_n``
-     - FIFO, lost count, ``rx_active``
+     - FIFO, lost count, overrun, ``rx_active``
      - taps, history, lags, block position, settings, jobs, pending clear
 
 ``tx_tready`` first rises 325 ``core_clk`` cycles after ``core_rst_n`` is

@@ -43,8 +43,8 @@ Top ports
      - in
      - 1
      -
-     - converter-side reset, asserted low asynchronously, released through a
-       synchroniser
+     - converter-side reset, asserted low asynchronously on the FIFO write
+       side and taken by the core through a synchroniser
    * - ``tx_tdata``
      - in
      - 36
@@ -205,9 +205,11 @@ dropped.
      - d used
    * - the paired receive entry is a lost entry
      - 0
-   * - ``rx_active`` was 0 at the transmit handshake
+   * - ``rx_active`` was 0, or the read side was held or in overrun, at the
+       transmit handshake
      - 0
-   * - it is the first residual after a receive flush (``restart``)
+   * - it is the first residual that takes a receive entry after a receive
+       flush or an overrun (``restart``)
      - the paired entry, or 0 for a lost entry
 
 In every other case ``res_tuser`` is 0.
@@ -323,7 +325,17 @@ memory word, FIFO entry or handshake.
        in the same cycle, so the count is unchanged.
    * - receive sample into a full FIFO
      - Accepted, discarded and counted lost. One lost entry is written for it
-       when an entry is free. The count saturates at 1023.
+       when an entry is free.
+   * - receive sample discarded with the lost count at 1023
+     - The FIFO has lost a sample that it cannot account for and enters
+       overrun. In overrun the write side writes nothing and discards every
+       receive sample without counting it, and the lost count is cleared. The
+       core treats ``rx_active`` as clear, so every residual uses d = 0 and is
+       flagged, and it discards every FIFO entry. Overrun ends once the FIFO
+       is empty on both sides. The pairing then restarts with the next sample
+       written, and the first residual that uses a receive sample after the
+       restart is flagged (``restart``) and uses its own receive sample, as
+       after a flush.
    * - receive overrun in the wait state without transmit
      - When ``rx_active`` is set, an output entry is free, ``tx_tvalid`` is
        low and the read side holds ``FIFO_DEPTH`` entries, the core discards
@@ -332,12 +344,18 @@ memory word, FIFO entry or handshake.
        afterwards are consumed as usual.
    * - receive overrun while ``res_tready`` holds the pass
      - No flush, because no output entry is free. The lost entries are kept
-       and the pairing is preserved.
+       and the pairing is preserved while the lost count holds them.
    * - either reset against the FIFO
-     - Either reset empties both sides and clears the lost count. A transmit
-       sample accepted while the read side is in reset, including the edge at
-       which that reset asserts, takes no entry. Its residual uses d = 0 and is
-       flagged, and an entry that was being read then is discarded.
+     - Either reset empties both sides and clears the lost count and overrun.
+       The core takes ``adc_rst_n`` through a two-flop synchroniser on
+       core_clk, and an adc reset puts the read side in reset at the second
+       core_clk edge after the one at which that synchroniser first samples
+       ``adc_rst_n`` low. A transmit sample accepted while the read side is
+       in reset, including that edge, takes no entry. Its residual uses d = 0
+       and is flagged. A transmit sample accepted at an earlier edge takes its
+       entry, which the write side clears only after it has seen the read
+       side in reset. A core reset puts the read side in reset with the rest
+       of the core domain, and no transmit sample is accepted then.
    * - core reset in mid-traffic
      - Samples in the pipeline and results in the output buffer are dropped,
        and no residual appears for them.

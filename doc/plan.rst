@@ -488,38 +488,71 @@ read pointer is in the core_clk domain, and Gray pointers cross through
 
 On every adc_clk cycle with ``rx_tvalid`` and ``rx_tready`` high, the write
 side writes the sample if the lost count is zero and the FIFO is not full.
-Otherwise it discards the sample and increments the lost count, which
-saturates at 1023. In every cycle with a nonzero lost count, a free entry and
-no sample being written, it writes one lost entry and decrements the count. A
-sample that arrives in such a cycle is counted lost, so the order of samples
-and lost entries is kept. The core consumes one transmit sample for each lost
-entry, with d = 0, flags that residual and skips the update of its block, so
-the pairing survives any stall of ``res_tready``.
+Otherwise it discards the sample and increments the 10-bit lost count. In
+every cycle with a nonzero lost count, a free entry and no sample being
+written, it writes one lost entry and decrements the count. A sample that
+arrives in such a cycle is counted lost, so the order of samples and lost
+entries is kept. The core consumes one transmit sample for each lost entry,
+with d = 0, flags that residual and skips the update of its block. The
+pairing therefore survives a stall of ``res_tready`` as long as the count
+holds every lost sample.
 
-The core keeps a flag ``rx_active``. A core reset or an adc reset clears it,
-and it is set when the FIFO read side is not empty. While it is clear, the
-wait state does not wait for a receive entry, no entry is popped, and every
-residual uses d = 0 and is flagged. While it is set, every accepted transmit
-sample pops one entry.
+When a receive sample must be discarded while the lost count is at its
+maximum of 1023, the FIFO has lost a sample that it cannot account for and
+enters overrun. In overrun the write side writes nothing and discards every
+receive sample without counting it, and the lost count is cleared. The core
+treats ``rx_active`` as clear, so every residual uses d = 0 and is flagged,
+and it discards every FIFO entry. Overrun ends once the FIFO is empty on both
+sides. The pairing then restarts with the next sample written, and the first
+residual that uses a receive sample after the restart is flagged
+(``restart``) and uses its own receive sample, as after a flush. The overrun
+level crosses to core_clk through ``apec_sync``, and the core's report that
+it has emptied the FIFO crosses back the same way. The write side ends
+overrun when it sees that report and its own copy of the read pointer equals
+its write pointer, and it writes again only once the report has fallen, so
+the core's discard never takes a sample written after the restart.
+
+The core keeps a flag ``rx_active``. A core reset clears it, it is held clear
+while the read side is held by an adc reset and in overrun, and it is set
+when the FIFO read side is not empty. While it is clear, the wait state does
+not wait for a receive entry, no entry is paired, and every residual uses
+d = 0 and is flagged. While it is set, every accepted transmit sample pops
+one entry.
 
 If transmit samples stop while receive samples keep arriving, the FIFO fills
 in the wait state. When the pass is in the wait state with ``rx_active`` set,
 a free output entry, ``tx_tvalid`` low and ``FIFO_DEPTH`` entries on the read
 side, the core discards those entries in consecutive cycles and sets
-``restart``, which flags the next residual. That residual still uses its own
-receive sample. Lost entries written later are consumed as usual. A FIFO that
+``restart``, which flags the next residual that takes a receive entry. That
+residual still uses its own receive sample. Lost entries written later are consumed as usual. A FIFO that
 fills while the pass is held by ``res_tready`` is not flushed, because it has
 no free output entry, and it keeps its lost entries.
 
 Resets
 ======
 
-``core_rst_n`` and ``adc_rst_n`` are asserted asynchronously and released
-through a two-flop ``apec_reset_sync`` in their own domain. In test mode the
-raw port is used. The FIFO write side is reset by ``adc_rst_n & core_rst_n``
-synchronised to adc_clk. The FIFO read side and ``rx_active`` are reset by the
-core reset or by the same combined reset synchronised to core_clk. Either
-reset therefore empties the FIFO on both sides and clears the lost count.
+``core_rst_n`` is asserted asynchronously and released through a two-flop
+``apec_reset_sync`` on core_clk, and it resets the whole core domain from one
+tree. ``adc_rst_n & core_rst_n`` passes a second ``apec_reset_sync`` on
+adc_clk, whose output drives ``rx_tready`` low at once. The FIFO write side
+registers that reset and the receive handshake before it acts on them, so its
+pointer and entries never change at a time that no adc_clk edge defines. In
+test mode both synchronisers pass the raw port.
+
+The core sees ``adc_rst_n`` only through a two-flop ``apec_sync`` on
+core_clk. The read side is held from the second core_clk edge after the one
+at which that synchroniser first samples ``adc_rst_n`` low. At that edge the
+read pointer and ``rx_active`` are cleared, and from then on the FIFO shows
+empty, no entry is taken, and every residual uses d = 0 and is flagged. A
+transmit sample accepted at an earlier edge takes its entry as usual. The
+hold ends at the same edge after ``adc_rst_n`` is released. A core reset
+holds the read side as well.
+
+The hold crosses to adc_clk through an ``apec_sync``. The write side clears
+its pointer, lost count, overrun and entries only while its own reset is
+asserted and it sees the read side held, so no entry is cleared while the
+core may still read it. Either reset therefore empties the FIFO on both sides
+and clears the lost count.
 
 .. list-table::
    :header-rows: 1
@@ -530,11 +563,11 @@ reset therefore empties the FIFO on both sides and clears the lost count.
      - kept
    * - core reset
      - every core register, history and taps (zeroed by the initialisation),
-       lags, block position, settings, jobs, pending clear, FIFO and lost
-       count
+       lags, block position, settings, jobs, pending clear, FIFO, lost
+       count and overrun
      - nothing
    * - adc reset alone
-     - FIFO, lost count, ``rx_active``
+     - FIFO, lost count, overrun, ``rx_active``, ``restart``
      - taps, history, lags, block position, settings, jobs, pending clear,
        ``skip_next``
 
@@ -546,11 +579,13 @@ initialising, and ``rx_tready`` is low while either side of the FIFO is in
 reset.
 
 Either reset must stay low for at least 8 adc_clk periods (229 ns, or 32
-core_clk periods). A reset must pass the two-flop synchronisers of both domains
-and clear the FIFO on both sides, and adc_clk is the slower clock. Its side
-needs two edges for the reset synchroniser and two for the pointer
-synchroniser that brings the cleared read side across, 4 periods in all. The
-minimum is twice that because the phase between the two clocks is unknown.
+core_clk periods). Within a reset, the hold must reach the core (up to 3
+core_clk periods), come back to the write side and clear it (up to 4 adc_clk
+periods), and the cleared write pointer must pass its synchroniser to the
+core (up to 3 core_clk periods), all before the read side's hold ends, which
+is at least 1 core_clk period after the release. That needs 5 core_clk and 4
+adc_clk periods (150 ns). The same chain clears a pending overrun, and the
+minimum keeps about 80 ns in hand.
 
 Clocks and modes
 ================
@@ -1187,7 +1222,9 @@ with its four partitions in 12 min.
    * - ``tests/unit/channel``
      - residuals, q, taps and update windows over 104 passes
    * - ``tests/unit/spine``
-     - a smoke run of the spine
+     - a smoke run of the spine, with an adc reset alone and a ``res_tready``
+       stall of 1,100 sample periods, past what the lost count holds, across
+       which every paired residual keeps its receive sample
 
 Two model scripts stand beside the bit-exact model. ``model/stability.py``
 derives the largest stable step size for the delayed update with partly

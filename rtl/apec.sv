@@ -33,7 +33,6 @@ module apec
   localparam int SPINE_SCAN_FIRST = RX_PORTS * CHANNEL_SCAN_CHAINS;
 
   logic                                 core_rst_sync_n;
-  logic                                 fifo_read_rst_n;
   logic                                 fifo_write_rst_n;
   logic                                 fifo_rst_n;
 
@@ -50,6 +49,8 @@ module apec
   logic [SAMPLE_WIDTH*RX_PORTS:0]       fifo_entry;
   logic                                 fifo_not_empty;
   logic                                 fifo_full;
+  logic                                 fifo_hold;
+  logic                                 fifo_overrun;
 
   logic                                 access_read;
   logic                                 access_write;
@@ -119,13 +120,6 @@ module apec
     .rst_n       (core_rst_sync_n)
   );
 
-  apec_reset_sync u_fifo_read_reset_sync (
-    .clk         (core_clk),
-    .async_rst_n (fifo_rst_n),
-    .test_mode   (test_mode),
-    .rst_n       (fifo_read_rst_n)
-  );
-
   apec_reset_sync u_fifo_write_reset_sync (
     .clk         (adc_clk),
     .async_rst_n (fifo_rst_n),
@@ -154,18 +148,21 @@ module apec
   );
 
   apec_rx_fifo u_rx_fifo (
-    .adc_clk     (adc_clk),
-    .write_rst_n (fifo_write_rst_n),
-    .scan_en     (scan_en),
-    .rx_tdata    (rx_tdata),
-    .rx_tvalid   (rx_tvalid),
-    .rx_tready   (rx_tready),
-    .core_clk    (core_clk),
-    .read_rst_n  (fifo_read_rst_n),
-    .pop         (fifo_pop),
-    .read_entry  (fifo_entry),
-    .not_empty   (fifo_not_empty),
-    .full        (fifo_full)
+    .adc_clk      (adc_clk),
+    .write_rst_n  (fifo_write_rst_n),
+    .scan_en      (scan_en),
+    .rx_tdata     (rx_tdata),
+    .rx_tvalid    (rx_tvalid),
+    .rx_tready    (rx_tready),
+    .core_clk     (core_clk),
+    .read_rst_n   (core_rst_sync_n),
+    .adc_rst_n    (adc_rst_n),
+    .pop          (fifo_pop),
+    .read_entry   (fifo_entry),
+    .not_empty    (fifo_not_empty),
+    .full         (fifo_full),
+    .read_hold    (fifo_hold),
+    .overrun_seen (fifo_overrun)
   );
 
   // read the history in pass order
@@ -184,7 +181,6 @@ module apec
   apec_sequencer u_sequencer (
     .core_clk             (core_clk),
     .rst_n                (core_rst_sync_n),
-    .read_rst_n           (fifo_read_rst_n),
     .tx_tvalid            (tx_tvalid),
     .tx_tuser             (tx_tuser),
     .tx_tready            (tx_tready),
@@ -199,6 +195,8 @@ module apec
     .fifo_not_empty       (fifo_not_empty),
     .fifo_full            (fifo_full),
     .fifo_entry           (fifo_entry),
+    .fifo_hold            (fifo_hold),
+    .fifo_overrun         (fifo_overrun),
     .fifo_pop             (fifo_pop),
     .step_code            (step_code),
     .delta                (delta),

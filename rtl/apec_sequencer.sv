@@ -5,7 +5,6 @@ module apec_sequencer
 (
   input  logic                              core_clk,
   input  logic                              rst_n,
-  input  logic                              read_rst_n,
 
   input  logic                              tx_tvalid,
   input  logic                              tx_tuser,
@@ -23,6 +22,8 @@ module apec_sequencer
   input  logic                              fifo_not_empty,
   input  logic                              fifo_full,
   input  logic [SAMPLE_WIDTH*RX_PORTS:0]    fifo_entry,
+  input  logic                              fifo_hold,
+  input  logic                              fifo_overrun,
   output logic                              fifo_pop,
 
   input  logic [MU_WIDTH-1:0]               step_code,
@@ -75,6 +76,7 @@ module apec_sequencer
   logic                       sample_handshake;
   logic                       ready_window;
   logic                       rx_active;
+  logic                       rx_pairing;
   logic                       sample_pop;
   logic                       flush_start;
   logic [$clog2(FIFO_DEPTH):0] flush_remaining;
@@ -212,27 +214,27 @@ module apec_sequencer
     if (!rst_n) begin
       tx_tready <= 1'b0;
     end else begin
-      tx_tready <= ready_window & (~rx_active | fifo_not_empty) & out_free
+      tx_tready <= ready_window & (~rx_pairing | fifo_not_empty) & out_free
                  & ~flush_start & ~flushing & ~zeroing;
     end
   end
 
   // track the receive stream
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rx_active <= 1'b0;
     end else begin
-      rx_active <= rx_active | fifo_not_empty;
+      rx_active <= ~fifo_hold & ~fifo_overrun & (rx_active | fifo_not_empty);
     end
   end
 
-  // Pop in the handshake cycle itself, so that a read-side reset that asserts just after the
-  // handshake cannot take the entry away from the sample.
-  assign sample_pop = sample_handshake & rx_active;
-  assign fifo_pop = sample_pop | flushing;
+  // pair with the FIFO only while it is neither held nor in overrun
+  assign rx_pairing = rx_active & ~fifo_hold & ~fifo_overrun;
+  assign sample_pop = sample_handshake & rx_pairing;
+  assign fifo_pop = sample_pop | flushing | fifo_overrun;
 
   // flush a full FIFO while no transmit sample is offered
-  assign flush_start = tx_tready & ~tx_tvalid & rx_active & fifo_full & ~flushing;
+  assign flush_start = tx_tready & ~tx_tvalid & rx_pairing & fifo_full & ~flushing;
   assign flushing = (flush_remaining != '0);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -245,9 +247,11 @@ module apec_sequencer
       end else if (flushing) begin
         flush_remaining <= flush_remaining - 1'b1;
       end
-      if (flush_start) begin
+      if (fifo_hold) begin
+        restart <= 1'b0;
+      end else if (flush_start | fifo_overrun) begin
         restart <= 1'b1;
-      end else if (sample_handshake) begin
+      end else if (sample_pop) begin
         restart <= 1'b0;
       end
     end

@@ -52,12 +52,25 @@ scheme = "qualified"
 from = ["u_rx_fifo.g_entry*"]
 reason = "a FIFO word is read only after the synchronised write pointer shows it written"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_running", "u_rx_fifo.overrun", "u_rx_fifo.overrun_done"]
+reason = "single-bit levels of the FIFO handshakes (read side held, overrun, overrun emptied), each a register that enters the other clock domain through a two-flop apec_sync"
+
 # resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["adc_rst_n"]
+to = ["u_rx_fifo.u_adc_reset_sync.*"]
+modes = ["func"]
+reason = "the core domain sees adc_rst_n only through this two-flop apec_sync on core_clk, which holds the FIFO read side and rx_active from a core_clk edge"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "adc_rst_n"]
+to = ["u_core_reset_sync.*", "u_fifo_write_reset_sync.*"]
 modes = ["func"]
-reason = "asynchronous assert, released through a two-flop apec_reset_sync in each domain"
+reason = "each apec_reset_sync asserts asynchronously and releases after two edges of its own clock. core_rst_n resets the whole core domain from one tree, and adc_rst_n & core_rst_n drive only rx_tready and two adc_clk registers that sample them before the FIFO write side acts"
 
 [[crossing]]
 scheme = "other"

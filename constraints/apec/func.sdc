@@ -68,8 +68,9 @@ set_output_delay {*}$adc_edge -max 3.2 [get_ports {scan_out[20]}]
 set_output_delay {*}$adc_edge -min 0.0 [get_ports {scan_out[20]}]
 
 # resets
-# Both resets assert asynchronously and are released through two-flop synchronisers in each clock domain, so no
-# edge of either clock times them. Bound the route from each port to its synchronisers to one core period and drop removal.
+# Both resets assert asynchronously and are released through two-flop synchronisers, and the core takes adc_rst_n
+# through a two-flop apec_sync, so no edge of either clock times them. Bound the route from each port to its
+# synchronisers to one core period and drop removal.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 
@@ -88,3 +89,13 @@ set_false_path -hold -from $entries -to [get_clocks core_clk]
 set read_pointer_sync [get_cells u_rx_fifo.u_read_pointer_sync.stage1*]
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
+
+# receive FIFO handshakes
+# The read-side hold and the overrun levels each cross through a one-bit apec_sync. Bound them like the
+# pointers and drop their hold checks.
+set adc_handshake_sync [get_cells {u_rx_fifo.u_read_hold_sync.stage1* u_rx_fifo.u_overrun_done_sync.stage1*}]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $adc_handshake_sync
+set_false_path -hold -from [get_clocks core_clk] -to $adc_handshake_sync
+set overrun_sync [get_cells u_rx_fifo.u_overrun_sync.stage1*]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks adc_clk] -to $overrun_sync
+set_false_path -hold -from [get_clocks adc_clk] -to $overrun_sync

@@ -67,3 +67,13 @@ set_false_path -hold -from $entries -to [get_clocks core_clk]
 set read_pointer_sync [get_cells u_rx_fifo.u_read_pointer_sync.stage1*]
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
+
+# receive FIFO handshakes
+# The read-side hold and the overrun levels each cross through a one-bit apec_sync. Bound them like the
+# pointers and drop their hold checks.
+set adc_handshake_sync [get_cells {u_rx_fifo.u_read_hold_sync.stage1* u_rx_fifo.u_overrun_done_sync.stage1*}]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $adc_handshake_sync
+set_false_path -hold -from [get_clocks core_clk] -to $adc_handshake_sync
+set overrun_sync [get_cells u_rx_fifo.u_overrun_sync.stage1*]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks adc_clk] -to $overrun_sync
+set_false_path -hold -from [get_clocks adc_clk] -to $overrun_sync

@@ -9,6 +9,8 @@ module spine_tb;
   localparam int  STEADY_SAMPLES = 150;
   localparam int  FAST_SAMPLES = 14;
   localparam int  RESET_SAMPLES = 80;
+  localparam int  STALL_PERIODS = 1100;
+  localparam int  DRAIN_PERIODS = 1100;
 
   logic        core_clk;
   logic        core_rst_n;
@@ -89,6 +91,12 @@ module spine_tb;
   longint      release_cycle;
   longint      last_accept;
   logic [63:0] random_state;
+  int          rx_lookup [logic [47:0]];
+  bit          check_offset;
+  bit          offset_known;
+  int          pair_offset;
+  int          restarts;
+  int          offset_checked;
 
   // draw test data from a fixed sequence, independent of the simulator seed
   function automatic logic [63:0] next_random();
@@ -170,6 +178,7 @@ module spine_tb;
       rx_value.push_back(rx_tdata);
       rx_time.push_back($realtime);
       rx_index.push_back(rx_count);
+      rx_lookup[rx_tdata] = rx_count;
       rx_count++;
     end
     #0.5;
@@ -194,7 +203,9 @@ module spine_tb;
       if (int'(cycle - tx_cycle) > pipeline_max) pipeline_max = int'(cycle - tx_cycle);
       if (int'(cycle - tx_cycle) < pipeline_min) pipeline_min = int'(cycle - tx_cycle);
       signature = signature * 31 + longint'(res_tdata) + longint'(res_tuser);
-      if (res_tuser) begin
+      if (check_offset) begin
+        check_pairing_offset();
+      end else if (res_tuser) begin
         flagged++;
         if (after_reset) flagged_after_reset++;
         if (res_tdata != '0) fail($sformatf("flagged residual %0d carries data %h", residuals, res_tdata));
@@ -233,6 +244,33 @@ module spine_tb;
       end
     end
   end
+
+  // Hold the distance between a residual's transmit and receive sample numbers. A lost entry advances
+  // both, so only a restart, which flags a residual that still carries its receive sample, may move it.
+  task automatic check_pairing_offset();
+    logic [47:0] receive;
+    int          offset;
+    if (res_tuser && res_tdata == '0) return;
+    for (int k = 0; k < 4; k++) begin
+      receive[12*k+:12] = res_tdata[16*k+4+:12];
+    end
+    if (!rx_lookup.exists(receive)) begin
+      fail($sformatf("residual %0d = %h pairs with no receive sample", residuals, res_tdata));
+      return;
+    end
+    offset = rx_lookup[receive] - residuals;
+    if (res_tuser) begin
+      restarts++;
+      $display("spine smoke: restart at residual %0d with receive sample %0d", residuals, rx_lookup[receive]);
+    end else if (offset_known && offset != pair_offset) begin
+      fail($sformatf("residual %0d pairs with receive sample %0d, %0d places from its own", residuals,
+                     rx_lookup[receive], offset - pair_offset));
+    end else begin
+      offset_checked++;
+    end
+    pair_offset = offset;
+    offset_known = 1'b1;
+  endtask
 
   // measure the solver result against x(n0)
   always @(posedge core_clk) begin
@@ -286,6 +324,11 @@ module spine_tb;
     rx_gap = 20;
     rx_run = 1'b0;
     rx_countdown = 0;
+    check_offset = 1'b0;
+    offset_known = 1'b0;
+    pair_offset = 0;
+    restarts = 0;
+    offset_checked = 0;
     ready_first = -1;
     config_next = 0;
     core_rst_n = 1'b0;
@@ -361,6 +404,26 @@ module spine_tb;
     $display("spine smoke: %0d flagged and %0d paired residuals after the adc reset",
              flagged_after_reset, unflagged_after_reset);
 
+    // stall the residual stream past what the lost count can hold
+    $display("spine smoke: res_tready low for %0d sample periods", STALL_PERIODS);
+    rx_run = 1'b1;
+    wait_samples(20);
+    check_offset = 1'b1;
+    wait_samples(4);
+    res_tready = 1'b0;
+    repeat (STALL_PERIODS * 20) @(posedge adc_clk);
+    res_tready = 1'b1;
+    rx_run = 1'b0;
+    repeat (DRAIN_PERIODS * 80) @(posedge core_clk);
+    rx_run = 1'b1;
+    wait_samples(40);
+    rx_run = 1'b0;
+    repeat (400) @(posedge core_clk);
+    check_offset = 1'b0;
+    if (restarts != 1) fail($sformatf("%0d restarts after the stall, expected 1", restarts));
+    if (offset_checked < 40) fail($sformatf("only %0d paired residuals checked around the stall", offset_checked));
+    $display("spine smoke: %0d paired residuals kept their distance across the stall", offset_checked);
+
     // report
     if (solver_jobs == 0) fail("no solver result seen");
     if (residuals < samples - 2) fail($sformatf("%0d samples but %0d residuals", samples, residuals));
@@ -382,7 +445,7 @@ module spine_tb;
 
   // stop a hung run
   initial begin
-    #400us;
+    #2500us;
     $display("SPINE FAIL: watchdog");
     $finish;
   end
