@@ -13,6 +13,7 @@ module apec_tb;
   localparam int RX_INTERVAL = 20;
   localparam int RESET_ADC_PERIODS = 8;
   localparam int READY_EDGES = 3;
+  localparam int ADC_HOLD_EDGES = 3;
   localparam int LATENCY_LIMIT = SAMPLE_CYCLES;
   localparam int SETTLE_CYCLES = 16;
   localparam int VECTOR_DEPTH = 4096;
@@ -132,6 +133,7 @@ module apec_tb;
   int vector_checked = 0;
   int max_latency = 0;
   int first_cycle_receives = 0;
+  int hold_edge_accepts[1:ADC_HOLD_EDGES];
   longint last_core_edge_ps = 0;
   longint last_adc_edge_ps = 0;
 
@@ -437,6 +439,8 @@ module apec_tb;
   int epoch_base[$];
   int epoch = 0;
   longint last_reset_ps = 0;
+  int adc_hold_edges = 0;
+  int adc_hold_edge = 0;
 
   function automatic int epoch_size(int which);
     int stop;
@@ -529,16 +533,26 @@ module apec_tb;
 
   // resets
 
+  // Start a receive epoch: entries from here on pair from the first one, and
+  // a flush or restart still waiting for its sample is dropped.
+  function automatic void start_epoch();
+    epoch++;
+    epoch_base.push_back(rx_log_value.size());
+    flush_pending = 0;
+    restart_pending = 1'b0;
+  endfunction
+
+  // A core reset holds the read side at once. An adc reset alone reaches it
+  // through the core's two-flop synchroniser, at the third core edge after
+  // adc_rst_n falls, and samples accepted before that edge keep their entries.
   task automatic assert_resets(bit core, bit adc);
     leave_edges();
     last_reset_ps = time_ps();
     if (core) core_rst_n = 1'b0;
     if (adc) adc_rst_n = 1'b0;
-    epoch++;
-    epoch_base.push_back(rx_log_value.size());
-    flush_pending = 0;
-    restart_pending = 1'b0;
     if (core) begin
+      start_epoch();
+      adc_hold_edges = 0;
       core_in_reset = 1'b1;
       initialising = 1'b1;
       tx_events.delete();
@@ -547,6 +561,8 @@ module apec_tb;
       model.reset();
       res_seen = 1'b0;
       sample_base = (tx_presenting && !tx_current[37]) ? tx_current_index : tx_generated;
+    end else if (adc) begin
+      adc_hold_edges = ADC_HOLD_EDGES;
     end
   endtask
 
@@ -579,6 +595,14 @@ module apec_tb;
     bit valid;
     core_cycle++;
     now = time_ps();
+
+    // hold the read side for a pending adc reset
+    adc_hold_edge = 0;
+    if (adc_hold_edges > 0) begin
+      adc_hold_edges--;
+      adc_hold_edge = ADC_HOLD_EDGES - adc_hold_edges;
+      if (adc_hold_edges == 0) start_epoch();
+    end
 
     // Judge the ports only once the first reset has passed both reset synchronisers, since a
     // netlist that starts from random flops holds random outputs until then.
@@ -669,6 +693,7 @@ module apec_tb;
       restart_pending = 1'b0;
       samples_in_flight++;
       samples_since_reset++;
+      if (adc_hold_edge > 0) hold_edge_accepts[adc_hold_edge]++;
       if (tx_pause_after > 0) begin
         tx_pause_after--;
         if (tx_pause_after == 0) tx_pause = 1'b1;
@@ -945,8 +970,8 @@ module apec_tb;
             flagged_lost++;
             rx_log_lost[flat] = 1'b1;
             if (!could_be_lost(flat)) begin
-              fail($sformatf("sample %0d: receive entry %0d flagged lost without a FIFO overflow (accepted %0d ps before the last reset)",
-                             sample.number, pair_next, last_reset_ps - sample.at));
+              fail($sformatf("sample %0d: receive entry %0d flagged lost without a FIFO overflow (accepted %0.3f ns after the last reset was asserted)",
+                             sample.number, pair_next, real'(sample.at - last_reset_ps) / 1000.0));
             end
           end
         end
@@ -1321,6 +1346,7 @@ module apec_tb;
 
   // Reset sweep: each reset at its minimum length across a sample period.
   task automatic test_reset_sweep();
+    int accepts_before[1:ADC_HOLD_EDGES];
     tx_signal = SIGNAL_RANDOM;
     rx_signal = RECEIVE_RANDOM;
     power_up(1'b1);
@@ -1338,6 +1364,7 @@ module apec_tb;
     end
 
     note("adc reset alone in the core cycles around a FIFO read");
+    accepts_before = hold_edge_accepts;
     for (int step = -6; step < 8; step++) begin
       longint target;
       longint arrival;
@@ -1352,6 +1379,11 @@ module apec_tb;
       #(offset);
       reset_pulse(1'b0, 1'b1, reset_minimum_ns());
       wait_residuals(12);
+    end
+    for (int k = 1; k <= ADC_HOLD_EDGES; k++) begin
+      if (hold_edge_accepts[k] == accepts_before[k]) begin
+        fail($sformatf("bench: no transmit sample accepted at core edge %0d of an adc reset around a FIFO read", k));
+      end
     end
 
     note("core reset alone across a sample period");
@@ -1738,6 +1770,8 @@ module apec_tb;
     note($sformatf("%0d residuals (%0d without receive sample, %0d lost, %0d after a flush), %0d vector residuals, max latency %0d cycles",
                    residuals, flagged_absent, flagged_lost, flagged_restart, vector_checked, max_latency));
     note($sformatf("receive samples taken in the first ready cycle after a reset: %0d", first_cycle_receives));
+    note($sformatf("transmit samples accepted at the first, second and third core edge of an adc reset: %0d, %0d, %0d",
+                   hold_edge_accepts[1], hold_edge_accepts[2], hold_edge_accepts[3]));
     if (residuals == 0) fail("no residual was checked");
     if (errors > error_limit) $display("%0d further errors not shown", errors - error_limit);
     if (errors == 0) $display("BENCH PASS");
