@@ -1192,7 +1192,10 @@ reset. The sign-off takes at most twelve runs, so ``mixed`` and
        and adc resets with a tap clear pending or being written
    * - ``reset_sweep``
      - each reset at its minimum length, started in every adc_clk cycle of a
-       sample period and in the core cycles around a FIFO read
+       sample period and in the core cycles around a FIFO read. The second
+       sweep must see a transmit sample accepted at each of the first three
+       core_clk edges after ``adc_rst_n`` falls. Samples at the first two
+       take their entries, and one at the third takes none.
    * - ``backpressure``
      - ``res_tready`` low for 900 and 1,500 cycles and then toggling at
        random, with a converter that never waits
@@ -1230,16 +1233,18 @@ reset. The sign-off takes at most twelve runs, so ``mixed`` and
        for each residual, lost entries included, and a restart must follow
        the stall.
 
-At the top level the ``three_tones`` and ``long_stall`` runs fail on the RTL
-of this revision, and the other runs pass with
+At the top level the ``three_tones`` run fails on the RTL of this revision,
+with a residual of 414 to 479 LSB rms on the four ports against its limit of
+4 LSB rms. The other eleven runs pass with
 ``signoff run signoff/apec.toml --only lock,design,bench``. The partition's
 configuration keeps the earlier list of twelve runs, which pass with
-``signoff/apec_channel.toml``. The top-level runs take about 22 s of
-simulation together, or 38 s with the Verilator build. The scan flush (``scripts/scan_flush``) passes
-through the four chains of the placed partition netlist (1,279, 1,279, 1,279
-and 1,278 flops) and through the top with its partitions. The reset X check
-(``make check-reset``) passes on the placed partition in 33 s and on the top
-with its four partitions in 12 min.
+``signoff/apec_channel.toml``. The top-level runs take 21 s of simulation
+together (7.5 s of it in ``three_tones``), or 32 s with the Verilator build,
+and the partition's runs take 14 s, or 26 s. The scan flush
+(``scripts/scan_flush``) passes through the four chains of the placed
+partition netlist (1,279, 1,279, 1,279 and 1,278 flops) and through the top
+with its partitions. The reset X check (``make check-reset``) passes on the
+placed partition in 33 s and on the top with its four partitions in 12 min.
 
 .. list-table:: Unit tests
    :header-rows: 1
