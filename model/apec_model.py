@@ -18,7 +18,7 @@ HISTORY_GUARD = 256
 
 # step size and regularisation
 MU_FRAC = 5
-MU_MAX = 32
+MU_MAX = 12
 STEP_RESET = 8
 DELTA_RESET = 4096
 DELTA_MIN = 16

@@ -3,11 +3,12 @@
 
 import argparse
 import copy
+import itertools
 import os
 import sys
 import time
 
-# Pin BLAS to one thread, because the trials already run in four worker processes.
+# Pin BLAS to one thread, because the trials already run in three worker processes.
 for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ[variable] = "1"
 
@@ -20,7 +21,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import apec_model as am
 from signals import band_limited, echo, echo_path, pack, tone
 
-WORKERS = 4
+WORKERS = 3
 CODES = list(range(0, am.MU_MAX + 1))
 ALL_CODES = list(range(0, 64))
 CASE_DELTA = 1000
@@ -33,6 +34,14 @@ GROWTH_LIMIT = 2.0
 NOISE_SIGMAS = (1, 8, 32)
 NOISE_BLOCKS = 300
 VARIANTS = ("as specified", "word saturation", "floor shift 2")
+TONE_CODES = list(range(1, 21)) + [24, 28, 32]
+TONE_AMPLITUDE = 1000
+TONE_NOISE = 1.0
+TONE_SAMPLES = 6000
+TONE_TAIL = 1000
+TONE_LIMIT = 3.0
+HARMONIC_F0 = (0.01, 0.02, 0.03, 0.05, 0.07, 0.1, 0.15, 0.2, 0.3, 0.5, 0.7, 1.0)
+TRIPLE_GRID = (0.03, 0.1, 0.4, 0.8, 1.2, 1.6, 2.0, 2.4, 3.1)
 
 prefixes = {}
 
@@ -258,6 +267,44 @@ def echo_trial(arguments):
     return rms(residual[:, -400:]), model.smallest_pivot, model.step_saturations
 
 
+def tone_set(frequencies, length):
+    n = np.arange(length)
+    return np.array([np.round(TONE_AMPLITUDE * np.sin(f * n + 0.7 * p)) for p, f in enumerate(frequencies)]).astype(np.int64)
+
+
+def tone_samples(code):
+    # Give codes below 4 about 4 / code times the samples, because they converge that much slower.
+    return TONE_SAMPLES * ((4 + code - 1) // code)
+
+
+def tone_trial(arguments):
+    # run from a core reset at the code under test, worst receive port over the tail
+    frequencies, code = arguments
+    length = tone_samples(code)
+    x = tone_set(frequencies, length)
+    rng = np.random.default_rng(7)
+    d = echo(x, echo_path(rng, gain=0.3), rng, noise=TONE_NOISE)
+    model = new_model(code, am.DELTA_RESET, True)
+    residual = feed(model, x, d, 0, length)
+    tail = residual[:, -TONE_TAIL:]
+    worst = max(rms(port) for port in tail)
+    return worst, rms(d[:, -TONE_TAIL:]), model.step_saturations
+
+
+def tone_stable(residual):
+    return residual <= TONE_LIMIT * TONE_NOISE
+
+
+def tone_families():
+    harmonic = [(f0, 2 * f0, 3 * f0) for f0 in HARMONIC_F0]
+    triples = list(itertools.combinations(TRIPLE_GRID, 3))
+    return {"harmonic tones": harmonic, "tone triples": triples}
+
+
+def tone_job(arguments):
+    return arguments, tone_trial(arguments)
+
+
 def largest_stable(verdicts, codes):
     good = [c for c in codes if all(verdicts[b] for b in codes if b <= c)]
     return max(good) if good else None
@@ -359,6 +406,45 @@ def main():
         largest[kind] = largest_stable(verdicts, CODES)
         print("  largest stable code %d, up to 63: %s" % (largest[kind], largest_stable(verdicts, ALL_CODES)))
         print("  smallest pivot %d" % min(r[1] for r in results))
+
+    # bit-exact model on three tones of different frequencies
+    print("three tones of different frequencies, bit-exact model: worst receive port over the last %d of %d samples"
+          " (more for codes below 4), echo through echo_path(rng 7, gain 0.3), noise %.0f LSB, stable at most %.0f LSB"
+          % (TONE_TAIL, TONE_SAMPLES, TONE_NOISE, TONE_LIMIT * TONE_NOISE))
+    families = tone_families()
+    jobs = [(frequencies, code) for inputs in families.values() for frequencies in inputs for code in TONE_CODES]
+    jobs.sort(key=lambda job: -tone_samples(job[1]))
+    outcome = {}
+    for index, result in enumerate(pool.imap_unordered(tone_job, jobs)):
+        outcome[result[0]] = result[1]
+        if (index + 1) % 200 == 0:
+            print("  %d of %d runs, %.0f s" % (index + 1, len(jobs), time.time() - started), flush=True)
+    for family, inputs in families.items():
+        print("  %s: %d inputs, residual in LSB per code" % (family, len(inputs)))
+        print("  %-16s %7s " % ("rad/sample", "echo") + " ".join("%6d" % code for code in TONE_CODES))
+        verdicts = {}
+        for frequencies in inputs:
+            residuals = [outcome[(frequencies, code)][0] for code in TONE_CODES]
+            for code, value in zip(TONE_CODES, residuals):
+                verdicts[code] = verdicts.get(code, True) and tone_stable(value)
+            marks = ["%6.1f" % value if tone_stable(value) else "%5.0f*" % value for value in residuals]
+            echo_level = outcome[(frequencies, TONE_CODES[-1])][1]
+            print("  %-16s %7.1f " % (",".join("%.2f" % f for f in frequencies), echo_level) + " ".join(marks))
+        counts = [sum(not tone_stable(outcome[(f, code)][0]) for f in inputs) for code in TONE_CODES]
+        print("  %-24s " % "unstable inputs per code" + " ".join("%6d" % count for count in counts))
+        largest[family] = largest_stable(verdicts, TONE_CODES)
+        print("  largest code with every code up to it stable: %d" % largest[family])
+        failures = [(code, f) for code in TONE_CODES for f in inputs if not tone_stable(outcome[(f, code)][0])]
+        if failures:
+            code, frequencies = failures[0]
+            print("  smallest unstable code %d, on %s rad/sample" % (code, ", ".join("%.2f" % f for f in frequencies)))
+
+        # separate slow settling from growth
+        grown = [(code, f) for code in TONE_CODES for f in inputs if outcome[(f, code)][0] > 0.1 * outcome[(f, code)][1]]
+        if grown:
+            code, frequencies = grown[0]
+            print("  smallest code that ends above a tenth of the echo %d, on %s rad/sample"
+                  % (code, ", ".join("%.2f" % f for f in frequencies)))
     pool.close()
 
     # finding
@@ -370,9 +456,9 @@ def main():
             others = min(v for key, v in largest.items() if key != "case, receive noise")
             print("  with the %s the bound is %d" % (variant, min(others, noise_largest[variant])))
     else:
-        print("FINDING: every code up to MU_MAX = %d is stable, MU_MAX stays %d" % (am.MU_MAX, am.MU_MAX))
+        print("FINDING: every code up to MU_MAX = %d is stable" % am.MU_MAX)
     print("done in %.0f s" % (time.time() - started))
-    return 0
+    return 1 if bound < am.MU_MAX else 0
 
 
 if __name__ == "__main__":

@@ -28,7 +28,7 @@ package apec_pkg;
   // step size and regularization
   localparam int MU_WIDTH = 6;
   localparam int MU_FRAC = 5;
-  localparam int MU_MAX = 32;
+  localparam int MU_MAX = 12;
   localparam int DELTA_WIDTH = 32;
   localparam int DELTA_MIN = 16;
   localparam int DELTA_FLOOR_SHIFT = 6;
