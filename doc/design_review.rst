@@ -72,10 +72,11 @@ current netlist.
        converges.
      - serious
      - The delayed-error form is specified, and the step code is limited to
-       ``MU_MAX`` (32, mu = 1, from the stability analysis of S2).
-     - ``model/convergence.py`` at the bound reaches 54.1 dB on a tone and
-       29.0 dB on band-limited noise after 24,000 samples. ``converge``
-       passes.
+       ``MU_MAX`` (12, mu = 0.375, from the stability analysis of S2 with
+       tones of different frequencies on the three transmit ports).
+     - ``model/convergence.py`` at the bound reaches 56.9 dB on a tone after
+       4,000 samples and 28.0 dB on band-limited noise after 24,000 samples.
+       ``converge`` passes.
    * - R5
      - A block's update is written over passes n0+4 to n0+11, past the next
        block start. A step-size word at n0+9 changes 24 of the 64 words, and a
@@ -200,7 +201,7 @@ current netlist.
        models the partly written taps and the delta floor. It found the loop
        unstable above step code 1 with each step-vector word saturated on its
        own, so the four words now share one shift. Every code up to 32 is
-       then stable, and ``MU_MAX`` stays 32.
+       then stable on that input.
      - ``model/stability.py`` (every code up to 32 stable on the rank-one
        input), ``model/convergence.py``, and ``converge`` at ``MU_MAX``
        passes.

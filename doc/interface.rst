@@ -237,7 +237,7 @@ write. The staged clear request is cleared when a packet commits.
      - STEP
      - value[5:0], step code c (mu = c / 32)
      - 8
-     - A code above ``MU_MAX`` (32) is stored as ``MU_MAX``. value[31:6] is
+     - A code above ``MU_MAX`` (12) is stored as ``MU_MAX``. value[31:6] is
        ignored.
    * - 1
      - DELTA

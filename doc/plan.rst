@@ -98,7 +98,7 @@ that ``FILTER_SLOTS * FILTER_LANES == TAPS``.
      - 8, 640
      - samples per update block, update period (1,152 with one lane)
    * - ``MU_FRAC``, ``MU_MAX``
-     - 5, 32
+     - 5, 16
      - the step size is the code divided by 32, and the largest code is
        ``MU_MAX``
    * - ``DELTA_MIN``, ``DELTA_FLOOR_SHIFT``
@@ -262,9 +262,10 @@ algorithm, in which the residuals of a block were filtered while the previous
 block's update was still being written. It is stable for a smaller step size
 than the textbook algorithm (on a narrowband input the loop has roots of
 modulus sqrt(0.6875 mu)). The step size is therefore limited to
-``MU_MAX / 32``. The reference model's stability analysis, which takes the
-partly written taps into account, finds every code up to 32 stable (see
-Stability), so ``MU_MAX`` is 32 (mu = 1).
+``MU_MAX / 32``. The reference model's stability analysis takes the partly
+written taps into account and drives the three transmit ports with tones of
+different frequencies across the band. It finds every code up to 12 stable and
+code 13 unstable (see Stability), so ``MU_MAX`` is 12 (mu = 0.375).
 
 Gram lags
 ---------
@@ -401,39 +402,108 @@ Stability
 
 The update uses residuals that were filtered while the previous block's update
 was still being written, so the loop is stable for a smaller step than the
-textbook algorithm. The reference model's stability analysis
-(``model/stability.py``, 39 s on four processes) finds every step code up to
-``MU_MAX`` = 32 (mu = 1) stable on the inputs below, with the delta floor and
-the shared step-vector shift in place. The step-vector stability analysis at
-commit 28833c0, which is recorded with the runs, chose the shared shift.
+textbook algorithm. You can measure the bound with the reference model's
+stability analysis::
+
+   python3 model/stability.py
+
+It takes about 11 minutes on three processes. It runs the linear loop and the
+bit-exact model, with the delta floor and the shared step-vector shift in
+place, on the inputs below, and it exits with an error when ``MU_MAX`` is above
+the bound it finds. At commit fa23393 it finds every step code up to
+``MU_MAX`` = 12 (mu = 0.375) stable on all of them. The step-vector
+stability analysis at commit 28833c0, which is recorded with the runs, chose
+the shared shift.
 
 .. list-table::
    :header-rows: 1
 
    * - input
      - check
-     - largest stable code (of 0 to 63)
+     - largest stable code
    * - one port at 1000 with 1100 on the fifth sample of each block, delta 1000
      - linear loop, spectral radius per block below 1
-     - 46 (13 without the delta floor)
+     - 46 of 0 to 63 (13 without the delta floor)
    * - the same input, one residual disturbed
      - bit-exact model
-     - 52
+     - 52 of 0 to 63
    * - the same input with receive noise of 1, 8 and 32 LSB
      - residual at most twice the noise
-     - 32 (every code tried) with the shared shift, 1 with words saturated one by one
-   * - tone on three ports
+     - 12 (every code tried) with the shared shift, 1 with words saturated
+       one by one
+   * - tone at 0.071 cycles/sample on three ports, 120 degrees apart
      - linear loop
-     - 45
-   * - tone on three ports
+     - 45 of 1 to 63
+   * - the same tone, switched from code 16 after 1,000 samples
      - bit-exact model
-     - 41
-   * - band-limited noise on three ports
+     - 41 of 0 to 63
+   * - band-limited noise on three ports, switched from code 16
      - bit-exact model
-     - 63
+     - 63 of 0 to 63
+   * - tones at f0, 2 f0 and 3 f0 on ports 0, 1 and 2, 12 sets with f0 from
+       0.01 to 1.0 rad/sample
+     - bit-exact model from a core reset, residual at most 3 LSB
+     - 12 (first unstable code 13, at f0 = 0.01)
+   * - three tones on ports 0, 1 and 2 from the grid 0.03, 0.1, 0.4, 0.8, 1.2,
+       1.6, 2.0, 2.4 and 3.1 rad/sample, 84 sets
+     - bit-exact model from a core reset, residual at most 3 LSB
+     - 18 (first unstable code 19, at 0.03, 0.1 and 2.0)
 
 On the first input the floor raises delta from 1000 to 2,052,500. Without it
 the model oscillates at full scale for every code.
+
+The tone sets set the bound. Each set drives port p with
+x_p(n) = round(1000 sin(w_p n + 0.7 p)) from a core reset at the code under
+test. Every receive port carries the echo through
+``echo_path(numpy.random.default_rng(7), gain=0.3)`` plus 1 LSB rms of noise,
+which is 270 to 460 LSB rms. A code is stable on a set when the residual of
+the worst receive port, over the last 1,000 of 6,000 samples, is at most
+3 LSB, three times the noise. Codes 1 to 3 converge more slowly and are given
+24,000, 12,000 and 12,000 samples. The table below gives the number of sets
+that are not stable at each code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - harmonic sets (12)
+     - three-tone sets (84)
+   * - 1 to 12
+     - 0
+     - 0
+   * - 13
+     - 1
+     - 0
+   * - 14, 15
+     - 2
+     - 0
+   * - 16 to 18
+     - 3
+     - 0
+   * - 19
+     - 3
+     - 2
+   * - 20
+     - 3
+     - 4
+   * - 24
+     - 5
+     - 7
+   * - 28
+     - 7
+     - 29
+   * - 32
+     - 8
+     - 45
+
+Near the limit a code first settles slowly and with a raised residual, and a
+few codes above that the residual grows. At f0 = 0.01 rad/sample the residual
+is 2.7 LSB at code 12 and 4 LSB at code 13. The first code at which any set
+ends above a tenth of its echo is 28, for both families, so ``MU_MAX`` = 12
+lies at less than half of it. The set at 0.8, 1.6 and 2.4 rad/sample leaves
+1.5 LSB at code 20, 48 LSB at code 28 and 472 LSB at code 32. The tone rows
+of the first table start from a canceller that has partly converged at code
+16, with small errors, and they do not show this limit.
 
 Tap update
 ----------
@@ -1191,10 +1261,12 @@ with its four partitions in 12 min.
 
 Two model scripts stand beside the bit-exact model. ``model/stability.py``
 derives the largest stable step size for the delayed update with partly
-written taps and checks the regularisation floor (see Stability).
-``model/convergence.py`` shows convergence at the step-size bound. After
-24,000 samples it reaches 54.1 dB of echo return loss enhancement on a tone
-and 29.0 dB on band-limited noise, where 20 dB is reached by sample 10,000.
+written taps and tones of different frequencies on the three transmit ports,
+and checks the regularisation floor (see Stability).
+``model/convergence.py`` shows convergence at the step-size bound. It reaches
+56.9 dB of echo return loss enhancement on a tone after 4,000 samples and
+28.0 dB on band-limited noise after 24,000 samples, where 20 dB is reached by
+sample 10,000.
 
 Results
 -------
