@@ -429,7 +429,7 @@ the shared shift.
    * - the same input, one residual disturbed
      - bit-exact model
      - 52 of 0 to 63
-   * - the same input with receive noise of 1, 8 and 32 LSB
+   * - the same input, with receive noise of 1, 8 and 32 LSB and no echo
      - residual at most twice the noise
      - 12 (every code tried) with the shared shift, 1 with words saturated
        one by one
@@ -452,7 +452,9 @@ the shared shift.
      - 18 (first unstable code 19, at 0.03, 0.1 and 2.0)
 
 On the first input the floor raises delta from 1000 to 2,052,500. Without it
-the model oscillates at full scale for every code.
+the model oscillates at full scale for every code. Every job uses the
+regressors of block positions 7 to 4, so on a transmit signal that repeats
+every block, echo outside their span is not cancelled.
 
 The tone sets set the bound. Each set drives port p with
 x_p(n) = round(1000 sin(w_p n + 0.7 p)) from a core reset at the code under
