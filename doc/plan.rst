@@ -1305,14 +1305,13 @@ reset. The sign-off takes at most twelve runs, so ``mixed`` and
        for each residual, lost entries included, and a restart must follow
        the stall.
 
-At the top level the ``three_tones`` run fails on the RTL of this revision,
-with a residual of 414 to 479 LSB rms on the four ports against its limit of
-4 LSB rms. The other eleven runs pass with
-``signoff run signoff/apec.toml --only lock,design,bench``. The partition's
-configuration keeps the earlier list of twelve runs, which pass with
-``signoff/apec_channel.toml``. The top-level runs take 21 s of simulation
-together (7.5 s of it in ``three_tones``), or 32 s with the Verilator build,
-and the partition's runs take 14 s, or 26 s. The scan flush
+Every top-level run passes with
+``signoff run signoff/apec.toml --only lock,design,bench``, and
+``three_tones`` ends at 1.2 to 1.4 LSB rms on the four ports over its last
+500 samples. The partition's configuration keeps the earlier list of twelve
+runs, which pass with ``signoff/apec_channel.toml``. The top-level runs take
+about 21 s of simulation together (8 s of it in ``three_tones``), or 32 s
+with the Verilator build, and the partition's runs take 14 s, or 26 s. The scan flush
 (``scripts/scan_flush``) passes through the four chains of the placed
 partition netlist (1,279, 1,279, 1,279 and 1,278 flops) and through the top
 with its partitions. The reset X check (``make check-reset``) passes on the
