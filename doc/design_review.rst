@@ -4,7 +4,10 @@ apec design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Findings R1 to R15 come from that review.
-The revised plan was reviewed again, and its four cases are S1 to S4. Every
+The revised plan was reviewed again, and its four cases are S1 to S4. The
+plan revised for the receive FIFO's overrun, the adc reset taken at one
+core_clk edge and the step bound of 12 was reviewed in the same way, and its
+cases are T1 to T10. Every
 fix below is now part of the apec echo canceller plan and the apec interface
 specification.
 
@@ -202,7 +205,7 @@ current netlist.
        unstable above step code 1 with each step-vector word saturated on its
        own, so the four words now share one shift. Every code up to 32 is
        then stable on that input.
-     - ``model/stability.py`` (every code up to 32 stable on the rank-one
+     - ``model/stability.py`` (every code tried stable on the rank-one
        input), ``model/convergence.py``, and ``converge`` at ``MU_MAX``
        passes.
    * - S3
@@ -227,3 +230,90 @@ current netlist.
        writes all 64 words of every slice.
      - ``config_positions`` (clear at every block position), ``backpressure``
        and ``resets`` with a clear pending or running pass.
+   * - T1
+     - The plan's parameter table gave ``MU_MAX`` = 16 while the text and the
+       interface gave 12. The RTL, the model and the testbench read one
+       constant, so a table value taken into the package would let codes 13
+       to 16 through, and ``three_tones`` at 0.8, 1.6 and 2.4 rad/sample
+       still passes at code 20.
+     - minor
+     - Fixed (table). The table gives 12.
+     - ``model/stability.py`` exits with an error when ``MU_MAX`` is above
+       the bound it finds. With ``MU_MAX`` set to 16 in a copy of the model it
+       printed "MU_MAX must be lowered to 12" and exited with status 1.
+   * - T3
+     - A long stall ends with the lost count at 1023, and a receive sample
+       arrives in the adc_clk cycle in which a lost entry is written. One row
+       of the interface counted it lost and kept the pairing, and the overrun
+       row entered overrun.
+     - minor
+     - Fixed (text). Overrun starts only when a sample is counted lost at
+       1023 and no lost entry is written in that cycle, which is what the
+       design does.
+     - No testbench run hits this cycle on purpose. ``long_stall`` passes.
+   * - T4
+     - With adc_clk at 1.75 to 2.4 MHz, which the interface allows, a
+       receive sample is written one adc_clk period after its handshake, and
+       the residual leaves up to 100 core cycles after it, against the
+       interface's "less than 80 core cycles".
+     - minor
+     - Fixed (text). The interface gives the latency as 20 core cycles plus
+       one adc_clk period, under 80 cycles for adc_clk above 2.4 MHz. The
+       requirement's latency of one sample period then holds only for
+       adc_clk above 2.4 MHz, which the integration guide must pass on.
+     - ``workload`` measures 17 cycles from the transmit handshake at
+       35 MHz. No run uses a slower adc_clk.
+   * - T5
+     - An adc reset of 229 ns with adc_clk at 10 MHz is shorter than the
+       chain of 5 core_clk and 4 adc_clk periods (436 ns) that the plan
+       derives. The plan also did not say that adc_clk must run during a
+       core reset, which the write side's clear needs.
+     - minor
+     - Fixed (text). The minimum is 8 periods of adc_clk (229 ns at 35 MHz),
+       which covers the chain at any adc_clk frequency up to 35 MHz, and
+       adc_clk must run throughout every reset.
+     - ``reset_sweep`` runs every reset at its minimum at 35 MHz. No run uses
+       a slower adc_clk.
+   * - T6
+     - The budget of the reset's minimum gave 3 core_clk periods for the
+       hold to reach the core and 1 after the release, where a fall in the
+       capture window takes 4 and an adc reset's hold ends at least 2 after
+       the release. The total of 150 ns was right.
+     - minor
+     - Fixed (text).
+     - None needed.
+   * - T7
+     - An adc reset during a flush. The plan did not say whether the hold
+       ends the flush, or whether the flush's ``restart`` survives the
+       reset.
+     - minor
+     - Fixed (text). The hold keeps the read pointer cleared and clears
+       ``restart``, so the flush ends with the reset.
+     - No testbench run resets during a flush on purpose. ``mixed`` resets at
+       random times.
+   * - T8
+     - A design that reset the synchroniser carrying the hold with the write
+       side's own reset would never clear the write side. The reset value of
+       the core's copy of ``adc_rst_n`` was not given.
+     - minor
+     - Fixed (text). The synchronisers into adc_clk have no reset, and the
+       core reset sets the core's copy to held.
+     - ``resets``, ``reset_sweep`` and the four-state reset check
+       (``make check-reset``) pass.
+   * - T9
+     - The core's first sight of an overrun has no defined edge, and samples
+       that arrive after the overrun ends but before the core's report falls
+       were not described.
+     - minor
+     - Fixed (text). A transmit sample in the synchroniser's window either
+       takes its entry or is flagged with d = 0, and both keep the pairing.
+       The late samples are discarded without a count, ahead of the restart.
+     - ``long_stall`` checks that no unflagged residual leaves its order.
+   * - T10
+     - The interface said ``adc_rst_n`` is asserted asynchronously on the
+       write side, the parameter table called the lost count saturating,
+       and the first transfers after a reset were given as exact edges
+       where a synchroniser can add one.
+     - minor
+     - Fixed (text).
+     - None needed.

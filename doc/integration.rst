@@ -322,6 +322,12 @@ Clocks and resets
      - 40 ns (25 MHz)
      - scan shift
 
+``adc_clk`` may have any frequency up to 35 MHz and any phase relative to
+``core_clk``, and it must run throughout every reset. The residual leaves at
+most 20 core cycles plus one ``adc_clk`` period after the later of its two
+handshakes, so it stays within one sample period (80 core cycles) only with
+``adc_clk`` above 2.4 MHz.
+
 The insertion delay below was measured on R11's final views with OpenSTA,
 one corner per session. Each session read the final netlist, the corner's
 parasitics and ``6_final.sdc``, with propagated clocks and without the 5%

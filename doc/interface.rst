@@ -44,8 +44,9 @@ Top ports
      - in
      - 1
      -
-     - converter-side reset, asserted low asynchronously on the FIFO write
-       side and taken by the core through a synchroniser
+     - converter-side reset, asserted low asynchronously at ``rx_tready``,
+       taken by the FIFO write side at an adc_clk edge and by the core
+       through a synchroniser
    * - ``tx_tdata``
      - in
      - 36
@@ -185,8 +186,11 @@ It is low while the core domain is in reset or initialising.
 
 A sample word accepted in the wait state ends the wait. x(n) is taken, d(n)
 is popped in the same cycle if ``rx_active`` is set, and the residual
-follows. The residual leaves less than 80 core cycles after the later of the
-transmit handshake and the receive handshake of its samples.
+follows. The residual leaves at most 20 core cycles plus one adc_clk period
+after the later of the transmit handshake and the receive handshake of its
+samples (one core cycle more where a synchroniser's capture window is met).
+That is 24 core cycles with adc_clk at 35 MHz, and under 80 core cycles for
+any adc_clk above 2.4 MHz.
 
 ``rx_tready`` is high whenever the FIFO write side and its synchronised copy
 of the core reset are both out of reset. Every receive sample that you offer
@@ -331,7 +335,8 @@ memory word, FIFO entry or handshake.
    * - receive sample into a full FIFO
      - Accepted, discarded and counted lost. One lost entry is written for it
        when an entry is free.
-   * - receive sample discarded with the lost count at 1023
+   * - receive sample counted lost with the lost count at 1023 and no lost
+       entry written in that cycle
      - The FIFO has lost a sample that it cannot account for and enters
        overrun. In overrun the write side writes nothing and discards every
        receive sample without counting it, and the lost count is cleared. The
@@ -367,13 +372,16 @@ memory word, FIFO entry or handshake.
    * - first receive access after a reset
      - The first receive sample can be taken at the third rising adc_clk
        edge after the later of the two releases (``rx_tready`` rises at the
-       second). It is written to the empty FIFO.
+       second). It is written to the empty FIFO. Where the release falls
+       within the reset synchroniser's capture window, each of these edges
+       can be one later.
    * - first transmit access after a core reset
      - The first sample can be taken at the 325th rising core_clk edge
        after ``core_rst_n`` rises (the 389th with one lane). ``tx_tready``
        rises at the 324th, after 2 synchroniser cycles, 256 initialisation
-       cycles and the cycles of pass 0 up to its wait position. The first
-       sample accepted is x(0), with block position 0.
+       cycles and the cycles of pass 0 up to its wait position, or one edge
+       later where the release falls within the synchroniser's capture
+       window. The first sample accepted is x(0), with block position 0.
    * - first receive sample after an adc reset alone
      - Passes go on with d = 0 and flagged residuals until the sample is in
        the FIFO and ``rx_active`` is set. The sample then pairs with the next

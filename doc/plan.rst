@@ -98,7 +98,7 @@ that ``FILTER_SLOTS * FILTER_LANES == TAPS``.
      - 8, 640
      - samples per update block, update period (1,152 with one lane)
    * - ``MU_FRAC``, ``MU_MAX``
-     - 5, 16
+     - 5, 12
      - the step size is the code divided by 32, and the largest code is
        ``MU_MAX``
    * - ``DELTA_MIN``, ``DELTA_FLOOR_SHIFT``
@@ -116,7 +116,7 @@ that ``FILTER_SLOTS * FILTER_LANES == TAPS``.
        partition
    * - ``FIFO_DEPTH``, ``LOST_WIDTH``
      - 8, 10
-     - receive FIFO entries, width of the saturating lost-sample counter
+     - receive FIFO entries, width of the lost-sample counter
    * - ``CHANNEL_SCAN_CHAINS``, ``SPINE_CORE_SCAN_CHAINS``, ``SCAN_CHAINS``
      - 4, 4, 21
      - scan chains per partition, in the spine's core domain, and at the top
@@ -579,9 +579,9 @@ with d = 0, flags that residual and skips the update of its block. The
 pairing therefore survives a stall of ``res_tready`` as long as the count
 holds every lost sample.
 
-When a receive sample must be discarded while the lost count is at its
-maximum of 1023, the FIFO has lost a sample that it cannot account for and
-enters overrun. In overrun the write side writes nothing and discards every
+When a receive sample must be counted lost while the lost count is at its
+maximum of 1023 and no lost entry is written in that cycle, the FIFO has lost
+a sample that it cannot account for and enters overrun. In overrun the write side writes nothing and discards every
 receive sample without counting it, and the lost count is cleared. The core
 treats ``rx_active`` as clear, so every residual uses d = 0 and is flagged,
 and it discards every FIFO entry. Overrun ends once the FIFO is empty on both
@@ -592,7 +592,12 @@ level crosses to core_clk through ``apec_sync``, and the core's report that
 it has emptied the FIFO crosses back the same way. The write side ends
 overrun when it sees that report and its own copy of the read pointer equals
 its write pointer, and it writes again only once the report has fallen, so
-the core's discard never takes a sample written after the restart.
+the core's discard never takes a sample written after the restart. Receive
+samples that arrive after the write side has ended overrun and before the
+report has fallen are discarded without a count, ahead of the restart. A
+transmit sample accepted within the synchroniser's window around the core's
+first sight of the overrun either takes its entry as usual or uses d = 0 and
+is flagged. Either outcome keeps the pairing.
 
 The core keeps a flag ``rx_active``. A core reset clears it, it is held clear
 while the read side is held by an adc reset and in overrun, and it is set
@@ -628,13 +633,18 @@ read pointer and ``rx_active`` are cleared, and from then on the FIFO shows
 empty, no entry is taken, and every residual uses d = 0 and is flagged. A
 transmit sample accepted at an earlier edge takes its entry as usual. The
 hold ends at the same edge after ``adc_rst_n`` is released. A core reset
-holds the read side as well.
+holds the read side as well, and resets the core's copy of ``adc_rst_n`` to
+held. A hold that starts during a flush ends it, since the read pointer stays
+cleared and ``restart`` is cleared.
 
 The hold crosses to adc_clk through an ``apec_sync``. The write side clears
 its pointer, lost count, overrun and entries only while its own reset is
 asserted and it sees the read side held, so no entry is cleared while the
-core may still read it. Either reset therefore empties the FIFO on both sides
-and clears the lost count.
+core may still read it. The synchronisers that bring the hold and the read
+pointer to adc_clk have no reset, because the write side acts on them only
+after it has sampled its own reset. adc_clk must therefore run throughout
+every reset, a core reset included. Either reset empties the FIFO on both
+sides and clears the lost count.
 
 .. list-table::
    :header-rows: 1
@@ -662,14 +672,17 @@ reset. The interface gives the edge at which the first transfer can be taken
 after each reset (apec interface specification, section Where requests
 meet).
 
-Either reset must stay low for at least 8 adc_clk periods (229 ns, or 32
-core_clk periods). Within a reset, the hold must reach the core (up to 3
-core_clk periods), come back to the write side and clear it (up to 4 adc_clk
-periods), and the cleared write pointer must pass its synchroniser to the
-core (up to 3 core_clk periods), all before the read side's hold ends, which
-is at least 1 core_clk period after the release. That needs 5 core_clk and 4
-adc_clk periods (150 ns). The same chain clears a pending overrun, and the
-minimum keeps about 80 ns in hand.
+Either reset must stay low for at least 8 adc_clk periods (229 ns at
+35 MHz). Within an adc reset, the hold must reach the core (up to 4 core_clk
+periods where the fall meets the synchroniser's capture window), come back to
+the write side and clear it (up to 4 adc_clk periods), and the cleared write
+pointer must pass its synchroniser to the core (up to 3 core_clk periods),
+all before the read side's hold ends, at least 2 core_clk periods after the
+release. That needs 5 core_clk and 4 adc_clk periods (150 ns at 35 MHz). At
+any adc_clk frequency up to 35 MHz, 4 adc_clk periods are at least 5 core_clk
+periods, so 8 adc_clk periods cover the chain. The same chain clears a
+pending overrun. A core reset holds the read side at once and releases it at
+least 1 core_clk period after its release, which the same minimum covers.
 
 Clocks and modes
 ================
