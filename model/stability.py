@@ -42,6 +42,19 @@ TONE_TAIL = 1000
 TONE_LIMIT = 3.0
 HARMONIC_F0 = (0.01, 0.02, 0.03, 0.05, 0.07, 0.1, 0.15, 0.2, 0.3, 0.5, 0.7, 1.0)
 TRIPLE_GRID = (0.03, 0.1, 0.4, 0.8, 1.2, 1.6, 2.0, 2.4, 3.1)
+SKEWED_PHASES = (0.0, 0.7, 1.4)
+LONG_CODES = list(range(1, 14)) + [16, 24, 32]
+LONG_SAMPLES = 24000
+LONG_WINDOW = 1000
+TREND_SAMPLES = 8000
+FALL_RATIO = 0.9
+RISE_RATIO = 1.1
+LOW_F0 = (0.002, 0.005)
+CLOSE_SETS = ((0.03, 0.01), (0.3, 0.01), (2.0, 0.01), (0.03, 0.003), (1.0, 0.003))
+SAME_TONE = (0.005, 0.03)
+SEED_SET = (0.3, 0.31, 0.32)
+SEEDS = (1, 2, 3, 4, 5)
+TONE_SEED = 7
 
 prefixes = {}
 
@@ -267,9 +280,10 @@ def echo_trial(arguments):
     return rms(residual[:, -400:]), model.smallest_pivot, model.step_saturations
 
 
-def tone_set(frequencies, length):
+def tone_set(frequencies, length, phases=SKEWED_PHASES):
     n = np.arange(length)
-    return np.array([np.round(TONE_AMPLITUDE * np.sin(f * n + 0.7 * p)) for p, f in enumerate(frequencies)]).astype(np.int64)
+    return np.array([np.round(TONE_AMPLITUDE * np.sin(f * n + phase))
+                     for f, phase in zip(frequencies, phases)]).astype(np.int64)
 
 
 def tone_samples(code):
@@ -295,6 +309,56 @@ def tone_stable(residual):
     return residual <= TONE_LIMIT * TONE_NOISE
 
 
+def long_tone_trial(arguments):
+    # Draw the noise sample by sample, so that the first 6,000 samples match a run of that length.
+    frequencies, phases, seed, code = arguments
+    x = tone_set(frequencies, LONG_SAMPLES, phases)
+    rng = np.random.default_rng(seed)
+    path = echo_path(rng, gain=0.3)
+    noise = rng.standard_normal((LONG_SAMPLES, am.RX_PORTS)).T * TONE_NOISE
+    d = np.clip(echo(x, path) + np.round(noise), -2048, 2047).astype(np.int64)
+    model = new_model(code, am.DELTA_RESET, True)
+    residual = feed(model, x, d, 0, LONG_SAMPLES)
+
+    # worst receive port per window
+    levels = [max(rms(port[start:start + LONG_WINDOW]) for port in residual)
+              for start in range(0, LONG_SAMPLES, LONG_WINDOW)]
+    return levels, rms(d[:, -TONE_TAIL:])
+
+
+def residual_at(levels, samples):
+    return levels[samples // LONG_WINDOW - 1]
+
+
+def trend(levels):
+    # classify the last 8,000 samples against the 8,000 before them
+    count = TREND_SAMPLES // LONG_WINDOW
+    late = rms(levels[-count:])
+    before = rms(levels[-2 * count:-count])
+    if late <= TONE_LIMIT * TONE_NOISE:
+        return "settled"
+    if late <= FALL_RATIO * before:
+        return "falling"
+    if late > RISE_RATIO * before:
+        return "growing"
+    return "flat"
+
+
+def long_families():
+    harmonic = [((f0, 2 * f0, 3 * f0), SKEWED_PHASES, TONE_SEED) for f0 in LOW_F0]
+    close = [((w, w + s, w + 2 * s), SKEWED_PHASES, TONE_SEED) for w, s in CLOSE_SETS]
+    same = [((f, f, f), phases, TONE_SEED) for f in SAME_TONE for phases in (SKEWED_PHASES, (0.0, 0.0, 0.0))]
+    seeds = [(SEED_SET, SKEWED_PHASES, seed) for seed in SEEDS]
+    return {"low harmonic tones": harmonic, "closely spaced tones": close, "one tone on every port": same,
+            "echo paths and noise": seeds}
+
+
+def long_label(key):
+    frequencies, phases, seed = key
+    tones = ",".join("%.3f" % f for f in frequencies)
+    return "%s %s rng %d" % (tones, "in phase" if not any(phases) else "0.7p", seed)
+
+
 def tone_families():
     harmonic = [(f0, 2 * f0, 3 * f0) for f0 in HARMONIC_F0]
     triples = list(itertools.combinations(TRIPLE_GRID, 3))
@@ -302,7 +366,13 @@ def tone_families():
 
 
 def tone_job(arguments):
+    if len(arguments) == 4:
+        return arguments, long_tone_trial(arguments)
     return arguments, tone_trial(arguments)
+
+
+def job_samples(job):
+    return LONG_SAMPLES if len(job) == 4 else tone_samples(job[1])
 
 
 def largest_stable(verdicts, codes):
@@ -412,8 +482,10 @@ def main():
           " (more for codes below 4), echo through echo_path(rng 7, gain 0.3), noise %.0f LSB, stable at most %.0f LSB"
           % (TONE_TAIL, TONE_SAMPLES, TONE_NOISE, TONE_LIMIT * TONE_NOISE))
     families = tone_families()
+    long_inputs = long_families()
     jobs = [(frequencies, code) for inputs in families.values() for frequencies in inputs for code in TONE_CODES]
-    jobs.sort(key=lambda job: -tone_samples(job[1]))
+    jobs += [key + (code,) for inputs in long_inputs.values() for key in inputs for code in LONG_CODES]
+    jobs.sort(key=lambda job: -job_samples(job))
     outcome = {}
     for index, result in enumerate(pool.imap_unordered(tone_job, jobs)):
         outcome[result[0]] = result[1]
@@ -445,18 +517,51 @@ def main():
             code, frequencies = grown[0]
             print("  smallest code that ends above a tenth of the echo %d, on %s rad/sample"
                   % (code, ", ".join("%.2f" % f for f in frequencies)))
+
+    # residual level and trend over a longer run
+    print("tone sets run for %d samples from a core reset: worst receive port over the 1,000 samples up to 6,000"
+          " (24,000 for code 1, 12,000 for codes 2 and 3), and the last %d samples against the %d before"
+          % (LONG_SAMPLES, TREND_SAMPLES, TREND_SAMPLES))
+    marks = {"settled": "", "falling": "f", "flat": "=", "growing": "+"}
+    residual_limits = {}
+    for family, inputs in long_inputs.items():
+        print("  %s, residual in LSB at the rule's length / at %d samples, f falling, = flat, + growing"
+              % (family, LONG_SAMPLES))
+        print("  %-32s %6s " % ("rad/sample", "echo") + " ".join("%11d" % code for code in LONG_CODES))
+        meets = {}
+        falls = {}
+        for key in inputs:
+            cells = []
+            for code in LONG_CODES:
+                levels, echo_level = outcome[key + (code,)]
+                early = residual_at(levels, tone_samples(code))
+                state = trend(levels)
+                meets[code] = meets.get(code, True) and tone_stable(early)
+                falls[code] = falls.get(code, True) and state in ("settled", "falling")
+                cells.append("%5.1f%s/%4.1f%s" % (early, " " if tone_stable(early) else "*", levels[-1], marks[state] or " "))
+            print("  %-32s %6.1f " % (long_label(key), echo_level) + " ".join(cells))
+        residual_limits[family] = largest_stable(meets, LONG_CODES)
+        largest[family] = largest_stable(falls, LONG_CODES)
+        print("  largest code with every code up to it at most %.0f LSB at 6,000 samples: %s"
+              % (TONE_LIMIT * TONE_NOISE, residual_limits[family]))
+        print("  largest code with every code up to it settled or falling: %s" % largest[family])
     pool.close()
 
     # finding
-    bound = min(largest.values())
-    print("largest stable step code: " + ", ".join("%s %d" % item for item in largest.items()))
+    bound = min(-1 if value is None else value for value in largest.values())
+    print("largest stable step code: " + ", ".join("%s %s" % item for item in largest.items()))
+    print("residual limit on the longer runs: " + ", ".join("%s %s" % item for item in residual_limits.items()))
+    for family, limit in residual_limits.items():
+        if limit is None or limit < am.MU_MAX:
+            print("FINDING: MU_MAX = %d leaves more than %.0f LSB after 6,000 samples on %s (residual limit %s)"
+                  % (am.MU_MAX, TONE_LIMIT * TONE_NOISE, family, "none" if limit is None else limit))
     if bound < am.MU_MAX:
         print("FINDING: with the step vector as specified MU_MAX must be lowered to %d" % bound)
         for variant in VARIANTS[1:]:
             others = min(v for key, v in largest.items() if key != "case, receive noise")
             print("  with the %s the bound is %d" % (variant, min(others, noise_largest[variant])))
     else:
-        print("FINDING: every code up to MU_MAX = %d is stable" % am.MU_MAX)
+        print("FINDING: every code up to MU_MAX = %d is stable, and none grows on the longer runs" % am.MU_MAX)
     print("done in %.0f s" % (time.time() - started))
     return 1 if bound < am.MU_MAX else 0
 
