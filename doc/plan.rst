@@ -266,8 +266,10 @@ than the textbook algorithm (on a narrowband input the loop has roots of
 modulus sqrt(0.6875 mu)). The step size is therefore limited to
 ``MU_MAX / 32``. The reference model's stability analysis takes the partly
 written taps into account and drives the three transmit ports with tones of
-different frequencies across the band. It finds every code up to 12 stable and
-code 13 unstable (see Stability), so ``MU_MAX`` is 12 (mu = 0.375).
+different frequencies across the band. The residual settles or keeps falling
+at every code up to 12, and code 13 is the first to leave more than 3 LSB
+after 6,000 samples on the harmonic tone sets (see Stability), so ``MU_MAX``
+is 12 (mu = 0.375).
 
 Gram lags
 ---------
@@ -409,11 +411,13 @@ stability analysis::
 
    python3 model/stability.py
 
-It takes about 11 minutes on three processes. It runs the linear loop and the
+It takes about 20 minutes on three processes. It runs the linear loop and the
 bit-exact model, with the delta floor and the shared step-vector shift in
 place, on the inputs below, and it exits with an error when ``MU_MAX`` is above
-the bound it finds. At commit fa23393 it finds every step code up to
-``MU_MAX`` = 12 (mu = 0.375) stable on all of them. The step-vector
+the bound it finds. At commit 941dc93 it finds every step code up to
+``MU_MAX`` = 12 (mu = 0.375) stable on all of them. On the sets of the last
+four tone rows, code 12 does not meet the 3 LSB rule of the first two,
+although its residual settles (see below). The step-vector
 stability analysis at commit 28833c0, which is recorded with the runs, chose
 the shared shift.
 
@@ -444,12 +448,29 @@ the shared shift.
      - 63 of 0 to 63
    * - tones at f0, 2 f0 and 3 f0 on ports 0, 1 and 2, 12 sets with f0 from
        0.01 to 1.0 rad/sample
-     - bit-exact model from a core reset, residual at most 3 LSB
-     - 12 (first unstable code 13, at f0 = 0.01)
+     - bit-exact model from a core reset, residual at most 3 LSB after 6,000
+       samples
+     - 12 (code 13 leaves 4 LSB at f0 = 0.01)
    * - three tones on ports 0, 1 and 2 from the grid 0.03, 0.1, 0.4, 0.8, 1.2,
        1.6, 2.0, 2.4 and 3.1 rad/sample, 84 sets
-     - bit-exact model from a core reset, residual at most 3 LSB
-     - 18 (first unstable code 19, at 0.03, 0.1 and 2.0)
+     - bit-exact model from a core reset, residual at most 3 LSB after 6,000
+       samples
+     - 18 (code 19 leaves more than 3 LSB at 0.03, 0.1 and 2.0)
+   * - tones at f0, 2 f0 and 3 f0 with f0 = 0.002 and 0.005 rad/sample
+     - bit-exact model from a core reset for 24,000 samples, residual settled
+       or falling
+     - 24 (none meets 3 LSB after 6,000 samples)
+   * - three tones 0.01 rad/sample apart from 0.03, 0.3 and 2.0 rad/sample,
+       and 0.003 apart from 0.03 and 1.0 rad/sample
+     - the same
+     - 16 (code 24 flat at 15 LSB on 0.03, 0.033 and 0.036)
+   * - one tone on all three ports at 0.005 and 0.03 rad/sample, with the
+       phase offsets and in phase
+     - the same
+     - 13 (code 16 rises to 3.3 LSB at 0.03 in phase)
+   * - 0.3, 0.31 and 0.32 rad/sample, echo path and noise from seeds 1 to 5
+     - the same
+     - 24 (code 32 grows on every seed)
 
 On the first input the floor raises delta from 1000 to 2,052,500. Without it
 the model oscillates at full scale for every code. Every job uses the
@@ -458,13 +479,28 @@ every block, echo outside their span is not cancelled.
 
 The tone sets set the bound. Each set drives port p with
 x_p(n) = round(1000 sin(w_p n + 0.7 p)) from a core reset at the code under
-test. Every receive port carries the echo through
-``echo_path(numpy.random.default_rng(7), gain=0.3)`` plus 1 LSB rms of noise,
-which is 270 to 460 LSB rms. A code is stable on a set when the residual of
-the worst receive port, over the last 1,000 of 6,000 samples, is at most
-3 LSB, three times the noise. Codes 1 to 3 converge more slowly and are given
-24,000, 12,000 and 12,000 samples. The table below gives the number of sets
-that are not stable at each code.
+test, or with no phase offset for the sets in phase. Every receive port
+carries the echo through ``echo_path(numpy.random.default_rng(s), gain=0.3)``
+plus 1 LSB rms of noise from the same generator, with s = 7 unless a seed is
+given. The echo is 250 to 460 LSB rms. Two properties of the residual of the
+worst receive port are measured in windows of 1,000 samples:
+
+* Residual level. It must be at most 3 LSB, three times the noise, in the
+  window that ends at sample 6,000. Codes 1 to 3 converge more slowly and are
+  given 24,000, 12,000 and 12,000 samples. This is a convergence time for the
+  input, not a stability limit.
+* Growth. The sets in the last four rows of the table run for 24,000 samples,
+  and the last 8,000 are compared with the 8,000 before them. The residual
+  has settled when it is at most 3 LSB over the last 8,000 samples. It is
+  falling below 0.9 times the earlier level, growing above 1.1 times, and
+  flat in between. A code is stable on a set when the residual has settled
+  or is falling, and the bound is the largest code up to which every code is
+  stable.
+
+The first two tone rows use the residual level, which every code up to 12
+meets on them, and the last four use growth. The table below gives the
+number of sets of the first two rows that are above 3 LSB after 6,000
+samples at each code.
 
 .. list-table::
    :header-rows: 1
@@ -500,14 +536,102 @@ that are not stable at each code.
      - 8
      - 45
 
-Near the limit a code first settles slowly and with a raised residual, and a
-few codes above that the residual grows. At f0 = 0.01 rad/sample the residual
-is 2.7 LSB at code 12 and 4 LSB at code 13. The first code at which any set
-ends above a tenth of its echo is 28, for both families, so ``MU_MAX`` = 12
-lies at less than half of it. The set at 0.8, 1.6 and 2.4 rad/sample leaves
+At f0 = 0.01 rad/sample the residual is 2.7 LSB at code 12 and 4 LSB at
+code 13. The first code at which any of these sets ends above a tenth of its
+echo is 28, for both families. The set at 0.8, 1.6 and 2.4 rad/sample leaves
 1.5 LSB at code 20, 48 LSB at code 28 and 472 LSB at code 32. The tone rows
 of the first table start from a canceller that has partly converged at code
 16, with small errors, and they do not show this limit.
+
+The longer runs give the residual in LSB after 6,000 samples and after 24,000
+samples, for the worst set of each kind. A residual without a mark has
+settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set (rad/sample)
+     - code 4
+     - code 8
+     - code 12
+     - code 13
+     - code 16
+     - code 24
+     - code 32
+   * - 0.002, 0.004, 0.006
+     - 47 / 18 falling
+     - 35 / 16 falling
+     - 27 / 12 falling
+     - 25 / 12 falling
+     - 22 / 11 falling
+     - 15 / 7 falling
+     - 13 / 6 falling
+   * - 0.005, 0.01, 0.015
+     - 28 / 1.3
+     - 13 / 1.7
+     - 37 / 2.5
+     - 42 / 3.0
+     - 52 / 6.5 falling
+     - 51 / 22 falling
+     - 34 / 27 flat
+   * - 0.3, 0.31, 0.32
+     - 1.1 / 1.2
+     - 2.6 / 1.2
+     - 10.8 / 1.3
+     - 13.4 / 1.4
+     - 21 / 1.5
+     - 37 / 15 falling
+     - 45 / 68 growing
+   * - 1.0, 1.003, 1.006
+     - 33 / 1.9 falling
+     - 28 / 7.3 falling
+     - 23 / 10.3 falling
+     - 21 / 10.7 falling
+     - 19 / 11.3 falling
+     - 14 / 11.1 flat
+     - 11 / 10.2 flat
+   * - 0.005 on every port, 0.7 p offsets
+     - 1.1 / 1.1
+     - 4.6 / 1.1
+     - 13.4 / 1.2
+     - 15.6 / 1.2
+     - 21 / 1.3
+     - 25 / 12 falling
+     - 24 / 17 falling
+   * - 0.03 on every port, in phase
+     - 1.4 / 1.4
+     - 1.7 / 1.9
+     - 2.2 / 2.6
+     - 2.3 / 2.7
+     - 2.7 / 3.3 growing
+     - 5.1 / 5.4 growing
+     - 101 / 86 falling
+   * - 0.3, 0.31, 0.32, seeds 1 to 5
+     - 1.2 / 1.2
+     - 2.0 to 2.8 / 1.2 to 1.3
+     - 7.9 to 12.1 / 1.3
+     - 9.7 to 15.0 / 1.3 to 1.4
+     - 15 to 24 / 1.4 to 1.5
+     - 27 to 41 / 11 to 17 falling
+     - 33 to 49 / 62 to 93 growing
+
+Every code up to ``MU_MAX`` = 12 leaves a residual that settles or keeps
+falling on every set, and none grows. Code 12 does not meet the 3 LSB rule
+after 6,000 samples on these sets, however. On tones 0.01 rad/sample apart it
+leaves 4 to 12 LSB, and on one tone at 0.005 rad/sample on the three ports
+13.4 LSB. In both cases the residual is 1.2 to 2.6 LSB after 24,000 samples.
+On these inputs a larger code converges more slowly, so code 4 is within
+3 LSB after 6,000 samples on them, and code 8 on every set 0.01 rad/sample
+apart. The largest code
+that meets the rule on every set of a row is 7 for one tone on all ports and
+8 for the seeds. On tones 0.003 rad/sample apart and at f0 = 0.002 and
+0.005 rad/sample no code from 4 up meets it, because the input hardly tells
+the tones apart within 6,000 samples. At code 12 the residual on 1.0, 1.003
+and 1.006 rad/sample falls to 4 LSB and at f0 = 0.002 to 9 LSB after
+60,000 samples, in a run at codes 4, 8, 12, 16 and 32 that the script does
+not repeat. At f0 = 0.002 the residual at codes 12, 16 and 32 rises from 8
+to 10 LSB to 13 to 14 LSB between 36,000 and 48,000 samples before it falls
+again, while codes 4 and 8 fall without a rise, to 4 and 7 LSB.
 
 Tap update
 ----------

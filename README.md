@@ -62,7 +62,7 @@ table (run record Runs) gives each stage.
 | update period | 640 cycles | 640 | bench `workload`, R11 sign-off |
 | residual latency | under 80 cycles | 17 | bench `workload`, R11 sign-off |
 | solver result at the partitions | within 200 cycles | at most 143 (`scripts/solver_latency`); the RTL assertion at 198 passes in every run | R11 |
-| step size bound | every accepted code stable (up to `MU_MAX`) | `MU_MAX` = 12 (mu = 0.375): every code up to 12 stable on all inputs, first unstable code 13 (tones at 0.01, 0.02 and 0.03 rad/sample) and 19 (three-tone grid) | `python3 model/stability.py`, fa23393 |
+| step size bound | every accepted code stable (up to `MU_MAX`) | `MU_MAX` = 12 (mu = 0.375): at every code up to 12 the residual settles or falls on every input, first growing code 16. 3 LSB after 6,000 samples: first miss at code 13 on the original tone sets, but code 12 misses it on tones 0.01 rad/sample apart (up to 12 LSB, 1.3 LSB at 24,000 samples) | `python3 model/stability.py`, 941dc93 |
 | partition size | about 18,000 instances | 49,524 synthesised, 55,941 placed and routed | R11 |
 | top's own size | about 14,000 instances | 24,210 synthesised, 30,037 placed and routed | R11 |
 | partition outline | at most 1,751,000 um2 (outline at RTL freeze) | 1,559.52 x 1,122.66 um, 1,750,811 um2, 60.5% utilization | R11 sign-off |

@@ -61,7 +61,7 @@ In `config_positions` each round takes four blocks (clear, skipped, two updates)
 | tone | 400 samples | 56.9 dB |
 | band-limited noise | 10,000 samples | 28.0 dB |
 
-`stability.py` finds the largest stable step code. It uses the linear loop in real arithmetic (the spectral radius over one block of the periodic input, and the growth of an excited tap error for a tone) and the bit-exact model on the same inputs, with and without the delta floor. It then runs the bit-exact model from a core reset on tones of different frequencies on the three transmit ports, 12 harmonic sets and 84 sets from a frequency grid, at codes 1 to 20, 24, 28 and 32. It takes about 11 minutes on three processes.
+`stability.py` finds the largest stable step code. It uses the linear loop in real arithmetic (the spectral radius over one block of the periodic input, and the growth of an excited tap error for a tone) and the bit-exact model on the same inputs, with and without the delta floor. It then runs the bit-exact model from a core reset on tones of different frequencies on the three transmit ports, 12 harmonic sets and 84 sets from a frequency grid, at codes 1 to 20, 24, 28 and 32, where a code must leave at most 3 LSB after 6,000 samples. A further 16 sets (low harmonic sets, closely spaced tones, one tone on all three ports, and five echo paths) run for 24,000 samples at codes 1 to 13, 16, 24 and 32, and there a code must leave a residual that settles or falls. It takes about 20 minutes on three processes.
 
 ## Stability of the delayed update
 
