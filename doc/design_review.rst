@@ -241,6 +241,23 @@ current netlist.
      - ``model/stability.py`` exits with an error when ``MU_MAX`` is above
        the bound it finds. With ``MU_MAX`` set to 16 in a copy of the model it
        printed "MU_MAX must be lowered to 12" and exited with status 1.
+   * - T2
+     - The step bound's first failing set lay at the edge of the sweep (the
+       lowest f0 and the closest spacing), closer tones, one tone on every
+       port and other echo paths were not tried, and the 3 LSB rule after
+       6,000 samples measures convergence speed as well as stability.
+     - minor
+     - Fixed (analysis). The analysis adds harmonic sets down to
+       f0 = 0.002, triples 0.01 and 0.003 rad/sample apart, one tone on every
+       port, and five seeds, each over 24,000 samples with a growth measure.
+       Every code up to 12 settles or falls on every set, and the first code
+       that grows is 16, so ``MU_MAX`` stays 12. On the new sets code 12
+       misses the 3 LSB rule after 6,000 samples (up to 13.4 LSB), and is
+       down to 1.2 to 2.6 LSB after 24,000, so these inputs converge slowly
+       at every code from 4 up. This is listed in the plan, section
+       Stability.
+     - ``model/stability.py`` at commit 941dc93 (19 min 56 s on three
+       processes).
    * - T3
      - A long stall ends with the lost count at 1023, and a receive sample
        arrives in the adc_clk cycle in which a lost entry is written. One row
