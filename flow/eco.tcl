@@ -406,7 +406,10 @@ dict for {name net} $touched {
 puts "flow: [dict size $touched] nets touched by the ECO, $unrouted unrouted"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$eco_round.rpt
+# Let the incremental route finish with congestion and leave it to detailed routing, since a round
+# that leaves a routing violation stops below. In release run R12 the top's first round stopped here
+# with GRT-0232 after 459 hold buffers and 164 SRAM pin buffers.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_eco_$eco_round.rpt
 detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
   -verbose 1
 
@@ -426,6 +429,9 @@ set channel [open $out/reports/eco_drc.rpt r]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 puts "flow: $violations routing violations left after the ECO"
+if {$violations > 0} {
+  error "flow: round $eco_round of the ECO left $violations routing violations"
+}
 
 write_stage $out/$eco_output.odb
 stage_end
