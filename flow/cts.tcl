@@ -107,6 +107,70 @@ if {$early_macro_clocks} {
 }
 puts "flow: removed $early_buffers delay buffers ahead of SRAM clock pins"
 
+# Move SRAM clock pins ahead of delay strings that they share
+# A string that also clocks a clock gate stays, so the SRAM's pin moves to the net ahead of its
+# first delay buffer and a buffer left without loads goes. In release run R12 the top's history
+# SRAMs 0 and 1 shared nine delay buffers with four spine clock gates, and the 459 hold buffers
+# that their inputs then needed stopped the routed ECO.
+set moved_pins 0
+if {$early_macro_clocks} {
+  set block_db [ord::get_db_block]
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set source $net
+      while {1} {
+        set driver NULL
+        foreach other [$source getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![string match *delaybuf* [$driver getName]]} {
+          break
+        }
+        set source [[$driver findITerm A] getNet]
+      }
+      if {$source ne $net} {
+        $iterm disconnect
+        $iterm connect $source
+        incr moved_pins
+      }
+    }
+  }
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block_db getInsts] {
+      if {![string match *delaybuf* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr early_buffers
+      set removed 1
+      break
+    }
+  }
+}
+puts "flow: moved $moved_pins SRAM clock pins ahead of shared delay strings, $early_buffers delay buffers removed in all"
+
 # Feed the partitions' clock pins from a branch of their own
 # In release run R7 two leaf buffers each drove two partition pins 1,145 um apart through 1.8 kohm
 # of wire, so the pins saw 0.62 ns of slew at fast. The timing model assumes a sharp clock, and
