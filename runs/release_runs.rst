@@ -6,7 +6,71 @@ signoff`` in a fresh clone of the repository with an empty build tree of its
 own, which takes both levels from the RTL to GDS and hand-off views, runs the
 sign-off command on the partition and then on the top, and runs every project
 check. R8 is release 1.0, the first release run that the sign-off command
-passes at both levels, and R11 is release 1.1.
+passes at both levels, and R11 is release 1.1. R12 and R13 ran with ten
+threads.
+
+Run R12
+-------
+
+R12 ran ``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` with ``HOME`` set
+from 10:07 UTC on 27 December 2026 in a fresh clone at commit d719d09, the
+first build of the RTL with the step bound of 12, the receive FIFO's overrun
+and the adc reset taken at one core_clk edge, and of the flow with both
+launch register sets kept. It is also the first release run with the
+global-route estimate's usage term (d96a6bd) and the ECO's SRAM input
+buffering ahead of its repairs (1a65458). ``make signoff`` now runs the
+partition's sign-off and checks beside the top's build.
+
+The partition passed its sign-off (recording run and release bar) and every
+project check but the route stage floor:
+
+.. code-block:: text
+
+   SIGNOFF PASS apec_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS apec_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   stage_floors: route          -0.140 ns against     0.0 ns, missed (own timing of 5_route.odb)
+   stage_floors: eco             0.095 ns against     0.0 ns, met (own timing of 6_final.odb)
+   endpoints outside the limit                   0 of 200  58 of 200      0
+   wire capacitance difference                      +6.0%      -2.3%    10%
+
+The partition's correlation is the first on a layout that the usage term was
+not fitted on, and it meets both targets (largest difference -0.223 ns, wire
+capacitance +6.0%). The ECO met every check after one round, at +0.095 ns
+setup and +0.035 ns hold.
+
+The top's routed ECO stopped in its first round:
+
+.. code-block:: text
+
+   round 1 start (5_route extracted): setup_slow -0.1201, ..., hold_slow -0.5120, ..., hold_fast -0.4634, ..., slew_slack -0.8608, capacitance_slack -0.0058
+   [INFO RSZ-0032] Inserted 459 hold buffers.
+   flow: buffered 79 SRAM inputs behind delay cells
+   flow: 1667 nets touched by the ECO, 1015 unrouted
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The hold misses were at history SRAM 0's address and data pins (up to
+-0.46 ns at the fast corner) and at SRAM 1's, 510 endpoints in all, where
+R11's top had started its ECO at -0.014 ns. The tree had left SRAMs 0 and 1
+behind a string of nine delay buffers (``delaybuf_18`` to ``delaybuf_26``)
+that also clocked four spine clock gates (``u_gram/u_sample_gate``,
+``u_gram/g_pair[1].u_gate``, ``u_solver/g_register[13].u_gate`` and
+``u_stream_input.u_sample_gate``), so the removal of delay buffers whose
+loads are all SRAM clock pins kept them. Those two SRAMs were thus clocked
+through the string while SRAM 2, whose string was removed, was not, and hold
+repair covered the difference with delay cells at their pins. Trial T12b on the same
+database let the incremental route finish with congestion, and detailed
+routing then fell only from 395 to 313 violations in twelve iterations, all
+but one Metal4 and Metal5 shorts with the power grid beside the history
+SRAMs, so it was stopped.
+
+Commit 4ab622a lets the incremental route finish with congestion and stops a
+round that leaves a routing violation. Commit ec9bb89 moves each SRAM clock
+pin ahead of a delay string that it shares, after the tree. Trial T12c of
+the top's tree and global route with it moved the pins of SRAMs 0 and 1 and
+read -0.035 ns setup and +0.011 ns hold after the tree (R12: -0.014 and
+-0.160 ns) and -0.000 and -0.073 ns at global route (R12: -0.140 and
+-0.384 ns).
 
 Release 1.1: run R11
 --------------------

@@ -622,6 +622,56 @@ A dash is a figure that the stage does not give.
      - 0 at both levels
      - 0 after each ECO round; the kit's DRC and LVS clean at both levels
      - 872,387 (partition), 498,779 (top) routed
+   * - W1
+     - ecff469, the partition to GDS with ten threads, ahead of R12
+     - apec_channel
+     - GDS
+     - -0.050 placed, +0.090 tree, -0.027 global route, -0.140 routed, +0.095 after ECO round 1
+     - not recorded
+     - +0.035 after the ECO
+     - 0
+     - 0 after the ECO
+     - 872,231 routed
+   * - R12
+     - d719d09, ``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` (see ``release_runs.rst``)
+     - both
+     - partition GDS, views, sign-off and checks; top to its routed ECO, which stopped with GRT-0232
+     - partition as W1, SIGNOFF PASS; top -0.014 tree, -0.140 global route, -0.120 routed
+     - not recorded
+     - partition +0.035 at sign-off; top -0.160 tree, -0.384 global route, -0.463 routed
+     - 0
+     - partition 0; top stopped
+     - 872,231 (partition) routed
+   * - T12
+     - d719d09, the top on W1's partition with five threads, beside R12
+     - apec
+     - routed ECO round 1, stopped with GRT-0232
+     - as R12's top
+     - not recorded
+     - as R12's top
+     - 0
+     - \-
+     - not recorded
+   * - T12b
+     - T12's routed top, round 1 with the congestion allowed (4ab622a's route)
+     - apec
+     - ECO detailed routing, stopped at 313 violations after 12 iterations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 395 to 313, Metal4 and Metal5 shorts with the grid beside the history SRAMs
+     - not recorded
+   * - T12c
+     - ec9bb89's tree on T12's placed top
+     - apec
+     - global route
+     - -0.035 tree, -0.000 global route
+     - not recorded
+     - +0.011 tree, -0.073 global route
+     - 0
+     - \-
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -648,14 +698,14 @@ Records of the runs that decided something:
   buffers removed after the clock tree.
 - ``spine_routing.rst``: runs T9 and T10, global-route resources in the spine
   and the history SRAMs' clock branches.
-- ``release_runs.rst``: runs R1 to R11, ``make signoff`` from an empty
-  build tree, and their recorded sign-off runs. R8 is release 1.0 and R11
-  release 1.1.
+- ``release_runs.rst``: runs R1 to R13, ``make signoff`` from an empty
+  build tree (R13 from R12's), their recorded sign-off runs, and trials W1
+  and T12 to T12c. R8 is release 1.0 and R11 release 1.1.
 - ``signoff_timer.rst``: run S1, the flow's timer made to read as sign-off's.
 - ``slice_clock_branches.rst``: runs C1 and C2, clock branches of their own
   for the tap slices, not kept.
-- ``step_vector_stability.rst``: the step-vector rounding that keeps the loop
-  stable up to mu = 1.
+- ``step_vector_stability.rst``: the shared step-vector shift, which keeps
+  the loop stable with the words saturated together.
 - ``top_closure.rst``: runs T12 to T15, the partitions' reset feed, buffers at
   the history SRAM inputs and the solver's setup at the top.
 - ``closure_round_two.rst``: runs T16 to T19 and M1 to M4, the solver's sum
