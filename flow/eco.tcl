@@ -55,6 +55,39 @@ if {$eco_round > $eco_rounds} {
   error "flow: $eco_input still misses after $eco_rounds ECO rounds: $summary"
 }
 
+# Note the pins that miss hold on the extraction
+# Hold repair can pass a pin that misses on the extraction. In release run R13 it found no
+# violation at scan inputs in u_solver that missed by 0.02 ns on two extractions in a row, so a
+# pin that misses at the start of two rounds in a row gets a delay cell below.
+set hold_pins {}
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in $async_pins} {
+      continue
+    }
+    lappend hold_pins [get_full_name $pin]
+  }
+}
+set hold_pins [lsort -unique $hold_pins]
+set channel [open $out/reports/eco_hold_pins_$eco_round.txt w]
+puts $channel [join $hold_pins \n]
+close $channel
+set repeated_hold_pins {}
+set previous $out/reports/eco_hold_pins_[expr {$eco_round - 1}].txt
+if {$eco_round > 1 && [file readable $previous]} {
+  set channel [open $previous r]
+  set before [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $hold_pins {
+    if {$name in $before} {
+      lappend repeated_hold_pins $name
+    }
+  }
+}
+puts "flow: [llength $hold_pins] pins miss hold on the extraction, [llength $repeated_hold_pins] of them in the round before too"
+
 # Hold every net to the flow's slew target
 set_max_transition $max_transition [current_design]
 
@@ -318,6 +351,20 @@ if {$sizing_only} {
 }
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+
+# Delay the pins that missed hold in two rounds
+set hold_delay_cell [lindex [lsort $hold_cells] 0]
+set hold_delays 0
+foreach name $repeated_hold_pins {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $hold_delay_cell -net $net -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name hold_delay_${eco_round}_$hold_delays -net_name hold_delay_net_${eco_round}_$hold_delays
+  incr hold_delays
+}
+puts "flow: put $hold_delay_cell ahead of $hold_delays pins that missed hold in two rounds"
 set_dont_use [get_lib_cells $hold_cells]
 
 # Repair slew once more
