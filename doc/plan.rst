@@ -1397,8 +1397,10 @@ reset. The sign-off takes at most twelve runs, so ``mixed`` and
        back-to-back passes with the solver at its longest
    * - ``resets``
      - each reset alone and both together in mid-traffic, including a core
-       reset after full-scale traffic followed by 20 blocks of quiet traffic
-       and adc resets with a tap clear pending or being written
+       reset after full-scale traffic followed by 20 blocks of quiet traffic,
+       adc resets with a tap clear pending or being written, and a core reset
+       asserted while a pass waits with ``tx_tready`` high and ``tx_tvalid``
+       low. The run fails if that reset finds ``tx_tready`` low.
    * - ``reset_sweep``
      - each reset at its minimum length, started in every adc_clk cycle of a
        sample period and in the core cycles around a FIFO read. The second

@@ -133,6 +133,7 @@ module apec_tb;
   int vector_checked = 0;
   int max_latency = 0;
   int first_cycle_receives = 0;
+  int ready_core_resets = 0;
   int hold_edge_accepts[1:ADC_HOLD_EDGES];
   longint last_core_edge_ps = 0;
   longint last_adc_edge_ps = 0;
@@ -548,6 +549,7 @@ module apec_tb;
   task automatic assert_resets(bit core, bit adc);
     leave_edges();
     last_reset_ps = time_ps();
+    if (core && tx_tready) ready_core_resets++;
     if (core) core_rst_n = 1'b0;
     if (adc) adc_rst_n = 1'b0;
     if (core) begin
@@ -613,7 +615,7 @@ module apec_tb;
 
     // no transfer while the core is in reset or initialising
     if (reset_acted) begin
-      if (core_in_reset && tx_tready) fail("tx_tready high during core reset");
+      if (!core_rst_n && tx_tready) fail("tx_tready high at a core_clk edge with core_rst_n asserted");
       if (initialising && res_tvalid) fail("res_tvalid high during core reset or initialisation");
       if (initialising && !core_in_reset && tx_tready) begin
         longint length;
@@ -1278,6 +1280,7 @@ module apec_tb;
 
   // Resets: each alone and together in mid-traffic, with a clear pending or running.
   task automatic test_resets();
+    int ready_before;
     tx_signal = SIGNAL_RANDOM;
     rx_signal = RECEIVE_RANDOM;
     power_up(1'b1);
@@ -1340,6 +1343,17 @@ module apec_tb;
     wait_ready();
     wait_residuals(10);
     release_resets(1'b0, 1'b1);
+    wait_residuals(40);
+
+    // Stop the transmit stream, so the next pass waits with tx_tready high.
+    note("core reset while a pass waits for tx_tvalid");
+    ready_before = ready_core_resets;
+    tx_pause = 1'b1;
+    while (!tx_tready || tx_tvalid) cycles(1);
+    reset_pulse(1'b1, 1'b0, reset_minimum_ns());
+    tx_pause = 1'b0;
+    if (ready_core_resets == ready_before) fail("bench: core reset not asserted with tx_tready high");
+    wait_ready();
     wait_residuals(40);
     drain();
   endtask
@@ -1772,6 +1786,7 @@ module apec_tb;
     note($sformatf("receive samples taken in the first ready cycle after a reset: %0d", first_cycle_receives));
     note($sformatf("transmit samples accepted at the first, second and third core edge of an adc reset: %0d, %0d, %0d",
                    hold_edge_accepts[1], hold_edge_accepts[2], hold_edge_accepts[3]));
+    note($sformatf("core resets asserted with tx_tready high: %0d", ready_core_resets));
     if (residuals == 0) fail("no residual was checked");
     if (errors > error_limit) $display("%0d further errors not shown", errors - error_limit);
     if (errors == 0) $display("BENCH PASS");
