@@ -13,16 +13,21 @@ central spine. You integrate ``apec`` into the chip. ``apec_channel`` is
 described here as well, because the views of ``apec`` refer to it and you
 need its views to read them.
 
-Every figure in this guide comes from release run R11
-(``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` from an empty build tree)
-unless it names another run. R11 was started at commit cf18552, and its
-checkout did not move. Up to detailed routing both levels of R11 are those
-of release run R10, because the flow is deterministic at a fixed thread
-count. The routed ECO then met every check after one round in the partition
-and after two rounds in the top. The bad-input tests of the view check were
-made on release run R2 (commit 43d3fc3), and the sentence that gives them
-names R2. Both levels are signed off. The project's own checks that
-still fail are listed under Open items.
+The partition's figures in this guide come from the partition of release
+run R12 (``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` from an empty
+build tree at commit d719d09), which signed it off. Release run R13 ran the
+same command at commit ec9bb89 in a copy of R12's build tree, so make
+rebuilt only the stages whose inputs had changed. In the partition these
+were the clock tree and the routed ECO, and R13 reproduced R12's partition
+exactly. The ECO's result, the final database, netlist, parasitics,
+constraints, abstract and timing models of both runs have the same sha256,
+and the GDS differs only in its timestamps. The top's figures still come
+from release run R11 (the same command with eight threads at commit
+cf18552), because R12's top stopped in its routed ECO and R13's top had not
+reached its final database when the partition was measured. The bad-input
+tests of the view check were made on release run R2 (commit 43d3fc3), and
+the sentence that gives them names R2. The project's own checks that still
+fail are listed under Open items.
 
 Views
 =====
@@ -276,10 +281,11 @@ net, where the spine's TopMetal1 straps reach the north and south edges
 (x = 1,610.18 to 2,145.58 um). They are not needed for the connection.
 
 The static IR drop of 3% per rail is shared, 1.5% for the top and 1.5% for
-the partition, because the two drops add. The sign-off of R11 measured them
-with the testbench's workload at the typical corner:
+the partition, because the two drops add. The sign-off command measured them
+with the testbench's workload at the typical corner, in R12 for the partition
+and in R11 for the top:
 
-.. list-table:: Static IR drop, release run R11
+.. list-table:: Static IR drop, R12's partition and R11's top
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -288,17 +294,18 @@ with the testbench's workload at the typical corner:
      - ``VDD``
      - ``VSS``
    * - ``apec_channel``
-     - 74.2 mW
-     - 0.14% (1.63 mV)
-     - 0.11% (1.29 mV)
+     - 74.1 mW
+     - 0.14% (1.64 mV)
+     - 0.11% (1.28 mV)
    * - ``apec``
-     - 328.2 mW, each partition counted at 74.2 mW
+     - 328.2 mW, each partition counted at R11's 74.2 mW
      - 0.19% (2.26 mV)
      - 0.17% (2.01 mV)
 
 The worst Metal1 rail carries 0.295 (partition) and 0.461 (top) of the kit's
-DC current-density limit with the testbench's activity, at the fast corner
-(the project's current density check, run on R11's final databases).
+DC current-density limit with the testbench's activity, at the fast corner.
+The project's current density check measured the partition on R12's final
+database and the top on R11's.
 
 Clocks and resets
 =================
@@ -328,15 +335,15 @@ most 20 core cycles plus one ``adc_clk`` period after the later of its two
 handshakes, so it stays within one sample period (80 core cycles) only with
 ``adc_clk`` above 2.4 MHz.
 
-The insertion delay below was measured on R11's final views with OpenSTA,
-one corner per session. Each session read the final netlist, the corner's
+The insertion delay below was measured with OpenSTA on the final views of
+R12's partition and R11's top, one corner per session. Each session read the final netlist, the corner's
 parasitics and ``6_final.sdc``, with propagated clocks and without the 5%
 derate, and with the Liberty files that sign-off reads (the flow platform's
 standard cells, the kit's SRAMs). The figures run from the clock port to the
 clock pins. The spread is the largest late arrival less the smallest early
 one.
 
-.. list-table:: Clock insertion delay, release run R11 (ns)
+.. list-table:: Clock insertion delay, R12's partition and R11's top (ns)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -348,22 +355,22 @@ one.
      - spread
    * - ``apec_channel`` registers (5,711)
      - slow
-     - 1.417
-     - 1.689
-     - 1.995
-     - 0.578
+     - 1.411
+     - 1.677
+     - 1.923
+     - 0.511
    * - ``apec_channel`` registers (5,711)
      - fast
-     - 0.594
+     - 0.590
      - 0.713
-     - 0.886
-     - 0.292
+     - 0.871
+     - 0.281
    * - ``apec_channel`` tap SRAMs (3)
      - slow
-     - 1.764
-     - 1.794
-     - 1.827
-     - 0.063
+     - 1.751
+     - 1.793
+     - 1.834
+     - 0.082
    * - ``apec`` spine registers on ``core_clk`` (3,124)
      - slow
      - 2.495
@@ -407,19 +414,20 @@ one.
      - 0.425
      - 0.027
 
-A partition register is therefore about 3.05 ns from the top's ``core_clk``
-pin at the slow corner (1.363 + 1.689 ns on average), 0.17 ns later than the
+A partition register is therefore about 3.04 ns from the top's ``core_clk``
+pin at the slow corner (1.363 + 1.677 ns on average), 0.15 ns later than the
 spine's mean of 2.887 ns. Each partition's ``core_clk`` pin is driven by its
 own ``sg13g2_buf_16`` beside the pin, and sees at most 0.079 ns of slew at
 the slow corner and 0.033 ns at the fast corner. The history SRAMs are
 clocked early on purpose, to give their read data more of the period. The
 skew among the registers at the ports is measured by the sign-off command.
-At the slow corner R11's sign-off measured 0.303 ns in the partition (461 port
-registers) and 0.372 ns on the top's ``core_clk`` (274), within the limit of
-0.5 ns, and 0.016 ns on ``adc_clk`` (51). The timing models carry their own
-minimum and maximum clock tree paths (slow, rising edge: ``apec_channel``
-1.165 and 1.743 ns, ``apec`` ``core_clk`` 1.829 and 2.853 ns), which a
-chip-level timer uses in place of the figures above.
+At the slow corner R12's sign-off measured 0.256 ns in the partition (461 port
+registers), and R11's measured 0.372 ns on the top's ``core_clk`` (274) and
+0.016 ns on ``adc_clk`` (51), all within the limit of 0.5 ns. The timing
+models carry their own minimum and maximum clock tree paths (slow, rising
+edge: ``apec_channel`` 1.158 and 1.670 ns in R12, ``apec`` ``core_clk`` 1.829
+and 2.853 ns in R11), which a chip-level timer uses in place of the figures
+above.
 
 Both resets are asserted low asynchronously and released through a two-flop
 synchroniser in their own domain, and the core takes ``adc_rst_n`` through a
@@ -542,8 +550,10 @@ The partition budgets are derived in the section Partition port budgets of the
 apec echo canceller plan. The sign-off configurations repeat each budget with
 its driver and load.
 
-R11's ``6_final.sdc`` of the top takes ``_4592_`` as the reference register
-of ``core_clk`` and ``u_rx_fifo.g_entry[0].entry[24]_reg`` as that of
+The partition's ``6_final.sdc`` (R12) takes
+``g_slice[1].u_slice/buffer[0]_reg`` as the reference register of
+``core_clk``. R11's ``6_final.sdc`` of the top takes ``_4592_`` as the
+reference register of ``core_clk`` and ``u_rx_fifo.g_entry[0].entry[24]_reg`` as that of
 ``adc_clk``. Read with it, the top's worst setup at the slow corner is
 +0.078 ns, from ``u_solver/issue_b[19]_reg`` to
 ``u_solver/part_high[24]_reg``, and its worst hold at the fast corner is
@@ -551,9 +561,9 @@ of ``core_clk`` and ``u_rx_fifo.g_entry[0].entry[24]_reg`` as that of
 same two figures.
 
 The timing models give you the window at each pin. With the block's clock
-pin as the reference, R11's models give:
+pin as the reference, R12's partition models and R11's top models give:
 
-.. list-table:: Timing models of release run R11, one pin each (ns)
+.. list-table:: Timing models of R12's partition and R11's top, one pin each (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -562,17 +572,17 @@ pin as the reference, R11's models give:
      - typ
      - fast
    * - ``apec_channel`` ``desired_valid`` setup
-     - -0.842
-     - -0.546
-     - -0.389
+     - -0.841
+     - -0.543
+     - -0.387
    * - ``apec_channel`` ``desired_valid`` hold
-     - 0.952
-     - 0.609
-     - 0.431
+     - 0.950
+     - 0.607
+     - 0.428
    * - ``apec_channel`` clock to ``residual_valid``
-     - 1.942 to 1.986
-     - 1.231 to 1.255
-     - 0.831 to 0.850
+     - 1.937 to 1.980
+     - 1.226 to 1.249
+     - 0.826 to 0.845
    * - ``apec`` ``tx_tvalid`` setup
      - 0.926
      - 0.437
@@ -599,9 +609,9 @@ clock domains. Each partition has four chains, which the top passes through
 unchanged as its chains 4k to 4k+3 for partition k. The spine adds four
 ``core_clk`` chains and one ``adc_clk`` chain. The lengths below were counted
 by tracing each chain from ``scan_in[i]`` to the next scan input through the
-final netlists of release run R11.
+final netlists of R12's partition and R11's top.
 
-.. list-table:: Scan chains, release run R11
+.. list-table:: Scan chains, R12's partition and R11's top
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -639,8 +649,8 @@ shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 40 ns, the
 clock gates are open and the reset synchronisers are bypassed. The tester must
 hold both resets inactive while it shifts. The shift SDC gives every port
 10 ns at the top and 12 ns at the partition, and the top's bounds both
-reset ports to 30 ns. The scan flush of R11's final netlists shifted 64 bits
-through every chain of both levels without a mismatch (``SCAN FLUSH PASS`` at
+reset ports to 30 ns. The scan flush shifted 64 bits through every chain of
+R12's partition and of R11's top without a mismatch (``SCAN FLUSH PASS`` at
 each level), with each partition standing in at the top as one shift stage
 per chain.
 
@@ -661,8 +671,35 @@ largest and smallest arrival after the clock edge at each register and the
 settling time that the worst pin needs, with its setup time and the clock
 uncertainty. It fails where that time is over 30 ns at the top or 28 ns in the
 partition, or where an SCE pin has no path from ``scan_en``. The smallest
-arrival is reported and not judged. The check was not run on R11, so this
-guide gives the limits and no measured settling time.
+arrival is reported and not judged. It passes R12's partition with a wide
+margin:
+
+.. list-table:: Settling of ``scan_en``, R12's partition (ns)
+   :header-rows: 1
+   :widths: 22 14 14 14 36
+
+   * - level
+     - corner
+     - settling
+     - limit
+     - worst pin
+   * - ``apec_channel``
+     - slow
+     - 2.502
+     - 28.0
+     - ``g_slice[0].u_slice/buffer[267]_reg/SCE``, reached 1.883 after the
+       clock edge
+   * - ``apec_channel``
+     - fast
+     - 1.084
+     - 28.0
+     - the same pin, reached 0.732 after the clock edge
+
+The partition has 5,763 SCE pins, 5,711 on scan flip-flops and 52 on clock
+gates. The smallest arrival is negative (-1.014 ns at the slow corner),
+because the enable reaches those pins from the port before their clock
+reaches them through the tree. The check was not run on R11, so the top's
+settling time is not given here.
 
 Reading the views
 =================
@@ -693,14 +730,15 @@ order (slow, typical, fast). The tool logs go to ``VIEWS_LOGS`` or to a new
 temporary folder. Note that ``report_lib_cell`` crashes both tools on these
 models, so the script lists pins and arcs itself.
 
-On release run R11 it was run from the repository's root on the partition
-alone and then on both levels::
+It was run from the repository's root on R12's partition alone, and on both
+levels of release run R11::
 
    scripts/views/run.sh BUILD apec_channel
    scripts/views/run.sh BUILD apec apec_channel
 
-Both runs end with ``VIEWS PASS``, the second after 204 s. These are some of
-the second run's lines, in the order in which it prints them::
+Both runs end with ``VIEWS PASS``, the first after 100 s and the second after
+204 s. These are some of the second run's lines, in the order in which it
+prints them::
 
    views: apec has no abstract, because no level places it as a partition
    views: apec clock to res_tvalid 3.5726, 2.2807, 1.5642 ns at slow, typ, fast
@@ -716,7 +754,7 @@ the second run's lines, in the order in which it prints them::
    views: every view read (204 s)
    VIEWS PASS
 
-.. list-table:: Views read on release run R11
+.. list-table:: Views read on R12's partition and R11's top
    :header-rows: 1
    :widths: 30 70
 
@@ -735,15 +773,15 @@ the second run's lines, in the order in which it prints them::
        paths of each kind. Each file at its corner's voltage and temperature,
        in corner order.
    * - ``apec_channel`` netlist, functional
-     - 55,944 instances. Setup +0.008 ns (slow), hold +0.167 ns (slow) and
-       +0.023 ns (fast). ``check_setup`` reports nothing.
+     - 55,944 instances. Setup +0.095 ns (slow), hold +0.207 ns (slow) and
+       +0.035 ns (fast). ``check_setup`` reports nothing.
    * - ``apec`` netlist, functional
      - 30,044 instances. Setup +0.078 ns (slow), hold +0.158 ns (slow) and
        +0.0003 ns (fast). ``check_setup`` finds no input delay on the two
        reset ports, which are bounded by a maximum delay only.
    * - shift mode
-     - Setup met by 24.784 ns (partition) and 4.355 ns (top) at the slow
-       corner, hold by 0.023 and 0.0003 ns at the fast corner. At the top
+     - Setup met by 24.793 ns (partition) and 4.355 ns (top) at the slow
+       corner, hold by 0.035 and 0.0003 ns at the fast corner. At the top
        ``check_setup`` lists ``rx_tready`` and the partitions' ``core_rst_n``
        pins as unconstrained, because the reset ports reach them through the
        bypass without a clock.
@@ -754,47 +792,53 @@ the second run's lines, in the order in which it prints them::
        ``residual_valid`` and one solver gate whose output ``solver_busy``
        has no load (312 in all).
 
-The script does not read every view of R11. The GDS of both levels is checked
+The script does not read every view. The GDS of both levels is checked
 for presence only. The top's abstract ``apec.lef`` and the ``6_final_shift.sdc``
 of both levels are not read, because the script reads an abstract only for a
 level that another level places and times the shift mode with the
 repository's shift SDC. The kit's DRC and LVS read the GDS in the sign-off
-run. R11's sign-off found both levels clean (862 KLayout rules, with the SRAMs
-and, at the top, the partitions as black boxes).
+run. R12's sign-off found the partition clean and R11's found the top clean
+(862 KLayout rules, with the SRAMs and, at the top, the partitions as black
+boxes).
 
 On release run R2, three bad inputs were tried in a scratch tree: a Liberty
 file cut short (the fast model failed with a syntax error at its line 2,497),
 the slow model renamed as the fast one (failed because its clock-to-output of
 2.185 ns equals the slow one) and a missing typical parasitics file. Each run
-ended with ``VIEWS FAIL``. These cases were not repeated on R11.
+ended with ``VIEWS FAIL``. These cases were not repeated on a later run.
 
 Open items
 ==========
 
-In release run R11 the sign-off command passes both levels (``SIGNOFF
-PASS``). The partition meets setup by 0.008 ns and hold by 0.023 ns, with the
-worst tap SRAM data input slew at 0.493 ns against 0.595 ns, and the top meets
-setup by 0.078 ns and hold by 0.0003 ns. Flat timing across both levels passes
-in both modes. Two of the project's own checks still fail:
+R12's sign-off passes the partition (``SIGNOFF PASS`` in the make's recording
+run and in the release bars). The partition meets setup by 0.095 ns and hold
+by 0.035 ns, with the worst tap SRAM data input slew at 0.463 ns against
+0.595 ns. The top's figures in this section are still R11's, because R12's
+top stopped in its routed ECO. R11's sign-off passed the top with setup met
+by 0.078 ns and hold by 0.0003 ns, and flat timing across both levels passed
+in both modes. One of the project's own checks still fails:
 
-- The correlation of the global-route estimate with extraction misses its
-  endpoint target in the partition. Eight of 200 endpoints differ by more
-  than 0.286 ns, all of them tap buffer registers of slice 0
-  (``g_slice[0].u_slice/buffer[*]_reg``) that the estimate reads up to
-  0.321 ns optimistic. Wire capacitance differs by +5.1%, within its target.
-  The top meets both targets (no endpoint beyond 0.286 ns, wire capacitance
-  +1.9%).
 - The stage floors miss at route, which is read on the routed database before
-  the routed ECO. There R11 reads -0.299 ns in the partition and -0.260 ns in
-  the top, against the floor of 0 ns. The ECO then ends at +0.008 and
-  +0.078 ns, which meets its own floor of 0 ns.
+  the routed ECO. There R12's partition reads -0.140 ns and R11's top
+  -0.260 ns, against the floor of 0 ns, because detailed routing repairs
+  nothing and the extraction reads slower than the global-route estimate.
+  The ECO then ends at +0.095 ns in the partition and +0.078 ns in the top,
+  which meets its own floor of 0 ns.
 
-Every other stage meets its setup floor at both levels. Global route reads
--0.090 ns in the partition and +0.005 ns in the top (the flow's stage timing
-reports), against the floor of -0.25 ns.
+Every other stage meets its setup floor. R12's partition reads -0.050 ns
+placed, +0.090 ns after the clock tree and -0.027 ns at global route, against
+floors of -0.357, -0.30 and -0.25 ns. R11's top read +0.005 ns at global
+route.
+
+The global-route estimate now meets both correlation targets in the
+partition. On R12's partition no endpoint of the 200 differs from extraction
+by more than 0.286 ns (largest -0.223 ns), and wire capacitance differs by
++6.0%. It is the first layout that the estimate's usage term was not fitted
+on. R11's top met both targets with the earlier estimate (largest -0.235 ns,
++1.9%).
 
 The reset route into the partitions, which missed setup in release run R6,
-now meets it. The four ``core_rst_n`` pins are fed from one
+now meets it. In R11's top the four ``core_rst_n`` pins are fed from one
 ``sg13g2_buf_8`` on the reset tree's root net, those of ``u_channel1`` and
 ``u_channel3`` through a second ``sg13g2_buf_8`` that it drives, and their
 setup is met by 2.04 ns at the slow corner. The top also
@@ -803,12 +847,11 @@ history SRAM input that is driven through a hold delay cell or sees more
 than 0.45 ns of slew at the start of a round. The worst slew left at the
 slow corner is 0.451 ns, on ``A_DIN[12]`` of SRAM 0, against 0.595 ns.
 
-Both levels end the routed ECO with no routing or antenna violation. Of the
-project's own checks in R11, the scan flush, four-state reset and
-hold-buffer share pass. The correlation, current density, TopMetal2 spacing,
-flat timing and solver latency checks were run with R11's commit on its final
-databases, and all of them pass but the correlation, which fails as listed
-above.
+Both levels end the routed ECO with no routing or antenna violation. On
+R12's partition the scan flush, four-state reset, correlation, current
+density, scan enable and solver latency checks pass. On R11's top the scan
+flush, four-state reset, hold-buffer share, correlation, current density,
+TopMetal2 spacing and flat timing checks passed.
 
 These figures are estimates:
 
