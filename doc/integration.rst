@@ -16,18 +16,19 @@ need its views to read them.
 The partition's figures in this guide come from the partition of release
 run R12 (``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` from an empty
 build tree at commit d719d09), which signed it off. Release run R13 ran the
-same command at commit ec9bb89 in a copy of R12's build tree, so make
-rebuilt only the stages whose inputs had changed. In the partition these
-were the clock tree and the routed ECO, and R13 reproduced R12's partition
-exactly. The ECO's result, the final database, netlist, parasitics,
-constraints, abstract and timing models of both runs have the same sha256,
-and the GDS differs only in its timestamps. The top's figures still come
-from release run R11 (the same command with eight threads at commit
-cf18552), because R12's top stopped in its routed ECO and R13's top had not
-reached its final database when the partition was measured. The bad-input
-tests of the view check were made on release run R2 (commit 43d3fc3), and
-the sentence that gives them names R2. The project's own checks that still
-fail are listed under Open items.
+same command at commit ec9bb89 in a copy of R12's build tree, and release run
+R14 ran it at commit 228ae66 on R13's tree, so make redid only the stages
+whose inputs had changed. In the partition these were the clock tree and the
+routed ECO, and both runs reproduced R12's partition exactly. Their clock
+tree and ECO databases, the final database, netlist, parasitics,
+constraints, abstract and timing models have the same sha256 as R12's, and
+the GDS differs only in its timestamps. The top's figures still come from
+release run R11 (the same command with eight threads at commit cf18552).
+R12's top stopped in its routed ECO, R13 was stopped during its top's routed
+ECO, and R14's top had not reached its final database when the partition
+was measured. The bad-input tests of the view check were made on release
+run R2 (commit 43d3fc3), and the sentence that gives them names R2. The
+project's own checks that still fail are listed under Open items.
 
 Views
 =====
