@@ -13,22 +13,29 @@ central spine. You integrate ``apec`` into the chip. ``apec_channel`` is
 described here as well, because the views of ``apec`` refer to it and you
 need its views to read them.
 
-The partition's figures in this guide come from the partition of release
-run R12 (``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` from an empty
-build tree at commit d719d09), which signed it off. Release run R13 ran the
-same command at commit ec9bb89 in a copy of R12's build tree, and release run
-R14 ran it at commit 228ae66 on R13's tree, so make redid only the stages
-whose inputs had changed. In the partition these were the clock tree and the
-routed ECO, and both runs reproduced R12's partition exactly. Their clock
-tree and ECO databases, the final database, netlist, parasitics,
-constraints, abstract and timing models have the same sha256 as R12's, and
-the GDS differs only in its timestamps. The top's figures still come from
-release run R11 (the same command with eight threads at commit cf18552).
-R12's top stopped in its routed ECO, R13 was stopped during its top's routed
-ECO, and R14's top had not reached its final database when the partition
-was measured. The bad-input tests of the view check were made on release
-run R2 (commit 43d3fc3), and the sentence that gives them names R2. The
-project's own checks that still fail are listed under Open items.
+The top's figures in this guide come from release run R14
+(``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` at commit 228ae66), and
+the partition's from release run R12 (the same command from an empty build
+tree at commit d719d09), which signed the partition off. R14 ran on the
+build tree of R12 and of release run R13 (commit ec9bb89), which was stopped
+during its top's routed ECO, so make redid only the stages whose inputs had
+changed. R13 redid the partition's clock tree and ECO and the top from its
+clock tree on, and R14 redid the routed ECO of both levels and everything
+after the top's ECO. Both runs
+reproduced R12's partition exactly. Their clock tree and ECO databases, the
+final database, netlist, parasitics, constraints, abstract and timing models
+have the same sha256 as R12's, and the GDS differs only in its timestamps.
+The top's routed ECO in R14 met every check on its extraction after two
+rounds.
+
+R14's sign-off run of the top had not finished when this guide was revised.
+The figures that come from the top's sign-off and from the project's checks
+that run beside it (static IR drop and power, current density, port skew,
+DRC and LVS) are therefore still those of the top of release run R11 (the
+same command with eight threads at commit cf18552), and each of them names
+R11. The bad-input tests of the view check were made on release run R2
+(commit 43d3fc3), and the sentence that gives them names R2. The project's
+own checks that still fail are listed under Open items.
 
 Views
 =====
@@ -284,7 +291,7 @@ net, where the spine's TopMetal1 straps reach the north and south edges
 The static IR drop of 3% per rail is shared, 1.5% for the top and 1.5% for
 the partition, because the two drops add. The sign-off command measured them
 with the testbench's workload at the typical corner, in R12 for the partition
-and in R11 for the top:
+and in R11 for the top, because R14's sign-off of the top had not finished:
 
 .. list-table:: Static IR drop, R12's partition and R11's top
    :header-rows: 1
@@ -306,7 +313,9 @@ and in R11 for the top:
 The worst Metal1 rail carries 0.295 (partition) and 0.461 (top) of the kit's
 DC current-density limit with the testbench's activity, at the fast corner.
 The project's current density check measured the partition on R12's final
-database and the top on R11's.
+database and the top on R11's, because it had not yet run on R14's top. The
+grid itself is the same in R14, whose final DEF holds the 38 TopMetal2
+straps of each net at the positions given above.
 
 Clocks and resets
 =================
@@ -337,14 +346,14 @@ handshakes, so it stays within one sample period (80 core cycles) only with
 ``adc_clk`` above 2.4 MHz.
 
 The insertion delay below was measured with OpenSTA on the final views of
-R12's partition and R11's top, one corner per session. Each session read the final netlist, the corner's
+R12's partition and R14's top, one corner per session. Each session read the final netlist, the corner's
 parasitics and ``6_final.sdc``, with propagated clocks and without the 5%
 derate, and with the Liberty files that sign-off reads (the flow platform's
 standard cells, the kit's SRAMs). The figures run from the clock port to the
 clock pins. The spread is the largest late arrival less the smallest early
 one.
 
-.. list-table:: Clock insertion delay, R12's partition and R11's top (ns)
+.. list-table:: Clock insertion delay, R12's partition and R14's top (ns)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -372,62 +381,68 @@ one.
      - 1.793
      - 1.834
      - 0.082
-   * - ``apec`` spine registers on ``core_clk`` (3,124)
+   * - ``apec`` spine registers on ``core_clk`` (3,238)
      - slow
-     - 2.495
-     - 2.887
-     - 3.158
-     - 0.663
-   * - ``apec`` spine registers on ``core_clk`` (3,124)
+     - 2.738
+     - 3.100
+     - 3.290
+     - 0.553
+   * - ``apec`` spine registers on ``core_clk`` (3,238)
      - fast
-     - 1.120
-     - 1.269
-     - 1.409
-     - 0.289
+     - 1.240
+     - 1.357
+     - 1.524
+     - 0.283
    * - ``apec`` history SRAMs (3)
      - slow
-     - 2.134
-     - 2.409
-     - 2.552
-     - 0.418
+     - 1.357
+     - 1.771
+     - 2.574
+     - 1.217
    * - ``apec`` partition ``core_clk`` pins (4)
      - slow
-     - 1.334
-     - 1.363
-     - 1.393
-     - 0.059
+     - 1.379
+     - 1.385
+     - 1.401
+     - 0.022
    * - ``apec`` partition ``core_clk`` pins (4)
      - fast
-     - 0.619
      - 0.641
-     - 0.662
-     - 0.043
-   * - ``apec`` registers on ``adc_clk`` (468)
+     - 0.645
+     - 0.658
+     - 0.017
+   * - ``apec`` registers on ``adc_clk`` (474)
      - slow
-     - 0.923
-     - 0.961
-     - 0.985
-     - 0.063
-   * - ``apec`` registers on ``adc_clk`` (468)
+     - 0.937
+     - 0.970
+     - 1.005
+     - 0.068
+   * - ``apec`` registers on ``adc_clk`` (474)
      - fast
      - 0.398
      - 0.414
-     - 0.425
-     - 0.027
+     - 0.431
+     - 0.033
 
-A partition register is therefore about 3.04 ns from the top's ``core_clk``
-pin at the slow corner (1.363 + 1.677 ns on average), 0.15 ns later than the
-spine's mean of 2.887 ns. Each partition's ``core_clk`` pin is driven by its
-own ``sg13g2_buf_16`` beside the pin, and sees at most 0.079 ns of slew at
+A partition register is therefore about 3.06 ns from the top's ``core_clk``
+pin at the slow corner (1.385 + 1.677 ns on average), 0.04 ns earlier than
+the spine's mean of 3.100 ns. Each partition's ``core_clk`` pin is driven by
+its own ``sg13g2_buf_16`` beside the pin, and sees at most 0.079 ns of slew at
 the slow corner and 0.033 ns at the fast corner. The history SRAMs are
-clocked early on purpose, to give their read data more of the period. The
-skew among the registers at the ports is measured by the sign-off command.
-At the slow corner R12's sign-off measured 0.256 ns in the partition (461 port
-registers), and R11's measured 0.372 ns on the top's ``core_clk`` (274) and
-0.016 ns on ``adc_clk`` (51), all within the limit of 0.5 ns. The timing
-models carry their own minimum and maximum clock tree paths (slow, rising
-edge: ``apec_channel`` 1.158 and 1.670 ns in R12, ``apec`` ``core_clk`` 1.829
-and 2.853 ns in R11), which a chip-level timer uses in place of the figures
+clocked early on purpose, to give their read data more of the period. SRAMs 0
+and 1 take their clock ahead of the delay string that they share with spine
+clock gates (1.357 and 1.383 ns at the slow corner), and SRAM 2 takes it at
+2.574 ns.
+
+The skew among the registers at the ports is measured by the sign-off
+command. At the slow corner R12's sign-off measured 0.256 ns in the partition
+(461 port registers), within the limit of 0.5 ns. R14's sign-off of the top
+had not finished when this guide was revised, so the top's figures are still
+R11's: 0.372 ns on ``core_clk`` (274 port registers) and 0.016 ns on
+``adc_clk`` (51). The timing models carry their own minimum and maximum clock
+tree paths (slow, rising edge: ``apec_channel`` 1.158 and 1.670 ns in R12,
+``apec`` 1.029 and 2.958 ns on ``core_clk`` and 0.809 and 0.877 ns on
+``adc_clk`` in R14), which a chip-level timer uses in place of the figures
 above.
 
 Both resets are asserted low asynchronously and released through a two-flop
@@ -463,8 +478,8 @@ section Resets of the apec echo canceller plan gives the full behaviour.
 its flip-flops directly. It must be 1 in scan shift and 0 in functional
 operation. The partition's ``test_mode`` pin is not connected inside. Because
 of that bypass, the top's timing models have combinational arcs from
-``adc_rst_n``, ``core_rst_n`` and ``test_mode`` to ``rx_tready`` (2.5 to
-3.1 ns at the slow corner into 10 fF).
+``adc_rst_n``, ``core_rst_n`` and ``test_mode`` to ``rx_tready`` (0.70 to
+0.86 ns in R14's slow model into 10 fF, with a sharp input).
 
 Port timing
 ===========
@@ -553,18 +568,19 @@ its driver and load.
 
 The partition's ``6_final.sdc`` (R12) takes
 ``g_slice[1].u_slice/buffer[0]_reg`` as the reference register of
-``core_clk``. R11's ``6_final.sdc`` of the top takes ``_4592_`` as the
-reference register of ``core_clk`` and ``u_rx_fifo.g_entry[0].entry[24]_reg`` as that of
-``adc_clk``. Read with it, the top's worst setup at the slow corner is
-+0.078 ns, from ``u_solver/issue_b[19]_reg`` to
-``u_solver/part_high[24]_reg``, and its worst hold at the fast corner is
-+0.0003 ns, at the write enable of history SRAM 1. R11's sign-off reads the
-same two figures.
+``core_clk``. R14's ``6_final.sdc`` of the top takes
+``u_solver/part_high[2]_reg`` as the reference register of ``core_clk`` and
+``u_rx_fifo.g_entry[0].entry[10]_reg`` as that of ``adc_clk``. Read with it,
+the top's worst setup at the slow corner is +0.116 ns, from
+``u_solver/issue_b[3]_reg`` to ``u_solver/part_low[25]_reg``, and its worst
+hold at the fast corner is +0.0007 ns, at the scan input (``SCD``) of
+``u_solver/g_register[13].register_value[0]_reg``. The routed ECO's last
+extraction reads the same two figures.
 
 The timing models give you the window at each pin. With the block's clock
-pin as the reference, R12's partition models and R11's top models give:
+pin as the reference, R12's partition models and R14's top models give:
 
-.. list-table:: Timing models of R12's partition and R11's top, one pin each (ns)
+.. list-table:: Timing models of R12's partition and R14's top, one pin each (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -585,21 +601,21 @@ pin as the reference, R12's partition models and R11's top models give:
      - 1.226 to 1.249
      - 0.826 to 0.845
    * - ``apec`` ``tx_tvalid`` setup
-     - 0.926
-     - 0.437
-     - 0.180
+     - 0.878
+     - 0.405
+     - 0.154
    * - ``apec`` ``tx_tvalid`` hold
-     - 1.819
-     - 1.209
-     - 0.884
+     - 1.838
+     - 1.206
+     - 0.874
    * - ``apec`` clock to ``res_tvalid``
-     - 3.492 to 3.573
-     - 2.228 to 2.281
-     - 1.534 to 1.564
+     - 3.600 to 3.656
+     - 2.302 to 2.338
+     - 1.584 to 1.607
 
 The hold of about 1.8 ns at the top's inputs is the top's own clock tree,
 seen from its clock pin. A chip register that is clocked as late as the top's
-registers (2.9 ns after the pin at the slow corner) meets it with the
+registers (3.1 ns after the pin at the slow corner) meets it with the
 budget's minimum delay of 0 ns.
 
 Scan
@@ -732,30 +748,30 @@ temporary folder. Note that ``report_lib_cell`` crashes both tools on these
 models, so the script lists pins and arcs itself.
 
 It was run from the repository's root on R12's partition alone, and on both
-levels of release run R11::
+levels of R14's build tree, whose partition is R12's::
 
    scripts/views/run.sh BUILD apec_channel
    scripts/views/run.sh BUILD apec apec_channel
 
 Both runs end with ``VIEWS PASS``, the first after 100 s and the second after
-204 s. These are some of the second run's lines, in the order in which it
+157 s. These are some of the second run's lines, in the order in which it
 prints them::
 
    views: apec has no abstract, because no level places it as a partition
-   views: apec clock to res_tvalid 3.5726, 2.2807, 1.5642 ns at slow, typ, fast
-   views: netlist func slow setup worst slack 0.078 ns, total 0.000 ns
-   views: netlist func fast hold worst slack 0.000 ns, total 0.000 ns
+   views: apec clock to res_tvalid 3.6564, 2.3377, 1.6069 ns at slow, typ, fast
+   views: netlist func slow setup worst slack 0.116 ns, total 0.000 ns
+   views: netlist func fast hold worst slack 0.001 ns, total 0.000 ns
    views: lef apec_channel outline 1559.52 x 1122.66 um
    views: lef   160 on Metal3, east edge
    views: lef routing layers left open over the block: TopMetal2
-   views: apec_channel clock to residual_valid 1.9857, 1.2547, 0.8496 ns at slow, typ, fast
+   views: apec_channel clock to residual_valid 1.9798, 1.2489, 0.8447 ns at slow, typ, fast
    views: apec_channel abstract and timing models have the same 160 signal pins
-   views: netlist func slow setup worst slack 0.008 ns, total 0.000 ns
-   views: netlist func fast hold worst slack 0.023 ns, total 0.000 ns
-   views: every view read (204 s)
+   views: netlist func slow setup worst slack 0.095 ns, total 0.000 ns
+   views: netlist func fast hold worst slack 0.035 ns, total 0.000 ns
+   views: every view read (157 s)
    VIEWS PASS
 
-.. list-table:: Views read on R12's partition and R11's top
+.. list-table:: Views read on R12's partition and R14's top
    :header-rows: 1
    :widths: 30 70
 
@@ -777,21 +793,28 @@ prints them::
      - 55,944 instances. Setup +0.095 ns (slow), hold +0.207 ns (slow) and
        +0.035 ns (fast). ``check_setup`` reports nothing.
    * - ``apec`` netlist, functional
-     - 30,044 instances. Setup +0.078 ns (slow), hold +0.158 ns (slow) and
-       +0.0003 ns (fast). ``check_setup`` finds no input delay on the two
-       reset ports, which are bounded by a maximum delay only.
+     - 30,571 instances. Setup +0.116 ns (slow), hold +0.135 ns (slow) and
+       +0.0007 ns (fast). ``check_setup`` finds no input delay on the two
+       reset ports, which are bounded by a maximum delay only. For the same
+       reason it lists the D input of
+       ``u_rx_fifo.u_adc_reset_sync.stage1_reg``, where ``adc_rst_n`` enters
+       the core's synchroniser, as unconstrained. That path is timed by the
+       maximum delay, which it meets by 6.65 ns at the slow corner.
    * - shift mode
-     - Setup met by 24.793 ns (partition) and 4.355 ns (top) at the slow
-       corner, hold by 0.035 and 0.0003 ns at the fast corner. At the top
+     - Setup met by 24.793 ns (partition) and 4.320 ns (top) at the slow
+       corner, hold by 0.035 and 0.0007 ns at the fast corner. At the top
        ``check_setup`` lists ``rx_tready`` and the partitions' ``core_rst_n``
        pins as unconstrained, because the reset ports reach them through the
-       bypass without a clock.
+       bypass without a clock. It also lists the D inputs of
+       ``u_rx_fifo.u_adc_reset_sync.stage1_reg`` and
+       ``u_rx_fifo.write_halted_reg``. The second of these was not traced
+       for this guide.
    * - parasitics
      - Every driver is annotated but unconnected ones: the clock tree's dummy
        loads, and in the partition the ``test_mode`` input (258 in all), in
        the top 24 unused history SRAM read bits, three partitions' unused
-       ``residual_valid`` and one solver gate whose output ``solver_busy``
-       has no load (312 in all).
+       ``residual_valid`` and one solver gate whose output has no load
+       (302 in all).
 
 The script does not read every view. The GDS of both levels is checked
 for presence only. The top's abstract ``apec.lef`` and the ``6_final_shift.sdc``
@@ -812,47 +835,51 @@ Open items
 ==========
 
 R12's sign-off passes the partition (``SIGNOFF PASS`` in the make's recording
-run and in the release bars). The partition meets setup by 0.095 ns and hold
-by 0.035 ns, with the worst tap SRAM data input slew at 0.463 ns against
-0.595 ns. The top's figures in this section are still R11's, because R12's
-top stopped in its routed ECO. R11's sign-off passed the top with setup met
-by 0.078 ns and hold by 0.0003 ns, and flat timing across both levels passed
-in both modes. One of the project's own checks still fails:
+run and in the release bars), and the recording runs of R13 and R14 pass the
+same partition again. The partition meets setup by 0.095 ns and hold by
+0.035 ns, with the worst tap SRAM data input slew at 0.463 ns against
+0.595 ns. R14's top meets setup by 0.116 ns at the slow corner and hold by
+0.0007 ns at the fast corner on its final views (OpenSTA, with the 5%
+derate). Its sign-off run had not finished when this guide was revised, so
+this guide does not say that the top is signed off, and the top's flat timing
+across both levels was not yet measured. One of the project's own checks
+still fails:
 
 - The stage floors miss at route, which is read on the routed database before
-  the routed ECO. There R12's partition reads -0.140 ns and R11's top
-  -0.260 ns, against the floor of 0 ns, because detailed routing repairs
-  nothing and the extraction reads slower than the global-route estimate.
-  The ECO then ends at +0.095 ns in the partition and +0.078 ns in the top,
-  which meets its own floor of 0 ns.
+  the routed ECO. There R12's partition reads -0.140 ns (the stage floor
+  check) and R14's top, whose routed database is R13's, -0.361 ns (the
+  routed ECO's extraction of that database), against the floor of 0 ns.
+  Detailed routing repairs nothing, so the routed layout keeps what its
+  extraction reads slower than the global-route estimate. The ECO then ends
+  at +0.095 ns in the partition and +0.116 ns in the top, which meets its
+  own floor of 0 ns.
 
-Every other stage meets its setup floor. R12's partition reads -0.050 ns
-placed, +0.090 ns after the clock tree and -0.027 ns at global route, against
-floors of -0.357, -0.30 and -0.25 ns. R11's top read +0.005 ns at global
-route.
+Every other stage meets its setup floor. The partition reads -0.050 ns
+placed, +0.090 ns after the clock tree and -0.027 ns at global route, and the
+top +0.067, -0.035 and -0.000 ns (the flow's stage timing reports), against
+floors of -0.357, -0.30 and -0.25 ns.
 
 The global-route estimate now meets both correlation targets in the
 partition. On R12's partition no endpoint of the 200 differs from extraction
 by more than 0.286 ns (largest -0.223 ns), and wire capacitance differs by
 +6.0%. It is the first layout that the estimate's usage term was not fitted
-on. R11's top met both targets with the earlier estimate (largest -0.235 ns,
-+1.9%).
+on. The correlation check had not yet run on R14's top.
 
 The reset route into the partitions, which missed setup in release run R6,
-now meets it. In R11's top the four ``core_rst_n`` pins are fed from one
-``sg13g2_buf_8`` on the reset tree's root net, those of ``u_channel1`` and
-``u_channel3`` through a second ``sg13g2_buf_8`` that it drives, and their
-setup is met by 2.04 ns at the slow corner. The top also
-meets every slew, capacitance and fanout limit, because the ECO buffers each
-history SRAM input that is driven through a hold delay cell or sees more
-than 0.45 ns of slew at the start of a round. The worst slew left at the
-slow corner is 0.451 ns, on ``A_DIN[12]`` of SRAM 0, against 0.595 ns.
+meets it. In R14's top the pins of ``u_channel0`` and ``u_channel2`` are fed
+from one ``sg13g2_buf_8`` (``core_rst_n_partition_feed_buffer``), itself
+driven through a further ``sg13g2_buf_8``, and those of ``u_channel1`` and
+``u_channel3`` through a second ``sg13g2_buf_8`` that it drives. Their setup
+is met by 1.98 ns at the slow corner. In each round that repairs, the ECO
+buffers every history SRAM input that is driven through a hold delay cell or
+sees more than 0.45 ns of slew, and its last extraction meets every slew and
+capacitance limit. The worst slew left at a history SRAM input at the slow
+corner is 0.500 ns, on ``A_REN`` of SRAM 2, against 0.595 ns.
 
-Both levels end the routed ECO with no routing or antenna violation. On
-R12's partition the scan flush, four-state reset, correlation, current
-density, scan enable and solver latency checks pass. On R11's top the scan
-flush, four-state reset, hold-buffer share, correlation, current density,
-TopMetal2 spacing and flat timing checks passed.
+Both levels end the routed ECO with no routing violation. On R12's partition
+the scan flush, four-state reset, correlation, current density, scan enable
+and solver latency checks pass. On R14's top the view check passes, and the
+project's other checks had not finished when this guide was revised.
 
 These figures are estimates:
 
