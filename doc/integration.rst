@@ -626,9 +626,9 @@ clock domains. Each partition has four chains, which the top passes through
 unchanged as its chains 4k to 4k+3 for partition k. The spine adds four
 ``core_clk`` chains and one ``adc_clk`` chain. The lengths below were counted
 by tracing each chain from ``scan_in[i]`` to the next scan input through the
-final netlists of R12's partition and R11's top.
+final netlists of R12's partition and R14's top.
 
-.. list-table:: Scan chains, R12's partition and R11's top
+.. list-table:: Scan chains, R12's partition and R14's top
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -652,13 +652,17 @@ final netlists of R12's partition and R11's top.
      - ``core_clk``
      - 1,427
      - partition chain 3
-   * - 16, 17, 18, 19
+   * - 16, 17
      - ``core_clk``
-     - 781
+     - 810
+     - spine
+   * - 18, 19
+     - ``core_clk``
+     - 809
      - spine
    * - 20
      - ``adc_clk``
-     - 468
+     - 474
      - spine
 
 A load of the longest chain takes 1,428 shift cycles (57.1 us at 25 MHz). In
@@ -667,7 +671,7 @@ clock gates are open and the reset synchronisers are bypassed. The tester must
 hold both resets inactive while it shifts. The shift SDC gives every port
 10 ns at the top and 12 ns at the partition, and the top's bounds both
 reset ports to 30 ns. The scan flush shifted 64 bits through every chain of
-R12's partition and of R11's top without a mismatch (``SCAN FLUSH PASS`` at
+R12's partition and of R14's top without a mismatch (``SCAN FLUSH PASS`` at
 each level), with each partition standing in at the top as one shift stage
 per chain.
 
@@ -715,8 +719,9 @@ margin:
 The partition has 5,763 SCE pins, 5,711 on scan flip-flops and 52 on clock
 gates. The smallest arrival is negative (-1.014 ns at the slow corner),
 because the enable reaches those pins from the port before their clock
-reaches them through the tree. The check was not run on R11, so the top's
-settling time is not given here.
+reaches them through the tree. The check had not yet run on R14's top when
+this guide was revised, and it was not run on R11, so the top's settling
+time is not given here.
 
 Reading the views
 =================
@@ -823,7 +828,8 @@ level that another level places and times the shift mode with the
 repository's shift SDC. The kit's DRC and LVS read the GDS in the sign-off
 run. R12's sign-off found the partition clean and R11's found the top clean
 (862 KLayout rules, with the SRAMs and, at the top, the partitions as black
-boxes).
+boxes). R14's sign-off of the top had not reached them when this guide was
+revised.
 
 On release run R2, three bad inputs were tried in a scratch tree: a Liberty
 file cut short (the fast model failed with a syntax error at its line 2,497),
@@ -878,8 +884,9 @@ corner is 0.500 ns, on ``A_REN`` of SRAM 2, against 0.595 ns.
 
 Both levels end the routed ECO with no routing violation. On R12's partition
 the scan flush, four-state reset, correlation, current density, scan enable
-and solver latency checks pass. On R14's top the view check passes, and the
-project's other checks had not finished when this guide was revised.
+and solver latency checks pass. On R14's top the view check, the launch
+register check and the scan flush pass, and the project's other checks had
+not finished when this guide was revised.
 
 These figures are estimates:
 
