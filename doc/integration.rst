@@ -310,11 +310,11 @@ and in R11 for the top, because R14's sign-off of the top had not finished:
      - 0.19% (2.26 mV)
      - 0.17% (2.01 mV)
 
-The worst Metal1 rail carries 0.295 (partition) and 0.461 (top) of the kit's
+The worst Metal1 rail carries 0.295 (partition) and 0.363 (top) of the kit's
 DC current-density limit with the testbench's activity, at the fast corner.
 The project's current density check measured the partition on R12's final
-database and the top on R11's, because it had not yet run on R14's top. The
-grid itself is the same in R14, whose final DEF holds the 38 TopMetal2
+database and the top on R14's, with the activity of R14's sign-off run of
+the top. The grid itself is the same in R14, whose final DEF holds the 38 TopMetal2
 straps of each net at the positions given above.
 
 Clocks and resets
@@ -719,9 +719,9 @@ margin:
 The partition has 5,763 SCE pins, 5,711 on scan flip-flops and 52 on clock
 gates. The smallest arrival is negative (-1.014 ns at the slow corner),
 because the enable reaches those pins from the port before their clock
-reaches them through the tree. The check had not yet run on R14's top when
-this guide was revised, and it was not run on R11, so the top's settling
-time is not given here.
+reaches them through the tree. At the top the check measured R14's final
+database: the slowest pins are the partitions' ``scan_en`` pins, which need
+5.012 ns at the slow corner against the limit of 30 ns.
 
 Reading the views
 =================
@@ -846,10 +846,17 @@ same partition again. The partition meets setup by 0.095 ns and hold by
 0.035 ns, with the worst tap SRAM data input slew at 0.463 ns against
 0.595 ns. R14's top meets setup by 0.116 ns at the slow corner and hold by
 0.0007 ns at the fast corner on its final views (OpenSTA, with the 5%
-derate). Its sign-off run had not finished when this guide was revised, so
-this guide does not say that the top is signed off, and the top's flat timing
-across both levels was not yet measured. One of the project's own checks
-still fails:
+derate), and flat timing across both levels reads +0.116 ns setup and
++0.001 ns hold. The top is not signed off: its sign-off run failed one item
+of LVS, which ran before the partition's report of the same build had been
+written, and passed when run again alone, and a full run of the top is still
+to be made. Two of the project's own checks still fail:
+
+- The top's four-state reset check: ``tx_tready`` is unknown from about 320
+  core cycles after the release, because the receive FIFO's write side
+  clears only on adc_clk edges during a reset, and the check drives
+  ``scan_en`` and ``test_mode`` unknown then. Hold both at 0 during every
+  reset.
 
 - The stage floors miss at route, which is read on the routed database before
   the routed ECO. There R12's partition reads -0.140 ns (the stage floor

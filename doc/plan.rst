@@ -1551,32 +1551,35 @@ Results
      - at most 143 cycles
    * - mutants caught, all and control logic
      - 85% of 30, 70% of 20
-     - sign-off mutant check of release run R8
-     - ``apec`` 28 of 30 and 18 of 20, ``apec_channel`` 30 of 30 and 19 of 20
+     - sign-off mutant check of release run R14
+     - ``apec`` 28 of 30 and 16 of 20, ``apec_channel`` 30 of 30 and 19 of 20
    * - line and branch coverage
      - 90%
-     - sign-off coverage check of release run R11
-     - ``apec`` 99.31% and 98.41%, ``apec_channel`` 99.49% and 99.12%
+     - sign-off coverage check of release run R14
+     - ``apec`` coverage check passed (figures not read out of R14's top run), ``apec_channel`` 99.49% and 99.12%
    * - placed setup slack, slow corner
      - better than -0.357 ns
-     - placement of release run R8
-     - ``apec_channel`` -0.050 ns (TNS -0.14 ns), ``apec`` +0.062 ns
+     - placement of release run R14
+     - ``apec_channel`` -0.050 ns (TNS -0.14 ns), ``apec`` +0.067 ns
    * - setup slack after routing, slow corner
      - 0 ns
-     - sign-off of release run R11
-     - ``apec_channel`` +0.008 ns, ``apec`` +0.078 ns; hold (+0.023 and
-       +0.0003 ns), recovery and removal met at both levels
+     - sign-off of R12's partition and flat timing of release run R14's top
+     - ``apec_channel`` +0.095 ns, ``apec`` +0.116 ns (flat timing); hold (+0.035 and
+       +0.001 ns), recovery and removal met at both levels
    * - static IR drop, each level
      - 1.5%
-     - sign-off of release run R11
-     - ``apec_channel`` 0.14%, ``apec`` 0.19%
+     - sign-off of release run R14
+     - ``apec_channel`` 0.14%, ``apec`` 0.23%
 
 The mutant check draws its mutants afresh in each sign-off run. The table
 lists every mutant that has survived a run, with the reason that no port
 shows it where that has been worked out. In release runs R6, R7, R8 and R11 four
 survived at the top (``update_active`` stuck at 1 in a tap slice's window
 compare, drawn in two partitions, the ``config_valid`` reset and the solver's
-``pending == 0``) and one in the partition (the ``clear_active`` reset).
+``pending == 0``) and one in the partition (the ``clear_active`` reset). In
+release run R14 the same four survived at the top with two more, the
+``tx_tready`` reset and ``~read_running_seen`` stuck at 1 in the receive
+FIFO's ``write_clear``, and the same one in R12's partition.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1605,6 +1608,22 @@ compare, drawn in two partitions, the ``config_valid`` reset and the solver's
        slot, and the next pass rewrites the two window entries that it
        clears before any window completes. It shows only for a WRITE slot
        inside a window, which the spine never sends.
+   * - ``tx_tready`` reset in ``apec_sequencer`` (run R14)
+     - Without its reset the register stays high after a core reset asserts
+       until the next core_clk edge, which clears it because the pass is
+       then in reset. No testbench run of R14 asserted a core reset while
+       ``tx_tready`` was high. Since commit 2f5075c the ``resets`` run does,
+       and checks ``tx_tready`` at every core_clk edge in reset, and it
+       fails on an RTL copy without the reset. The sign-off mutant check has
+       not been run with it.
+   * - ``~read_running_seen`` stuck at 1 in the receive FIFO's
+       ``write_clear`` (run R14)
+     - The write side then clears at the second adc_clk edge after its reset
+       without waiting for the read side's hold. With adc_clk at 35 MHz or
+       less and core_clk at 140 MHz the hold comes first anyway, within 3
+       core_clk periods (21.4 ns) against at least one adc_clk period
+       (28.6 ns), so no run at the specified clocks shows it. The handshake
+       keeps the order at any clock ratio, and no run checks that.
    * - ``update_active`` stuck at 1 in ``update_active && offset_hit[o+1]``
        of ``apec_tap_slice`` (run R6)
      - ``update_active`` changes only at a HEAD slot with k = 0, whose pair

@@ -72,6 +72,146 @@ read -0.035 ns setup and +0.011 ns hold after the tree (R12: -0.014 and
 -0.160 ns) and -0.000 and -0.073 ns at global route (R12: -0.140 and
 -0.384 ns).
 
+Runs R13 and R14
+----------------
+
+R13 ran ``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` with ``HOME`` set
+from 12:13 UTC in a fresh clone at commit ec9bb89, in a copy of R12's build
+tree, so that make redid only the stages whose inputs had changed. It redid
+the partition's clock tree and ECO, which gave R12's databases byte for byte
+(``6_final.odb`` has the same SHA-256), and the top from its clock tree on.
+The top's tree moved the clock pins of history SRAMs 0 and 1, as in T12c:
+
+.. code-block:: text
+
+   flow: moved 2 SRAM clock pins ahead of shared delay strings, 17 delay buffers removed in all
+   round 1 start (5_route extracted): setup_slow -0.3614, ..., hold_fast -0.1928, ..., slew_slack -0.6222, capacitance_slack 0.0022
+   [INFO RSZ-0032] Inserted 209 hold buffers.
+   flow: 0 routing violations left after the ECO
+   round 2 start (5_2_eco_1 extracted): setup_slow -0.1333, ..., hold_fast -0.0199, ..., slew_slack 0.1265, capacitance_slack 0.0022
+   round 3 start (5_2_eco_2 extracted): setup_slow 0.1174, ..., hold_fast -0.0243, ..., slew_slack 0.0976, capacitance_slack 0.0027
+   [INFO RSZ-0033] No hold violations found.
+
+The first round's route now finished clean, with 209 hold buffers where R12
+had needed 459. The hold misses left after it are scan inputs
+(``SCD``) of ``u_solver/g_register[13]``, whose registers are clocked
+through one of the gates on the delay string, at -0.02 ns on the
+extraction. Hold repair in rounds 2 and 3 did not see them, so the rounds
+would have ended at their cap of four, and R13 was stopped in round 3.
+
+Commit 228ae66 puts a delay cell ahead of each pin that misses hold at the
+start of two rounds in a row. On round 3's input it took the worst of the
+pins to +0.05 ns on the repair's own timing. R14 ran ``make THREADS=10
+signoff SIGNOFF_FLAGS=--record`` from 13:18 UTC in a fresh clone at commit
+228ae66 on R13's build tree. It redid the partition's ECO (the same
+databases again) and the top's ECO, which put the delay cells at the six
+``SCD`` pins in its second round and met every check at the start of its
+third:
+
+.. code-block:: text
+
+   flow: 6 pins miss hold on the extraction, 6 of them in the round before too
+   flow: put sg13g2_dlygate4sd1_1 ahead of 6 pins that missed hold in two rounds
+   round 3 start (5_2_eco_2 extracted): setup_slow 0.1154, ..., hold_fast 0.0007, ..., slew_slack 0.0947, capacitance_slack 0.0022
+
+The make's recording run of the partition passed (``SIGNOFF PASS
+apec_channel: 29 passed``), as did its partition checks but the route stage
+floor. Because the make starts the top's sign-off only after the partition's
+checks, the top's recording run was started beside it once the top's views
+were written, from R14's checkout on its build tree with an ``--out`` of its
+own, and the top's checks were run from a second clone at 228ae66 with a
+build tree of its own for their outputs. The make was then stopped before
+its own top steps had finished, since they repeated those runs.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 122 s
+   PASS  electrical   19 of 19 items passed, 120 s
+   PASS  crossings    8 of 8 items passed, 84 s
+   PASS  ir           2 of 2 items passed, 447 s
+   PASS  mutants      2 of 2 items passed, 976 s
+   ERROR lvs          11 of 12 items passed, 505 s
+           error inside/apec_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+   (lvs alone, afterwards)
+   SIGNOFF PARTIAL apec (not signed off): 2 passed; ...
+           note: black boxes, not checked inside: apec_channel (passed in build/signoff/apec_channel/report.json)
+
+.. list-table:: Project checks of R14's top (partition: the make's steps on R12's partition)
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - launch registers
+     - LAUNCH REGISTERS PASS
+     - every partition reads its own side's 111 flops, in ``1_synth.v`` and ``6_final.v``
+   * - hold-buffer share
+     - HOLD SHARE PASS
+     - 1.54% (821 cells) and 1.62% (507 cells) of cell area, limit 8%
+   * - stage floors, partition
+     - STAGE FLOORS FAIL
+     - -0.050, +0.090, -0.027, -0.140 (route, missed), +0.095 ns (ECO)
+   * - stage floors, top
+     - STAGE FLOORS FAIL
+     - +0.067, -0.035, -0.000, -0.361 (route, missed), +0.116 ns (ECO)
+   * - correlation, partition
+     - CORRELATION PASS
+     - 0 of 200 endpoints beyond 0.286 ns (largest -0.223 ns), wire capacitance +6.0%
+   * - correlation, top
+     - CORRELATION PASS
+     - 0 of 200 beyond (largest -0.213 ns), +4.6%
+   * - grid current density, both levels
+     - EM PASS
+     - worst Metal1 rail at 0.295 and 0.363 of its limit, testbench activity
+   * - TopMetal2 spacing
+     - TM2 SPACING PASS
+     - no place under 5 um among 76 straps
+   * - scan enable settling
+     - SCAN ENABLE PASS
+     - 2.50 ns (partition, limit 28 ns) and 5.01 ns (top, at the partitions' ``scan_en`` pins, limit 30 ns) at slow
+   * - flat timing
+     - FLAT TIMING PASS
+     - functional setup +0.116 ns at slow, hold +0.001 ns at fast and +0.135 ns at slow, in both modes
+   * - scan flush, both levels
+     - SCAN FLUSH PASS
+     - every chain shifts at both levels
+   * - four-state reset, partition
+     - RESET XCHECK PASS
+     - no control output unknown after reset
+   * - four-state reset, top
+     - RESET XCHECK FAIL
+     - ``tx_tready`` unknown in 344 of 749 samples, from about 320 core cycles after the release
+   * - solver latency
+     - SOLVER LATENCY PASS
+     - at most 143 cycles from the accept to index 10, limit 198
+
+The top's recording run started at 13:49 UTC, while the make's recording
+run of the partition was rewriting its report, and its LVS found no
+partition report when it looked. LVS alone on the same build afterwards
+passed. The top's run had passed 27 checks and was still in DRC when this
+record was written, so its verdict can only be SIGNOFF FAIL, and R14's top
+is not signed off. A full sign-off run of the top on R14's build is the
+step that remains.
+
+The top's four-state reset check fails. The FIFO write side's flip-flops no
+longer have an asynchronous clear: they clear on adc_clk edges while the
+read side is held. The check drives ``scan_en`` and ``test_mode`` unknown
+during the reset, so the scan multiplexers of those flip-flops pass the
+unknown value, the write pointer and the overrun level stay unknown, and so
+does ``tx_tready`` once the first pass reaches its wait position. The
+earlier asynchronous clear did not depend on the scan inputs. This stands in
+``signoff/pending``.
+
+The top's EM step in the second clone first ran before the partition's and
+failed (``no build/em/apec_channel/power.txt: check the partition first``).
+It was run again after the partition's, with the activity of the top's
+sign-off run, and passed. ``runs/signoff.csv`` holds the partition's
+figures that R14's recording run wrote. Its rows of the top are still R11's,
+because the top's recording run had not ended. ``runs/correlation_*.txt``
+hold the correlation steps of R12's partition and R14's top (the build
+folder in them is written as ``build/``).
+
 Release 1.1: run R11
 --------------------
 

@@ -672,6 +672,26 @@ A dash is a figure that the stage does not give.
      - 0
      - \-
      - not recorded
+   * - R13
+     - ec9bb89, ``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` on R12's build tree
+     - both
+     - partition as R12 (byte for byte); top to routed ECO round 3, stopped
+     - top -0.035 tree, -0.000 global route, -0.361 routed, -0.133 and +0.117 at the start of ECO rounds 2 and 3
+     - not recorded
+     - top +0.011 tree, -0.073 global route, -0.193 routed, -0.020 and -0.024 at the start of rounds 2 and 3
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - R14
+     - 228ae66, ``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` on R13's build tree (see ``release_runs.rst``)
+     - both
+     - GDS, views, sign-off and the project checks
+     - partition as R12, +0.095 at sign-off; top as R13 to routed (-0.361), -0.133 and +0.115 at the start of ECO rounds 2 and 3, +0.116 in flat timing at sign-off
+     - 0 at both levels after the ECO
+     - partition +0.035, top +0.001 in flat timing at sign-off
+     - 0 at both levels
+     - 0 after each ECO round; the partition's sign-off clean; the top's LVS clean when run alone, its DRC unfinished at the time of writing, top not signed off
+     - 872,231 (partition), 509,166 (top) routed
 
 Records of the runs that decided something:
 
