@@ -189,7 +189,7 @@ its own top steps had finished, since they repeated those runs.
 The top's recording run started at 13:49 UTC, while the make's recording
 run of the partition was rewriting its report, and its LVS found no
 partition report when it looked. LVS alone on the same build afterwards
-passed. The top's run had passed 27 checks and was still in DRC when this
+passed. The top's run had passed 26 checks and was still in DRC when this
 record was written, so its verdict can only be SIGNOFF FAIL, and R14's top
 is not signed off. A full sign-off run of the top on R14's build is the
 step that remains.

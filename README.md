@@ -37,7 +37,7 @@ partition that R14 signs off is R12's, byte for byte:
 The top is not signed off. Its recording run was started beside the make
 once the top's views were written, while the partition's sign-off of the
 same build was still running. Every check of the top that it finished
-passed (27 of them, among them slack, electrical, crossings, equivalence,
+passed (26 of them, among them slack, electrical, crossings, equivalence,
 mutants and IR drop) except one item of LVS, which found no sign-off report
 of the partition when it looked
 (`error inside/apec_channel: nothing shows that this macro is clean`). LVS
