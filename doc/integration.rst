@@ -448,7 +448,7 @@ above.
 Both resets are asserted low asynchronously and released through a two-flop
 synchroniser in their own domain, and the core takes ``adc_rst_n`` through a
 synchroniser on ``core_clk`` as well. Either reset must stay low for at least
-8 ``adc_clk`` periods (229 ns, 32 ``core_clk`` periods), so that it passes the
+8 ``adc_clk`` periods (229 ns at 35 MHz), so that it passes the
 synchronisers of both domains and clears both sides of the receive FIFO. The
 partition's ``core_rst_n`` is the spine's synchronised core reset, and you
 never drive it directly.
