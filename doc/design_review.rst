@@ -313,8 +313,11 @@ current netlist.
        side's own reset would never clear the write side. The reset value of
        the core's copy of ``adc_rst_n`` was not given.
      - minor
-     - Fixed (text). The synchronisers into adc_clk have no reset, and the
-       core reset sets the core's copy to held.
+     - Fixed (text). The core reset sets the core's copy to held. The hold
+       reaches adc_clk only in the request of the write side's clear, which
+       is low only while the write reset's input and the hold are both
+       low, and the synchronisers of the read pointer and the overrun's end
+       have no reset.
      - ``resets``, ``reset_sweep`` and the four-state reset check
        (``make check-reset``) pass.
    * - T9

@@ -363,8 +363,8 @@ memory word, FIFO entry or handshake.
        ``adc_rst_n`` low. A transmit sample accepted while the read side is
        in reset, including that edge, takes no entry. Its residual uses d = 0
        and is flagged. A transmit sample accepted at an earlier edge takes its
-       entry, which the write side clears only after it has seen the read
-       side in reset. A core reset puts the read side in reset with the rest
+       entry, which the write side clears only once the read side is in
+       reset. A core reset puts the read side in reset with the rest
        of the core domain, and no transmit sample is accepted then.
    * - core reset in mid-traffic
      - Samples in the pipeline and results in the output buffer are dropped,

@@ -761,14 +761,21 @@ holds the read side as well, and resets the core's copy of ``adc_rst_n`` to
 held. A hold that starts during a flush ends it, since the read pointer stays
 cleared and ``restart`` is cleared.
 
-The hold crosses to adc_clk through an ``apec_sync``. The write side clears
-its pointer, lost count, overrun and entries only while its own reset is
-asserted and it sees the read side held, so no entry is cleared while the
-core may still read it. The synchronisers that bring the hold and the read
-pointer to adc_clk have no reset, because the write side acts on them only
-after it has sampled its own reset. adc_clk must therefore run throughout
-every reset, a core reset included. Either reset empties the FIFO on both
-sides and clears the lost count.
+The write side's pointer, lost count, overrun and entries are cleared
+through their flip-flops' reset pins by a third ``apec_reset_sync`` on
+adc_clk. Its request is low only while ``adc_rst_n & core_rst_n`` is low and
+the core's copy of ``adc_rst_n`` is low, that is once the read side is held,
+so no entry is cleared while the core may still read it. The clear then
+asserts at once, without an adc_clk edge, and whatever ``scan_en`` is. It is
+released two adc_clk edges after ``adc_rst_n & core_rst_n`` rises, at the
+same edge as the write side's own reset (one edge apart where the release
+meets a synchroniser's capture window), before the first receive sample can
+be written. The synchronisers that bring the read pointer and the end of
+overrun to adc_clk have no reset, because the write side acts on them only
+after it has sampled the release of its own reset. No run stops adc_clk
+during a reset, so adc_clk must run throughout every reset, a core reset
+included. Either reset empties the FIFO on both sides and clears the lost
+count.
 
 .. list-table::
    :header-rows: 1
@@ -798,15 +805,15 @@ meet).
 
 Either reset must stay low for at least 8 adc_clk periods (229 ns at
 35 MHz). Within an adc reset, the hold must reach the core (up to 4 core_clk
-periods where the fall meets the synchroniser's capture window), come back to
-the write side and clear it (up to 4 adc_clk periods), and the cleared write
-pointer must pass its synchroniser to the core (up to 3 core_clk periods),
-all before the read side's hold ends, at least 2 core_clk periods after the
-release. That needs 5 core_clk and 4 adc_clk periods (150 ns at 35 MHz). At
-any adc_clk frequency up to 35 MHz, 4 adc_clk periods are at least 5 core_clk
-periods, so 8 adc_clk periods cover the chain. The same chain clears a
-pending overrun. A core reset holds the read side at once and releases it at
-least 1 core_clk period after its release, which the same minimum covers.
+periods where the fall meets the synchroniser's capture window), which
+clears the write side at once, and the cleared write pointer must pass its
+synchroniser to the core (up to 3 core_clk periods), all before the read
+side's hold ends, at least 2 core_clk periods after the release. That needs
+5 core_clk periods (36 ns), which 8 adc_clk periods cover at any adc_clk
+frequency up to 35 MHz, as they cover the two edges of each reset
+synchroniser. The same chain clears a pending overrun. A core reset holds
+the read side at once and releases it at least 1 core_clk period after its
+release, which the same minimum covers.
 
 Clocks and modes
 ================
@@ -826,8 +833,8 @@ Clocks and modes
    * - adc_clk
      - 28.571 ns (35 MHz)
      - func
-     - receive input register, FIFO write side, lost count, its reset
-       synchroniser. adc_clk may have any frequency up to 35 MHz and any
+     - receive input register, FIFO write side, lost count, the reset
+       synchronisers of the write side and its clear. adc_clk may have any frequency up to 35 MHz and any
        phase relative to core_clk.
    * - core_clk, adc_clk
      - 40 ns (25 MHz)

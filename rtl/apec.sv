@@ -148,21 +148,23 @@ module apec
   );
 
   apec_rx_fifo u_rx_fifo (
-    .adc_clk      (adc_clk),
-    .write_rst_n  (fifo_write_rst_n),
-    .scan_en      (scan_en),
-    .rx_tdata     (rx_tdata),
-    .rx_tvalid    (rx_tvalid),
-    .rx_tready    (rx_tready),
-    .core_clk     (core_clk),
-    .read_rst_n   (core_rst_sync_n),
-    .adc_rst_n    (adc_rst_n),
-    .pop          (fifo_pop),
-    .read_entry   (fifo_entry),
-    .not_empty    (fifo_not_empty),
-    .full         (fifo_full),
-    .read_hold    (fifo_hold),
-    .overrun_seen (fifo_overrun)
+    .adc_clk           (adc_clk),
+    .write_rst_n       (fifo_write_rst_n),
+    .write_rst_async_n (fifo_rst_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .rx_tdata          (rx_tdata),
+    .rx_tvalid         (rx_tvalid),
+    .rx_tready         (rx_tready),
+    .core_clk          (core_clk),
+    .read_rst_n        (core_rst_sync_n),
+    .adc_rst_n         (adc_rst_n),
+    .pop               (fifo_pop),
+    .read_entry        (fifo_entry),
+    .not_empty         (fifo_not_empty),
+    .full              (fifo_full),
+    .read_hold         (fifo_hold),
+    .overrun_seen      (fifo_overrun)
   );
 
   // read the history in pass order

@@ -5,7 +5,9 @@ module apec_rx_fifo
 (
   input  logic                                adc_clk,
   input  logic                                write_rst_n,
+  input  logic                                write_rst_async_n,
   input  logic                                scan_en,
+  input  logic                                test_mode,
   input  logic [SAMPLE_WIDTH*RX_PORTS-1:0]    rx_tdata,
   input  logic                                rx_tvalid,
   output logic                                rx_tready,
@@ -26,8 +28,8 @@ module apec_rx_fifo
   localparam int INDEX_WIDTH = POINTER_WIDTH - 1;
 
   logic                               write_halted;
-  logic                               read_running_seen;
-  logic                               write_clear;
+  logic                               write_clear_request_n;
+  logic                               write_clear_n;
   logic                               overrun;
   logic                               overrun_done_seen;
   logic                               write_stop;
@@ -60,7 +62,8 @@ module apec_rx_fifo
   assign rx_tready = write_rst_n;
 
   // The write reset asserts asynchronously. Sample it and the handshake before they act, so that the
-  // pointer and the entries only ever see registers that have a whole adc_clk period to settle.
+  // pointer and the entries only ever see registers that have a whole adc_clk period to settle, or
+  // the write side's clear.
   always_ff @(posedge adc_clk) begin
     write_halted <= ~write_rst_n;
     input_valid <= rx_tvalid & rx_tready;
@@ -69,15 +72,20 @@ module apec_rx_fifo
     end
   end
 
-  // clear the write side once the read side is held
-  apec_sync u_read_hold_sync (
-    .clk      (adc_clk),
-    .rst_n    (1'b1),
-    .async_in (read_running),
-    .sync_out (read_running_seen)
-  );
+  // Clear the write side while both the write side is in reset and the read side is held
+  // The request is low only while read_running is low, that is once the core has stopped reading.
+  // It rises with the write reset's input, so the clear ends at the same adc_clk edge as the write
+  // reset (or one edge apart where the release meets a synchronizer's capture window), before the
+  // first sample can be written. It asserts through the flip-flops' reset pins, so it waits for no
+  // clock edge and does not depend on scan_en.
+  assign write_clear_request_n = write_rst_async_n | read_running;
 
-  assign write_clear = write_halted & ~read_running_seen;
+  apec_reset_sync u_write_clear_sync (
+    .clk         (adc_clk),
+    .async_rst_n (write_clear_request_n),
+    .test_mode   (test_mode),
+    .rst_n       (write_clear_n)
+  );
 
   // decide between sample, lost marker and discard
   apec_sync #(
@@ -98,11 +106,11 @@ module apec_rx_fifo
   assign write_entry = write_sample | write_marker;
   assign sample_discarded = input_valid & ~write_stop & ~write_sample & ~write_marker;
   assign overflow = sample_discarded & (lost_count == '1);
-  assign write_value = write_clear ? '0 : write_marker ? {1'b1, {(ENTRY_WIDTH-1){1'b0}}} : {1'b0, input_data};
+  assign write_value = write_marker ? {1'b1, {(ENTRY_WIDTH-1){1'b0}}} : {1'b0, input_data};
   assign write_pointer_next = write_pointer + POINTER_WIDTH'(1);
 
-  always_ff @(posedge adc_clk) begin
-    if (write_clear) begin
+  always_ff @(posedge adc_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (write_entry) begin
@@ -112,8 +120,10 @@ module apec_rx_fifo
   end
 
   // count discarded samples
-  always_ff @(posedge adc_clk) begin
-    if (write_clear | overflow) begin
+  always_ff @(posedge adc_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      lost_count <= '0;
+    end else if (overflow) begin
       lost_count <= '0;
     end else if (sample_discarded) begin
       lost_count <= lost_count + LOST_WIDTH'(1);
@@ -131,8 +141,8 @@ module apec_rx_fifo
     .sync_out (overrun_done_seen)
   );
 
-  always_ff @(posedge adc_clk) begin
-    if (write_clear) begin
+  always_ff @(posedge adc_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       overrun <= 1'b0;
     end else if (overflow) begin
       overrun <= 1'b1;
@@ -147,15 +157,19 @@ module apec_rx_fifo
 
     apec_clock_gate u_entry_gate (
       .clk       (adc_clk),
-      .enable    ((write_entry & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i))) | write_clear),
+      .enable    (write_entry & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     logic [ENTRY_WIDTH-1:0] entry;
 
-    always_ff @(posedge entry_clk) begin
-      entry <= write_value;
+    always_ff @(posedge entry_clk or negedge write_clear_n) begin
+      if (!write_clear_n) begin
+        entry <= '0;
+      end else begin
+        entry <= write_value;
+      end
     end
 
     assign storage[i] = entry;

@@ -54,8 +54,8 @@ reason = "a FIFO word is read only after the synchronised write pointer shows it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.read_running", "u_rx_fifo.overrun", "u_rx_fifo.overrun_done"]
-reason = "single-bit levels of the FIFO handshakes (read side held, overrun, overrun emptied), each a register that enters the other clock domain through a two-flop apec_sync"
+from = ["u_rx_fifo.overrun", "u_rx_fifo.overrun_done"]
+reason = "single-bit levels of the FIFO handshakes (overrun, overrun emptied), each a register that enters the other clock domain through a two-flop apec_sync"
 
 # resets
 [[crossing]]
@@ -68,12 +68,19 @@ reason = "the core domain sees adc_rst_n only through this two-flop apec_sync on
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "adc_rst_n"]
-to = ["u_core_reset_sync.*", "u_fifo_write_reset_sync.*"]
+to = ["u_core_reset_sync.*", "u_fifo_write_reset_sync.*", "u_rx_fifo.u_write_clear_sync.*"]
 modes = ["func"]
-reason = "each apec_reset_sync asserts asynchronously and releases after two edges of its own clock. core_rst_n resets the whole core domain from one tree, and adc_rst_n & core_rst_n drive only rx_tready and two adc_clk registers that sample them before the FIFO write side acts"
+reason = "each apec_reset_sync asserts asynchronously and releases after two edges of its own clock. core_rst_n resets the whole core domain from one tree, adc_rst_n & core_rst_n drive rx_tready and two adc_clk registers that sample them before the FIFO write side acts, and they release the write side's clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_fifo.read_running"]
+to = ["u_rx_fifo.u_write_clear_sync.*"]
+modes = ["func"]
+reason = "the core's synchronised copy of adc_rst_n enters the adc_clk domain only at the reset pins of u_write_clear_sync, an apec_reset_sync that asserts the FIFO write side's clear once the core has stopped reading and releases it after two adc_clk edges"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "adc_rst_n"]
+from = ["core_rst_n", "adc_rst_n", "u_rx_fifo.read_running"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets inactive while it shifts"
+reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets inactive while it shifts, which holds the write side's clear request high whatever read_running shifts"

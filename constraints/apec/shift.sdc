@@ -71,11 +71,19 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $read_
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 
 # receive FIFO handshakes
-# The read-side hold and the overrun levels each cross through a one-bit apec_sync. Bound them like the
-# pointers and drop their hold checks.
-set adc_handshake_sync [get_cells {u_rx_fifo.u_read_hold_sync.stage1* u_rx_fifo.u_overrun_done_sync.stage1*}]
+# The overrun level and its end each cross through a one-bit apec_sync. Bound them like the pointers and drop
+# their hold checks.
+set adc_handshake_sync [get_cells u_rx_fifo.u_overrun_done_sync.stage1*]
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $adc_handshake_sync
 set_false_path -hold -from [get_clocks core_clk] -to $adc_handshake_sync
 set overrun_sync [get_cells u_rx_fifo.u_overrun_sync.stage1*]
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks adc_clk] -to $overrun_sync
 set_false_path -hold -from [get_clocks adc_clk] -to $overrun_sync
+
+# receive FIFO write clear
+# With test_mode high, read_running reaches the reset pins of the FIFO's write side through the bypass of
+# u_write_clear_sync. The request stays high while the tester holds the resets inactive, so bound the path like
+# the reset ports and drop removal.
+set read_running [get_cells u_rx_fifo.read_running_reg]
+set_max_delay 30.0 -ignore_clock_latency -from $read_running -to [get_clocks adc_clk]
+set_false_path -hold -from $read_running -to [get_clocks adc_clk]
