@@ -187,14 +187,16 @@ foreach net [$block_db getNets] {
 # Buffer SRAM outputs over their capacitance limit
 # repair_design leaves a macro's output alone: in release run R2 two history SRAM read outputs
 # kept 80.6 and 67.7 fF against their 64 fF limit through the ECO. A buffer next to each such pin
-# now drives the net's loads. The worst pin is read again after each buffer.
+# now drives the net's loads. The pins are listed once, and each gets one buffer: the pin's net
+# keeps its extracted wire until the next extraction, so it still reads over the limit after its
+# buffer, and in release run R15 reading the worst pin again after each buffer strung 64 buffers
+# on one history SRAM output (-8.6 ns of setup on the next extraction).
 set sram_buffers 0
-while {$sram_buffers < 64} {
-  lassign [worst_limit_pin capacitance] name slack
+foreach name [limit_violators capacitance] {
   set pin [get_pins -quiet $name]
-  if {$slack >= 0 || $pin eq "" || [get_property $pin direction] ne "output" ||
+  if {$pin eq "" || [get_property $pin direction] ne "output" ||
       [get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} {
-    break
+    continue
   }
   set net [get_nets -of_objects $pin]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y

@@ -62,6 +62,16 @@ proc worst_limit_pin {check} {
   return [list $pin $slack]
 }
 
+# List the pins that miss an electrical limit, worst first
+proc limit_violators {check} {
+  tee -variable report [list report_check_types -max_$check -violators -digits 4]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $report] {
+    lappend pins $pin
+  }
+  return $pins
+}
+
 # Say whether every check is met
 proc figures_met {figures} {
   dict for {name value} $figures {
