@@ -16,10 +16,10 @@ below has been run and passes at both levels (``apec`` and ``apec_channel``),
 as part of the twelve runs listed in the section Verification of the apec
 echo canceller plan. The model's vector generation, self-check, stability
 analysis and convergence script have been run. In the sign-off runs of
-release runs R8 and R11 the mutant check catches 28 of 30 mutants and 18 of 20 in
+release run R16 the mutant check catches 27 of 30 mutants and 18 of 20 in
 control logic in ``apec``, and 30 of 30 and 19 of 20 in ``apec_channel``, and
 the testbench covers 99.49% of the lines and 99.12% of the branches of
-``apec_channel`` and 99.31% and 98.41% of ``apec``. The top-level global
+``apec_channel`` and 99.32% and 98.65% of ``apec``. The top-level global
 route of R9 has been run (run T5 in the runs table). The netlist run of R1 has not been run on the
 current netlist.
 

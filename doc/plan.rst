@@ -1525,6 +1525,13 @@ that routing loses. ``scripts/stage_floors`` judges every stage, and
      - extraction
      - 0
 
+In release run R16 the partition reads -0.050, +0.090, -0.027, -0.140 and
++0.095 ns at these stages, and the top -0.022, +0.013, -0.024, -0.298 and
++0.073 ns. The route floor is missed at both levels, because detailed
+routing repairs nothing and the extraction of the routed layout reads slower
+than the global-route estimate. The routed ECO meets its floor at both
+levels. The miss stands in the pending list of the sign-off configuration.
+
 Results
 -------
 
@@ -1558,25 +1565,25 @@ Results
      - at most 143 cycles
    * - mutants caught, all and control logic
      - 85% of 30, 70% of 20
-     - sign-off mutant check of release run R14
-     - ``apec`` 28 of 30 and 16 of 20, ``apec_channel`` 30 of 30 and 19 of 20
+     - sign-off mutant check of release run R16
+     - ``apec`` 27 of 30 and 18 of 20, ``apec_channel`` 30 of 30 and 19 of 20
    * - line and branch coverage
      - 90%
-     - sign-off coverage check of release run R14
-     - ``apec`` coverage check passed (figures not read out of R14's top run), ``apec_channel`` 99.49% and 99.12%
+     - sign-off coverage check of release run R16
+     - ``apec`` 99.32% and 98.65%, ``apec_channel`` 99.49% and 99.12%
    * - placed setup slack, slow corner
      - better than -0.357 ns
-     - placement of release run R14
-     - ``apec_channel`` -0.050 ns (TNS -0.14 ns), ``apec`` +0.067 ns
+     - placement of release run R16
+     - ``apec_channel`` -0.050 ns (TNS -0.14 ns), ``apec`` -0.022 ns
    * - setup slack after routing, slow corner
      - 0 ns
-     - sign-off of R12's partition and flat timing of release run R14's top
-     - ``apec_channel`` +0.095 ns, ``apec`` +0.116 ns (flat timing); hold (+0.035 and
-       +0.001 ns), recovery and removal met at both levels
+     - sign-off and flat timing of release run R16
+     - ``apec_channel`` +0.095 ns, ``apec`` +0.073 ns (sign-off and flat timing);
+       hold (+0.035 and +0.0003 ns), recovery and removal met at both levels
    * - static IR drop, each level
      - 1.5%
-     - sign-off of release run R14
-     - ``apec_channel`` 0.14%, ``apec`` 0.23%
+     - sign-off of release run R16
+     - ``apec_channel`` 0.14%, ``apec`` 0.21%
 
 The mutant check draws its mutants afresh in each sign-off run. The table
 lists every mutant that has survived a run, with the reason that no port
@@ -1586,7 +1593,11 @@ compare, drawn in two partitions, the ``config_valid`` reset and the solver's
 ``pending == 0``) and one in the partition (the ``clear_active`` reset). In
 release run R14 the same four survived at the top with two more, the
 ``tx_tready`` reset and ``~read_running_seen`` stuck at 1 in the receive
-FIFO's ``write_clear``, and the same one in R12's partition.
+FIFO's ``write_clear``, and the same one in R12's partition. In release run
+R16 the same four survived at the top with one more, the reset of the
+second stage of the write side's clear synchroniser; the ``resets`` run
+caught the ``tx_tready`` reset, and ``read_running_seen`` is no longer in
+the RTL.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1621,8 +1632,8 @@ FIFO's ``write_clear``, and the same one in R12's partition.
        then in reset. No testbench run of R14 asserted a core reset while
        ``tx_tready`` was high. Since commit 2f5075c the ``resets`` run does,
        and checks ``tx_tready`` at every core_clk edge in reset, and it
-       fails on an RTL copy without the reset. The sign-off mutant check has
-       not been run with it.
+       fails on an RTL copy without the reset. In release run R16's mutant
+       check the ``resets`` run caught it.
    * - ``~read_running_seen`` stuck at 1 in the receive FIFO's
        ``write_clear`` (run R14)
      - The write side then clears at the second adc_clk edge after its reset
@@ -1630,7 +1641,22 @@ FIFO's ``write_clear``, and the same one in R12's partition.
        less and core_clk at 140 MHz the hold comes first anyway, within 3
        core_clk periods (21.4 ns) against at least one adc_clk period
        (28.6 ns), so no run at the specified clocks shows it. The handshake
-       keeps the order at any clock ratio, and no run checks that.
+       kept the order at any clock ratio, and no run checked that. Since
+       commit b1b87f0 the write side's clear waits for ``read_running``
+       itself, and ``read_running_seen`` is gone.
+   * - ``u_rx_fifo.u_write_clear_sync.stage2`` never reset (run R16)
+     - The write side's clear then asserts at the first adc_clk edge after
+       its request falls instead of at once. adc_clk runs throughout every
+       reset, which lasts at least 8 of its periods, and the read side stays
+       held until at least 2 core_clk periods after the release, so the
+       write side is clear before the core can read it either way, and no
+       port shows the difference. The four-state reset check does not show
+       it either: run on X1's placed top with that flip-flop's reset pin
+       tied high, it passed (749 samples, none unknown), because the
+       flip-flop's scan input is the first stage, which is clear too, so it
+       takes 0 at its first edge whatever ``scan_en`` is. Only a reset with
+       adc_clk stopped would show it, which the plan and the integration
+       guide do not allow.
    * - ``update_active`` stuck at 1 in ``update_active && offset_hit[o+1]``
        of ``apec_tap_slice`` (run R6)
      - ``update_active`` changes only at a HEAD slot with k = 0, whose pair

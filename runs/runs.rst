@@ -692,6 +692,46 @@ A dash is a figure that the stage does not give.
      - 0 at both levels
      - 0 after each ECO round; the partition's sign-off clean; the top's LVS clean when run alone, its DRC unfinished at the time of writing, top not signed off
      - 872,231 (partition), 509,166 (top) routed
+   * - X1
+     - b1b87f0's RTL, the top on a copy of R14's tree with four threads
+     - apec
+     - placement with the four-state reset check, crossings, scan flush and early checks (all pass); then to routed ECO round 4, stopped
+     - -0.022 placed, +0.013 tree, -0.024 global route, -0.298 routed, -7.586 to -8.970 at the start of ECO rounds 2 to 4
+     - not recorded
+     - -0.050 routed
+     - 0
+     - not recorded
+     - not recorded
+   * - R15
+     - b1b87f0, ``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` from an empty build tree
+     - both
+     - partition signed off (as R12, byte for byte but the GDS dates); top to routed ECO round 3, stopped
+     - partition as R12; top as X1
+     - not recorded
+     - partition +0.035; top as X1
+     - 0
+     - partition clean
+     - 872,231 (partition) routed
+   * - X2
+     - 88e305c's ECO on X1's routed top
+     - apec
+     - GDS and views; 14 sign-off checks (timing, clocks, electrical, crossings, equivalence, antennas, IR and others) and the four-state reset check pass
+     - +0.073 at the start of ECO round 2
+     - 0
+     - +0.0003 at the start of ECO round 2
+     - 0
+     - 0 after the ECO
+     - 504,530 routed
+   * - R16
+     - 88e305c, ``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` from an empty build tree (see ``release_runs.rst``)
+     - both
+     - GDS, views, sign-off (SIGNOFF PASS at both levels) and the project checks
+     - partition as R12, +0.095 at sign-off; top as X2, +0.073 at sign-off and in flat timing
+     - 0 at both levels after the ECO
+     - partition +0.035, top +0.0003 at sign-off
+     - 0 at both levels
+     - 0 after each ECO round; DRC and LVS clean at both levels
+     - 872,231 (partition), 504,530 (top) routed
 
 Records of the runs that decided something:
 
@@ -718,9 +758,10 @@ Records of the runs that decided something:
   buffers removed after the clock tree.
 - ``spine_routing.rst``: runs T9 and T10, global-route resources in the spine
   and the history SRAMs' clock branches.
-- ``release_runs.rst``: runs R1 to R13, ``make signoff`` from an empty
-  build tree (R13 from R12's), their recorded sign-off runs, and trials W1
-  and T12 to T12c. R8 is release 1.0 and R11 release 1.1.
+- ``release_runs.rst``: runs R1 to R16, ``make signoff`` from an empty
+  build tree (R13 and R14 from R12's), their recorded sign-off runs, and
+  trials W1, T12 to T12c, X1 and X2. R8 is release 1.0 and R11 release 1.1,
+  and R16 signs off both levels with the current RTL.
 - ``signoff_timer.rst``: run S1, the flow's timer made to read as sign-off's.
 - ``slice_clock_branches.rst``: runs C1 and C2, clock branches of their own
   for the tap slices, not kept.

@@ -2,19 +2,19 @@ name,figure,value
 apec,bench_residual_latency_cycles,17
 apec,bench_sample_cycles,80
 apec,bench_update_cycles,640
-apec,cell_area_um2,498779
+apec,cell_area_um2,504530
 apec,core_area_um2,8.52623e+06
 apec,die_area_um2,8.65767e+06
-apec,excepted_endpoints,7512
-apec,exceptions,20
-apec,hold_slack_ns,0.000309
+apec,excepted_endpoints,8462
+apec,exceptions,32
+apec,hold_slack_ns,0.000304
 apec,max_delays_ns,37.142
 apec,period_ns,7.142
-apec,power_mw,328.195
-apec,setup_slack_ns,0.077922
-apec,synth_cells,24210
-apec,timed_endpoints,23088
-apec,wire_length_um,1.93775e+06
+apec,power_mw,329.214
+apec,setup_slack_ns,0.0729
+apec,synth_cells,24256
+apec,timed_endpoints,23689
+apec,wire_length_um,1.93762e+06
 apec_channel,bench_residual_latency_cycles,17
 apec_channel,bench_sample_cycles,80
 apec_channel,bench_update_cycles,640
