@@ -747,8 +747,8 @@ Resets
 tree. ``adc_rst_n & core_rst_n`` passes a second ``apec_reset_sync`` on
 adc_clk, whose output drives ``rx_tready`` low at once. The FIFO write side
 registers that reset and the receive handshake before it acts on them, so its
-pointer and entries never change at a time that no adc_clk edge defines. In
-test mode both synchronisers pass the raw port.
+pointer and entries change only at an adc_clk edge or when its clear asserts
+(below). In test mode every reset synchroniser passes its raw input.
 
 The core sees ``adc_rst_n`` only through a two-flop ``apec_sync`` on
 core_clk. The read side is held from the second core_clk edge after the one
