@@ -13,27 +13,15 @@ central spine. You integrate ``apec`` into the chip. ``apec_channel`` is
 described here as well, because the views of ``apec`` refer to it and you
 need its views to read them.
 
-The top's figures in this guide come from release run R14
-(``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` at commit 228ae66), and
-the partition's from release run R12 (the same command from an empty build
-tree at commit d719d09), which signed the partition off. R14 ran on the
-build tree of R12 and of release run R13 (commit ec9bb89), which was stopped
-during its top's routed ECO, so make redid only the stages whose inputs had
-changed. R13 redid the partition's clock tree and ECO and the top from its
-clock tree on, and R14 redid the routed ECO of both levels and everything
-after the top's ECO. Both runs
-reproduced R12's partition exactly. Their clock tree and ECO databases, the
-final database, netlist, parasitics, constraints, abstract and timing models
-have the same sha256 as R12's, and the GDS differs only in its timestamps.
-The top's routed ECO in R14 met every check on its extraction after two
-rounds.
-
-R14's sign-off run of the top had not finished when this guide was revised.
-The figures that come from the top's sign-off and from the project's checks
-that run beside it (static IR drop and power, current density, port skew,
-DRC and LVS) are therefore still those of the top of release run R11 (the
-same command with eight threads at commit cf18552), and each of them names
-R11. The bad-input tests of the view check were made on release run R2
+The figures in this guide come from release run R16
+(``make THREADS=10 signoff SIGNOFF_FLAGS=--record`` at commit 88e305c), which
+built both levels from the RTL in an empty build tree and ran the sign-off
+command and the project's own checks at each level. R16's partition is the
+one of release run R12 (commit d719d09), reproduced exactly. Its netlist,
+DEF, constraints, abstract and timing models have the same sha256 as R12's,
+and its parasitics and GDS differ only in their date records. At both
+levels the routed ECO met every check on its extraction after one round of
+repair. The bad-input tests of the view check were made on release run R2
 (commit 43d3fc3), and the sentence that gives them names R2. The project's
 own checks that still fail are listed under Open items.
 
@@ -289,11 +277,10 @@ net, where the spine's TopMetal1 straps reach the north and south edges
 (x = 1,610.18 to 2,145.58 um). They are not needed for the connection.
 
 The static IR drop of 3% per rail is shared, 1.5% for the top and 1.5% for
-the partition, because the two drops add. The sign-off command measured them
-with the testbench's workload at the typical corner, in R12 for the partition
-and in R11 for the top, because R14's sign-off of the top had not finished:
+the partition, because the two drops add. R16's sign-off measured them with
+the testbench's workload at the typical corner:
 
-.. list-table:: Static IR drop, R12's partition and R11's top
+.. list-table:: Static IR drop, R16
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -306,16 +293,14 @@ and in R11 for the top, because R14's sign-off of the top had not finished:
      - 0.14% (1.64 mV)
      - 0.11% (1.28 mV)
    * - ``apec``
-     - 328.2 mW, each partition counted at R11's 74.2 mW
-     - 0.19% (2.26 mV)
-     - 0.17% (2.01 mV)
+     - 329.2 mW, each partition counted at its own sign-off's 74.1 mW
+     - 0.21% (2.47 mV)
+     - 0.19% (2.32 mV)
 
-The worst Metal1 rail carries 0.295 (partition) and 0.363 (top) of the kit's
+The worst Metal1 rail carries 0.295 (partition) and 0.359 (top) of the kit's
 DC current-density limit with the testbench's activity, at the fast corner.
-The project's current density check measured the partition on R12's final
-database and the top on R14's, with the activity of R14's sign-off run of
-the top. The grid itself is the same in R14, whose final DEF holds the 38 TopMetal2
-straps of each net at the positions given above.
+The project's current density check measured both on R16's final databases,
+with the activity of R16's sign-off run of each level.
 
 Clocks and resets
 =================
@@ -333,8 +318,8 @@ Clocks and resets
        partition.
    * - ``adc_clk``
      - 28.571 ns (35 MHz)
-     - receive input register, FIFO write side, its reset synchroniser.
-       Asynchronous to ``core_clk``.
+     - receive input register, FIFO write side, the synchronisers of its
+       reset and its clear. Asynchronous to ``core_clk``.
    * - both
      - 40 ns (25 MHz)
      - scan shift
@@ -345,15 +330,15 @@ most 20 core cycles plus one ``adc_clk`` period after the later of its two
 handshakes, so it stays within one sample period (80 core cycles) only with
 ``adc_clk`` above 2.4 MHz.
 
-The insertion delay below was measured with OpenSTA on the final views of
-R12's partition and R14's top, one corner per session. Each session read the final netlist, the corner's
-parasitics and ``6_final.sdc``, with propagated clocks and without the 5%
-derate, and with the Liberty files that sign-off reads (the flow platform's
-standard cells, the kit's SRAMs). The figures run from the clock port to the
-clock pins. The spread is the largest late arrival less the smallest early
-one.
+The insertion delay below was measured with OpenSTA on R16's final views of
+both levels, one corner per session. Each session read the final netlist, the
+corner's parasitics and ``6_final.sdc``, with propagated clocks and without
+the 5% derate, and with the Liberty files that sign-off reads (the flow
+platform's standard cells, the kit's SRAMs). The figures run from the clock
+port to the clock pins. The spread is the largest late arrival less the
+smallest early one.
 
-.. list-table:: Clock insertion delay, R12's partition and R14's top (ns)
+.. list-table:: Clock insertion delay, R16 (ns)
    :header-rows: 1
    :widths: 34 10 14 14 14 14
 
@@ -383,75 +368,83 @@ one.
      - 0.082
    * - ``apec`` spine registers on ``core_clk`` (3,238)
      - slow
-     - 2.738
-     - 3.100
-     - 3.290
-     - 0.553
+     - 2.854
+     - 3.110
+     - 3.297
+     - 0.443
    * - ``apec`` spine registers on ``core_clk`` (3,238)
      - fast
-     - 1.240
-     - 1.357
-     - 1.524
-     - 0.283
+     - 1.277
+     - 1.384
+     - 1.474
+     - 0.197
    * - ``apec`` history SRAMs (3)
      - slow
-     - 1.357
-     - 1.771
-     - 2.574
-     - 1.217
+     - 1.355
+     - 1.792
+     - 2.647
+     - 1.293
    * - ``apec`` partition ``core_clk`` pins (4)
      - slow
-     - 1.379
-     - 1.385
-     - 1.401
-     - 0.022
+     - 1.438
+     - 1.453
+     - 1.461
+     - 0.024
    * - ``apec`` partition ``core_clk`` pins (4)
      - fast
-     - 0.641
-     - 0.645
-     - 0.658
-     - 0.017
+     - 0.687
+     - 0.701
+     - 0.709
+     - 0.021
    * - ``apec`` registers on ``adc_clk`` (474)
      - slow
-     - 0.937
-     - 0.970
-     - 1.005
-     - 0.068
+     - 0.929
+     - 0.952
+     - 0.978
+     - 0.049
    * - ``apec`` registers on ``adc_clk`` (474)
      - fast
-     - 0.398
-     - 0.414
-     - 0.431
-     - 0.033
+     - 0.397
+     - 0.409
+     - 0.423
+     - 0.025
 
-A partition register is therefore about 3.06 ns from the top's ``core_clk``
-pin at the slow corner (1.385 + 1.677 ns on average), 0.04 ns earlier than
-the spine's mean of 3.100 ns. Each partition's ``core_clk`` pin is driven by
+A partition register is therefore about 3.13 ns from the top's ``core_clk``
+pin at the slow corner (1.453 + 1.677 ns on average), 0.02 ns later than
+the spine's mean of 3.110 ns. Each partition's ``core_clk`` pin is driven by
 its own ``sg13g2_buf_16`` beside the pin, and sees at most 0.079 ns of slew at
 the slow corner and 0.033 ns at the fast corner. The history SRAMs are
 clocked early on purpose, to give their read data more of the period. SRAMs 0
 and 1 take their clock ahead of the delay string that they share with spine
-clock gates (1.357 and 1.383 ns at the slow corner), and SRAM 2 takes it at
-2.574 ns.
+clock gates (1.373 and 1.355 ns at the slow corner), and SRAM 2 takes it at
+2.647 ns.
 
 The skew among the registers at the ports is measured by the sign-off
-command. At the slow corner R12's sign-off measured 0.256 ns in the partition
-(461 port registers), within the limit of 0.5 ns. R14's sign-off of the top
-had not finished when this guide was revised, so the top's figures are still
-R11's: 0.372 ns on ``core_clk`` (274 port registers) and 0.016 ns on
-``adc_clk`` (51). The timing models carry their own minimum and maximum clock
-tree paths (slow, rising edge: ``apec_channel`` 1.158 and 1.670 ns in R12,
-``apec`` 1.029 and 2.958 ns on ``core_clk`` and 0.809 and 0.877 ns on
-``adc_clk`` in R14), which a chip-level timer uses in place of the figures
-above.
+command. At the slow corner R16's sign-off measured 0.256 ns in the partition
+(461 port registers), and at the top 0.186 ns on ``core_clk`` (274 port
+registers) and 0.014 ns on ``adc_clk`` (51), within the limits of 0.5 ns on
+``core_clk`` and 0.857 ns on ``adc_clk``. The timing models carry their own
+minimum and maximum clock tree paths (R16's slow models, rising edge:
+``apec_channel`` 1.158 and 1.670 ns, ``apec`` 1.040 and 2.982 ns on
+``core_clk`` and 0.813 and 0.862 ns on ``adc_clk``), which a chip-level timer
+uses in place of the figures above.
 
 Both resets are asserted low asynchronously and released through a two-flop
-synchroniser in their own domain, and the core takes ``adc_rst_n`` through a
-synchroniser on ``core_clk`` as well. Either reset must stay low for at least
-8 ``adc_clk`` periods (229 ns at 35 MHz), so that it passes the
-synchronisers of both domains and clears both sides of the receive FIFO. The
-partition's ``core_rst_n`` is the spine's synchronised core reset, and you
-never drive it directly.
+synchroniser in their own domain. The receive FIFO's write side takes
+``adc_rst_n & core_rst_n``, and the core takes ``adc_rst_n`` through a
+synchroniser on ``core_clk`` as well, whose output holds the FIFO's read side.
+The write side's pointer, lost count, overrun and entries are cleared through
+their flip-flops' reset pins by a third synchroniser on ``adc_clk``
+(``u_rx_fifo.u_write_clear_sync``). Its request is low only while
+``adc_rst_n & core_rst_n`` is low and the read side is held, so no entry is
+cleared while the core may still read it. The clear then asserts at once, without an
+``adc_clk`` edge and whatever ``scan_en`` is, and it is released with the
+write side's own reset (at most one ``adc_clk`` edge apart), before the first
+receive sample can be written. Either reset must stay low for at least 8
+``adc_clk`` periods (229 ns at 35 MHz), so that it passes the synchronisers of
+both domains and clears both sides of the receive FIFO. The partition's
+``core_rst_n`` is the spine's synchronised core reset, and you never drive it
+directly.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -470,16 +463,17 @@ never drive it directly.
 
 The first transmit sample can be taken at the 325th rising ``core_clk`` edge
 after ``core_rst_n`` rises, and the first receive sample at the third rising
-``adc_clk`` edge after the later of the two releases. After an ``adc_rst_n`` alone the residuals are flagged in
-``res_tuser`` until the first receive sample after the reset is paired. The
-section Resets of the apec echo canceller plan gives the full behaviour.
+``adc_clk`` edge after the later of the two releases. After an
+``adc_rst_n`` alone the residuals are flagged in ``res_tuser`` until the
+first receive sample after the reset is paired. The section Resets of the
+apec echo canceller plan gives the full behaviour.
 
 ``test_mode`` = 1 bypasses the reset synchronisers, so each reset port reaches
 its flip-flops directly. It must be 1 in scan shift and 0 in functional
 operation. The partition's ``test_mode`` pin is not connected inside. Because
 of that bypass, the top's timing models have combinational arcs from
-``adc_rst_n``, ``core_rst_n`` and ``test_mode`` to ``rx_tready`` (0.70 to
-0.86 ns in R14's slow model into 10 fF, with a sharp input).
+``adc_rst_n``, ``core_rst_n`` and ``test_mode`` to ``rx_tready`` (0.89 to
+1.11 ns in R16's slow model into 10 fF, with a sharp input).
 
 Port timing
 ===========
@@ -566,21 +560,21 @@ The partition budgets are derived in the section Partition port budgets of the
 apec echo canceller plan. The sign-off configurations repeat each budget with
 its driver and load.
 
-The partition's ``6_final.sdc`` (R12) takes
+In R16 the partition's ``6_final.sdc`` takes
 ``g_slice[1].u_slice/buffer[0]_reg`` as the reference register of
-``core_clk``. R14's ``6_final.sdc`` of the top takes
-``u_solver/part_high[2]_reg`` as the reference register of ``core_clk`` and
-``u_rx_fifo.g_entry[0].entry[10]_reg`` as that of ``adc_clk``. Read with it,
-the top's worst setup at the slow corner is +0.116 ns, from
-``u_solver/issue_b[3]_reg`` to ``u_solver/part_low[25]_reg``, and its worst
-hold at the fast corner is +0.0007 ns, at the scan input (``SCD``) of
-``u_solver/g_register[13].register_value[0]_reg``. The routed ECO's last
-extraction reads the same two figures.
+``core_clk``. The top's ``6_final.sdc`` takes
+``u_history/read_pair[10]_reg`` as the reference register of ``core_clk`` and
+``u_rx_fifo.g_entry[4].entry[24]_reg`` as that of ``adc_clk``. Read with it,
+the top's worst setup at the slow corner is +0.073 ns, from
+``u_history/_576_`` to ``u_history/g_port[2].u_sram.write_data[5]_reg``, and
+its worst hold at the fast corner is +0.0003 ns, at the scan input (``SCD``)
+of ``u_gram/new_age[56]_reg``. The routed ECO's last extraction reads the
+same two figures.
 
 The timing models give you the window at each pin. With the block's clock
-pin as the reference, R12's partition models and R14's top models give:
+pin as the reference, R16's models give:
 
-.. list-table:: Timing models of R12's partition and R14's top, one pin each (ns)
+.. list-table:: Timing models of R16, one pin each (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -601,19 +595,19 @@ pin as the reference, R12's partition models and R14's top models give:
      - 1.226 to 1.249
      - 0.826 to 0.845
    * - ``apec`` ``tx_tvalid`` setup
-     - 0.878
-     - 0.405
-     - 0.154
+     - 0.845
+     - 0.347
+     - 0.077
    * - ``apec`` ``tx_tvalid`` hold
-     - 1.838
-     - 1.206
-     - 0.874
+     - 1.989
+     - 1.329
+     - 0.972
    * - ``apec`` clock to ``res_tvalid``
-     - 3.600 to 3.656
-     - 2.302 to 2.338
-     - 1.584 to 1.607
+     - 3.406 to 3.448
+     - 2.182 to 2.208
+     - 1.507 to 1.524
 
-The hold of about 1.8 ns at the top's inputs is the top's own clock tree,
+The hold of about 2.0 ns at the top's inputs is the top's own clock tree,
 seen from its clock pin. A chip register that is clocked as late as the top's
 registers (3.1 ns after the pin at the slow corner) meets it with the
 budget's minimum delay of 0 ns.
@@ -626,9 +620,9 @@ clock domains. Each partition has four chains, which the top passes through
 unchanged as its chains 4k to 4k+3 for partition k. The spine adds four
 ``core_clk`` chains and one ``adc_clk`` chain. The lengths below were counted
 by tracing each chain from ``scan_in[i]`` to the next scan input through the
-final netlists of R12's partition and R14's top.
+final netlists of R16.
 
-.. list-table:: Scan chains, R12's partition and R14's top
+.. list-table:: Scan chains, R16
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -671,9 +665,8 @@ clock gates are open and the reset synchronisers are bypassed. The tester must
 hold both resets inactive while it shifts. The shift SDC gives every port
 10 ns at the top and 12 ns at the partition, and the top's bounds both
 reset ports to 30 ns. The scan flush shifted 64 bits through every chain of
-R12's partition and of R14's top without a mismatch (``SCAN FLUSH PASS`` at
-each level), with each partition standing in at the top as one shift stage
-per chain.
+both levels of R16 without a mismatch (``SCAN FLUSH PASS`` at each level),
+with each partition standing in at the top as one shift stage per chain.
 
 ``scan_en`` is not timed in either mode, because the shift constraints hold it
 at 1 and the functional constraints at 0. You must change it as you change
@@ -692,10 +685,10 @@ largest and smallest arrival after the clock edge at each register and the
 settling time that the worst pin needs, with its setup time and the clock
 uncertainty. It fails where that time is over 30 ns at the top or 28 ns in the
 partition, or where an SCE pin has no path from ``scan_en``. The smallest
-arrival is reported and not judged. It passes R12's partition with a wide
+arrival is reported and not judged. It passes both levels of R16 with a wide
 margin:
 
-.. list-table:: Settling of ``scan_en``, R12's partition (ns)
+.. list-table:: Settling of ``scan_en``, R16 (ns)
    :header-rows: 1
    :widths: 22 14 14 14 36
 
@@ -715,13 +708,24 @@ margin:
      - 1.084
      - 28.0
      - the same pin, reached 0.732 after the clock edge
+   * - ``apec``
+     - slow
+     - 4.738
+     - 30.0
+     - ``u_channel0/scan_en``, through the partition's model
+   * - ``apec``
+     - fast
+     - 1.800
+     - 30.0
+     - the same pin
 
 The partition has 5,763 SCE pins, 5,711 on scan flip-flops and 52 on clock
 gates. The smallest arrival is negative (-1.014 ns at the slow corner),
 because the enable reaches those pins from the port before their clock
-reaches them through the tree. At the top the check measured R14's final
-database: the slowest pins are the partitions' ``scan_en`` pins, which need
-5.012 ns at the slow corner against the limit of 30 ns.
+reaches them through the tree. The top has 3,745 SCE pins of its own, 3,712
+on scan flip-flops and 33 on clock gates, and ``scan_en`` reaches the last of
+them 3.300 ns after the clock edge at the slow corner
+(``u_rx_fifo.g_entry[2].u_entry_gate.u_cell/SCE``).
 
 Reading the views
 =================
@@ -752,20 +756,17 @@ order (slow, typical, fast). The tool logs go to ``VIEWS_LOGS`` or to a new
 temporary folder. Note that ``report_lib_cell`` crashes both tools on these
 models, so the script lists pins and arcs itself.
 
-It was run from the repository's root on R12's partition alone, and on both
-levels of R14's build tree, whose partition is R12's::
+It was run from the repository's root on both levels of R16's build tree::
 
-   scripts/views/run.sh BUILD apec_channel
    scripts/views/run.sh BUILD apec apec_channel
 
-Both runs end with ``VIEWS PASS``, the first after 100 s and the second after
-157 s. These are some of the second run's lines, in the order in which it
-prints them::
+The run ends with ``VIEWS PASS`` after 105 s. These are some of its lines, in
+the order in which it prints them::
 
    views: apec has no abstract, because no level places it as a partition
-   views: apec clock to res_tvalid 3.6564, 2.3377, 1.6069 ns at slow, typ, fast
-   views: netlist func slow setup worst slack 0.116 ns, total 0.000 ns
-   views: netlist func fast hold worst slack 0.001 ns, total 0.000 ns
+   views: apec clock to res_tvalid 3.4475, 2.2077, 1.5237 ns at slow, typ, fast
+   views: netlist func slow setup worst slack 0.073 ns, total 0.000 ns
+   views: netlist func fast hold worst slack 0.000 ns, total 0.000 ns
    views: lef apec_channel outline 1559.52 x 1122.66 um
    views: lef   160 on Metal3, east edge
    views: lef routing layers left open over the block: TopMetal2
@@ -773,10 +774,10 @@ prints them::
    views: apec_channel abstract and timing models have the same 160 signal pins
    views: netlist func slow setup worst slack 0.095 ns, total 0.000 ns
    views: netlist func fast hold worst slack 0.035 ns, total 0.000 ns
-   views: every view read (157 s)
+   views: every view read (105 s)
    VIEWS PASS
 
-.. list-table:: Views read on R12's partition and R14's top
+.. list-table:: Views read on R16
    :header-rows: 1
    :widths: 30 70
 
@@ -798,38 +799,38 @@ prints them::
      - 55,944 instances. Setup +0.095 ns (slow), hold +0.207 ns (slow) and
        +0.035 ns (fast). ``check_setup`` reports nothing.
    * - ``apec`` netlist, functional
-     - 30,571 instances. Setup +0.116 ns (slow), hold +0.135 ns (slow) and
-       +0.0007 ns (fast). ``check_setup`` finds no input delay on the two
+     - 30,250 instances. Setup +0.073 ns (slow), hold +0.204 ns (slow) and
+       +0.0003 ns (fast). ``check_setup`` finds no input delay on the two
        reset ports, which are bounded by a maximum delay only. For the same
        reason it lists the D input of
        ``u_rx_fifo.u_adc_reset_sync.stage1_reg``, where ``adc_rst_n`` enters
        the core's synchroniser, as unconstrained. That path is timed by the
-       maximum delay, which it meets by 6.65 ns at the slow corner.
+       maximum delay, which it meets by 6.63 ns at the slow corner.
    * - shift mode
-     - Setup met by 24.793 ns (partition) and 4.320 ns (top) at the slow
-       corner, hold by 0.035 and 0.0007 ns at the fast corner. At the top
-       ``check_setup`` lists ``rx_tready`` and the partitions' ``core_rst_n``
-       pins as unconstrained, because the reset ports reach them through the
-       bypass without a clock. It also lists the D inputs of
-       ``u_rx_fifo.u_adc_reset_sync.stage1_reg`` and
-       ``u_rx_fifo.write_halted_reg``. The second of these was not traced
-       for this guide.
+     - Setup met by 24.793 ns (partition) and 4.443 ns (top) at the slow
+       corner, hold by 0.035 and 0.0003 ns at the fast corner. At the top
+       ``check_setup`` lists ``rx_tready``, the partitions' ``core_rst_n``
+       pins and the D input of ``u_rx_fifo.write_halted_reg`` as
+       unconstrained, because the reset ports reach them through the
+       synchronisers' bypass without a clock. The 30 ns maximum delay from
+       each reset port bounds these paths, and at the slow corner
+       ``rx_tready`` meets it by 18.85 ns and ``write_halted_reg`` by
+       28.61 ns. It also lists the D input of
+       ``u_rx_fifo.u_adc_reset_sync.stage1_reg``, as in the functional mode.
    * - parasitics
      - Every driver is annotated but unconnected ones: the clock tree's dummy
        loads, and in the partition the ``test_mode`` input (258 in all), in
        the top 24 unused history SRAM read bits, three partitions' unused
        ``residual_valid`` and one solver gate whose output has no load
-       (302 in all).
+       (294 in all).
 
 The script does not read every view. The GDS of both levels is checked
 for presence only. The top's abstract ``apec.lef`` and the ``6_final_shift.sdc``
 of both levels are not read, because the script reads an abstract only for a
 level that another level places and times the shift mode with the
 repository's shift SDC. The kit's DRC and LVS read the GDS in the sign-off
-run. R12's sign-off found the partition clean and R11's found the top clean
-(862 KLayout rules, with the SRAMs and, at the top, the partitions as black
-boxes). R14's sign-off of the top had not reached them when this guide was
-revised.
+run, and R16's sign-off found both levels clean (862 KLayout rules, with the
+SRAMs and, at the top, the partitions as black boxes).
 
 On release run R2, three bad inputs were tried in a scratch tree: a Liberty
 file cut short (the fast model failed with a syntax error at its line 2,497),
@@ -840,60 +841,104 @@ ended with ``VIEWS FAIL``. These cases were not repeated on a later run.
 Open items
 ==========
 
-R12's sign-off passes the partition (``SIGNOFF PASS`` in the make's recording
-run and in the release bars), and the recording runs of R13 and R14 pass the
-same partition again. The partition meets setup by 0.095 ns and hold by
-0.035 ns, with the worst tap SRAM data input slew at 0.463 ns against
-0.595 ns. R14's top meets setup by 0.116 ns at the slow corner and hold by
-0.0007 ns at the fast corner on its final views (OpenSTA, with the 5%
-derate), and flat timing across both levels reads +0.116 ns setup and
-+0.001 ns hold. The top is not signed off: its sign-off run failed one item
-of LVS, which ran before the partition's report of the same build had been
-written, and passed when run again alone, and a full run of the top is still
-to be made. Two of the project's own checks still fail:
-
-- The top's four-state reset check: ``tx_tready`` is unknown from about 320
-  core cycles after the release, because the receive FIFO's write side
-  clears only on adc_clk edges during a reset, and the check drives
-  ``scan_en`` and ``test_mode`` unknown then. Hold both at 0 during every
-  reset.
+R16's sign-off passes both levels (``SIGNOFF PASS``, with 29 checks passed
+in the partition and 30 at the top). The partition meets setup by 0.095 ns
+and hold by 0.035 ns, with the worst tap SRAM data input slew at 0.463 ns
+against 0.595 ns. The top meets setup by 0.073 ns at the slow corner and hold
+by 0.0003 ns at the fast corner on its final views (OpenSTA, with the 5%
+derate), and flat timing across both levels reads +0.073 ns setup and
+0.000 ns hold, to the three decimals that it prints. Two of the project's own
+checks still fail, so the make's sign-off target ends with three failed
+steps:
 
 - The stage floors miss at route, which is read on the routed database before
-  the routed ECO. There R12's partition reads -0.140 ns (the stage floor
-  check) and R14's top, whose routed database is R13's, -0.361 ns (the
-  routed ECO's extraction of that database), against the floor of 0 ns.
-  Detailed routing repairs nothing, so the routed layout keeps what its
-  extraction reads slower than the global-route estimate. The ECO then ends
-  at +0.095 ns in the partition and +0.116 ns in the top, which meets its
-  own floor of 0 ns.
+  the routed ECO. There the stage floor check reads -0.140 ns in the
+  partition and -0.298 ns in the top, against the floor of 0 ns. Detailed
+  routing repairs nothing, so the routed layout keeps what its extraction
+  reads slower than the global-route estimate. The ECO then ends at
+  +0.095 ns in the partition and +0.073 ns in the top, which meets its own
+  floor of 0 ns.
+
+- The top's correlation check fails. On the top's final layout the
+  global-route estimate differs from extraction by more than 0.286 ns at 10
+  of the 200 endpoints. The largest difference is -0.410 ns, at
+  ``u_stream_input.u_sample_gate.u_cell/GATE``. The other nine are write data
+  registers of history SRAM 2 (``u_history/g_port[2].u_sram.write_data``),
+  among them the top's worst setup endpoint, where the estimate reads
+  +0.287 to +0.325 ns more slack than extraction. Wire capacitance differs by
+  -0.2%, within its target of 10%.
 
 Every other stage meets its setup floor. The partition reads -0.050 ns
 placed, +0.090 ns after the clock tree and -0.027 ns at global route, and the
-top +0.067, -0.035 and -0.000 ns (the flow's stage timing reports), against
-floors of -0.357, -0.30 and -0.25 ns.
+top -0.022, +0.013 and -0.024 ns (the stage floor check), against floors of
+-0.357, -0.30 and -0.25 ns.
 
-The global-route estimate now meets both correlation targets in the
-partition. On R12's partition no endpoint of the 200 differs from extraction
-by more than 0.286 ns (largest -0.223 ns), and wire capacitance differs by
-+6.0%. It is the first layout that the estimate's usage term was not fitted
-on. The correlation check had not yet run on R14's top.
+The global-route estimate meets both correlation targets in the partition.
+On R16's partition no endpoint of the 200 differs from extraction by more
+than 0.286 ns (largest -0.223 ns), and wire capacitance differs by +6.0%.
+The estimate's usage term was not fitted on this layout.
 
-The reset route into the partitions, which missed setup in release run R6,
-meets it. In R14's top the pins of ``u_channel0`` and ``u_channel2`` are fed
-from one ``sg13g2_buf_8`` (``core_rst_n_partition_feed_buffer``), itself
-driven through a further ``sg13g2_buf_8``, and those of ``u_channel1`` and
+The reset route into the partitions meets setup. In R16's top the pins of
+``u_channel0`` and ``u_channel2`` are fed from one ``sg13g2_buf_8``
+(``core_rst_n_partition_feed_buffer``), which the output multiplexer of the
+core reset synchroniser drives, and those of ``u_channel1`` and
 ``u_channel3`` through a second ``sg13g2_buf_8`` that it drives. Their setup
-is met by 1.98 ns at the slow corner. In each round that repairs, the ECO
+is met by 2.10 ns at the slow corner. In each round that repairs, the ECO
 buffers every history SRAM input that is driven through a hold delay cell or
-sees more than 0.45 ns of slew, and its last extraction meets every slew and
+sees more than 0.45 ns of slew, and gives each SRAM output over its
+capacitance limit one buffer. Its last extraction meets every slew and
 capacitance limit. The worst slew left at a history SRAM input at the slow
-corner is 0.500 ns, on ``A_REN`` of SRAM 2, against 0.595 ns.
+corner is 0.435 ns, on ``A_DIN[13]`` of SRAM 1, against 0.595 ns.
 
-Both levels end the routed ECO with no routing violation. On R12's partition
-the scan flush, four-state reset, correlation, current density, scan enable
-and solver latency checks pass. On R14's top the view check, the launch
-register check and the scan flush pass, and the project's other checks had
-not finished when this guide was revised.
+Both levels end the routed ECO with no routing violation. The project's
+checks gave these results in R16:
+
+.. list-table:: Project checks, R16
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - check
+     - ``apec_channel``
+     - ``apec``
+   * - sign-off command
+     - pass (29 checks)
+     - pass (30 checks)
+   * - view check (see Reading the views)
+     - pass
+     - pass
+   * - scan flush
+     - pass
+     - pass
+   * - four-state reset
+     - pass (600 samples, none unknown)
+     - pass (749 samples, none unknown)
+   * - scan enable
+     - pass
+     - pass
+   * - current density
+     - pass
+     - pass
+   * - hold buffer share
+     - pass (1.54% of cell area, limit 8.0%)
+     - pass (1.13%)
+   * - correlation
+     - pass
+     - fail (10 of 200 endpoints over 0.286 ns)
+   * - stage floors
+     - fail at route (-0.140 ns)
+     - fail at route (-0.298 ns)
+   * - solver latency
+     - pass (143 cycles, limit 198)
+     - not run at this level
+   * - launch registers
+     - not run at this level
+     - pass
+   * - TopMetal2 spacing
+     - not run at this level
+     - pass
+   * - flat timing
+     - not run at this level
+     - pass
 
 These figures are estimates:
 
