@@ -33,6 +33,12 @@ in 59 minutes, and with the sign-off runs and the project's checks it took
     SIGNOFF PASS apec_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS apec: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The release bars (`signoff run --release`) on the same build, with the
+figures that R16 recorded, pass at both levels too:
+
+    SIGNOFF PASS apec_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS apec: 31 passed; not applicable: frozen, rebuilt, faults
+
 Every project check passed at both levels (scan flush, four-state reset,
 launch registers, hold share, current density, TopMetal2 spacing, scan
 enable settling, solver latency and flat timing) except the route stage
