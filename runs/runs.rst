@@ -732,6 +732,16 @@ A dash is a figure that the stage does not give.
      - 0 at both levels
      - 0 after each ECO round; DRC and LVS clean at both levels
      - 872,231 (partition), 504,530 (top) routed
+   * - Y2
+     - 69e8447's ECO with the stage's 10% critical nets on its incremental global routes, on copies of R16's routed levels, ten threads at the top and four in the partition (see ``top_correlation.rst``)
+     - both
+     - ECO and finish
+     - as R16 (the ECO's result byte for byte R16's at both levels)
+     - as R16
+     - as R16
+     - 0
+     - as R16
+     - as R16
 
 Records of the runs that decided something:
 
@@ -778,3 +788,7 @@ Records of the runs that decided something:
 - ``closure_round_four.rst``: trials V1 to V5 and U4, the routed ECO in rounds that
   end on their extraction, the top's hold at the history SRAM write enable,
   the partition's correlation net by net, and release run R11.
+- ``top_correlation.rst``: trials Y1 to Y5, where the top's global-route
+  estimate and extraction part on R16 (the tree's non-default rule, nets
+  beside the SRAMs, nets that the routed ECO routes again), and the mends
+  measured. None is in the flow.

@@ -113,9 +113,12 @@ Open after R16:
 - the top's correlation: 10 of 200 endpoints differ by more than 0.286 ns
   between the global-route estimate and the extraction, the largest by
   -0.410 ns at the sample clock gate's enable, and nine history SRAM write
-  data registers by +0.29 to +0.33 ns, on long fanout nets that extract up to
-  47% above their estimate. R14's top met the target. The partition meets
-  it;
+  data registers by +0.29 to +0.33 ns. The estimate charges the tree's
+  non-default-rule nets, which extract at 0.72 of it, as ordinary wire, reads
+  nets beside the SRAMs about 14% low, and does not see the routed ECO move
+  the nets that it touches from Metal5 to Metal3 (run record Top correlation
+  after release run R16). No mend is in the flow. R14's top met the
+  target, and the partition meets it;
 - `scan_en` is untimed in both modes, which hold it by case analysis.
   `scripts/scan_enable` measures its settling on the final layout, and the
   integration guide gives the tester's window;
