@@ -742,6 +742,16 @@ A dash is a figure that the stage does not give.
      - 0
      - as R16
      - as R16
+   * - Y9
+     - 5102a50's ECO with touched nets given their first guides back where these still cover their pins, on a copy of R16's routed top with ten threads (see ``top_correlation.rst``)
+     - apec
+     - ECO (two repair rounds) and finish; correlation 19 of 200 endpoints beyond 0.286 ns
+     - +0.061 at the start of ECO round 3
+     - not recorded
+     - +0.034 at the start of ECO round 3
+     - 0
+     - 0 after each ECO round
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -788,7 +798,7 @@ Records of the runs that decided something:
 - ``closure_round_four.rst``: trials V1 to V5 and U4, the routed ECO in rounds that
   end on their extraction, the top's hold at the history SRAM write enable,
   the partition's correlation net by net, and release run R11.
-- ``top_correlation.rst``: trials Y1 to Y5, where the top's global-route
+- ``top_correlation.rst``: trials Y1 to Y9, where the top's global-route
   estimate and extraction part on R16 (the tree's non-default rule, nets
   beside the SRAMs, nets that the routed ECO routes again), and the mends
   measured. None is in the flow.

@@ -5,10 +5,11 @@ Release run R16 signs off both levels, but on its top 10 of the 200 worst
 setup endpoints differ by more than 0.286 ns between the global-route
 estimate and extraction (the correlation record of the top). This record
 traces the differences on R16's routed levels and measures candidate mends.
-Trials Y1 and Y3 to Y5 ran the correlation script's two sides, or its
+Trials Y1 and Y3 to Y8 ran the correlation script's two sides, or its
 estimate side with extra steps, in a scratch tree that read R16's build.
-Trial Y2 ran the ECO stage alone on copies of R16's routed databases with
-the commands that ``make`` gives the stage. None of the mends is in the flow,
+Trials Y2 and Y9 ran the ECO stage and finish alone on copies of R16's routed
+databases with the commands that ``make`` gives them, and Y9 was then checked
+with the correlation script. None of the mends is in the flow,
 so the miss stands.
 
 Where the difference comes from
@@ -142,16 +143,57 @@ Trials
      - as Y4 for the nets that scale: guide capacitance times 1 + 0.14 f, where f is the share of its guides within 20 um of an SRAM, and times 0.72 with the non-default rule
      - 1 of 200
      - -0.360
+   * - Y6
+     - Y5 with a usage term for nets on their guides (0.81 + 0.367 x usage)
+     - 4 of 200
+     - -0.354
+   * - Y7
+     - one term a class and level, intercept + slope x usage + share slope x f, fitted jointly (top: 0.779 + 0.385 x usage + 0.206 x f on nets on their guides, 0.680 + 0.404 x usage + 0.159 x f on Steiner nets), and 0.717 with the non-default rule
+     - 1 of 200
+     - -0.291
+   * - Y8a
+     - a trial copy of ``scripts/rc_fit`` extended to fit Y7's terms, run on R16 with the layer values and Steiner wire refitted on R16 too, terms fitted on an estimate made with the flow's layer values
+     - 1 of 200
+     - -0.343
+   * - Y8b
+     - the same fit repeated on Y8a's own estimate, as the generator needs to be self-consistent
+     - 10 of 200
+     - +0.314
+   * - Y9
+     - the routed ECO gives a touched net its first guides back when they still cover its pins (367 of 706 nets in round 1, two repair rounds), estimate as in the flow
+     - 19 of 200
+     - -0.443
+   * - Y9A
+     - Y9's layout with Y8a's estimate
+     - 1 of 200
+     - -0.360
 
 Y5 brought the write data registers within the limit (the next largest
 difference is -0.269 ns, at ``u_gram/change[54]_reg/D``) and kept the
-partition at 0 of 200 (largest -0.240 ns, against -0.223 ns in R16). Its
-factors were fitted on R16's own nets, so this is no test of a new layout,
-and the flow's global-route stage repairs on the estimate, so a run with it
-would lay the top out differently. Y5 still leaves the sample gate at
--0.360 ns: its data path reads +0.226 ns on the reset tree's guides, and its
-capture path -0.153 ns, most of it on ``clknet_1_0_1_core_clk`` after the
-ECO moved it to Metal3.
+partition at 0 of 200 (largest -0.240 ns, against -0.223 ns in R16). Y5 still
+leaves the sample gate at -0.360 ns: its data path reads +0.226 ns on the
+reset tree's guides, and its capture path -0.153 ns, most of it on
+``clknet_1_0_1_core_clk`` after the ECO moved it to Metal3.
+
+The terms of Y5 to Y8 and Y9A were fitted on R16's own nets, so none is a
+test of a new layout, and the flow's global-route stage repairs on the estimate, so a
+run with it would lay the top out differently. Even so, none meets the target
+on the layout it was fitted on. The terms move the mean difference of the 200
+endpoints (R16 +0.052 ns, Y6 +0.016 ns, Y8b +0.061 ns) and narrow the
+weighted spread of extracted over estimated capacitance from 0.17 to 0.20 to
+0.15 to 0.18, but the largest difference stays 0.29 to 0.36 ns. A 4% change of
+the terms between Y8a and Y8b moved it from the sample gate (-0.343 ns) to
+the solver's ``u_solver/diagonal_upper_peak[18]_reg/D`` (+0.314 ns). The
+partition stayed at 0 of 200 in every trial, its largest difference between
+-0.240 and +0.236 ns.
+
+Y9 kept ``u_history/_109_`` on Metal4 and Metal5 (856 um, 373 um of it on
+Metal5), but not ``clknet_1_0_1_core_clk``, whose upsized buffer moved 18 um
+out of its first guides. The ECO needed a second repair round for a
+capacitance limit (-0.0074 pF at the start of round 2) and ended at +0.061 ns of setup
+and +0.034 ns of hold. Its layout moved the sample gate's extracted slack
+from 0.380 to 0.423 ns and history SRAM 1's write data registers into the
+200, and the misses rose to 19.
 
 Tool limits met
 ---------------
@@ -163,16 +205,16 @@ routing and the layer values scaled by 0.72, ``delaynet_59_core_clk`` read
 29.4 fF, near its Steiner estimate (25.7 fF at the set-up's wire RC), where
 its guides give 96.8 fF unscaled. ``read_spef`` with a subset of the nets
 drops the estimate on every other net (a net outside the file read 0 fF), and
-``read_spef -name`` does not annotate the timed design. A term for nets on their guides therefore means
-the Steiner re-estimate of Y4 and Y5.
+``read_spef -name`` does not annotate the timed design. A term for nets on
+their guides therefore means the Steiner re-estimate of Y4 and Y5.
 
 Open
 ----
 
-The mend that the trials point to has four parts: a factor for the
-non-default rule and an SRAM proximity term, fitted by ``scripts/rc_fit`` at
-both levels with a level scale for nets on their guides; an estimate for the
-reset tree's many-pin nets; and an ECO that keeps a touched net on the layers
-of its first global route. None was built, none was tested on a new layout,
-and no release run followed. The correlation of the top stays missed and
-stands in ``signoff/pending``.
+The three effects are real at both levels, and a term for each narrows the
+spread of the estimate, but no combination tried brings all 200 of the top's
+endpoints within 0.286 ns on R16, and the sample gate's enable, launched and
+captured on different trees from the clock port, stays at -0.29 to -0.44 ns
+in every trial. None of the changes is in the flow, and no release run
+followed. The correlation of the top stays missed and stands in
+``signoff/pending``.

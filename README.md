@@ -117,8 +117,9 @@ Open after R16:
   non-default-rule nets, which extract at 0.72 of it, as ordinary wire, reads
   nets beside the SRAMs about 14% low, and does not see the routed ECO move
   the nets that it touches from Metal5 to Metal3 (run record Top correlation
-  after release run R16). No mend is in the flow. R14's top met the
-  target, and the partition meets it;
+  after release run R16). Terms for all three, fitted on R16 itself, still
+  leave the sample gate's enable at -0.29 ns or worse, so no mend is in the
+  flow. R14's top met the target, and the partition meets it;
 - `scan_en` is untimed in both modes, which hold it by case analysis.
   `scripts/scan_enable` measures its settling on the final layout, and the
   integration guide gives the tester's window;
