@@ -37,7 +37,8 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS := 3
 CI_CORES := 4
 CI_STEPS := lock signoff-apec signoff-apec_channel place-apec_channel floorplan-apec_channel \
-  early-apec_channel synth-apec launch_registers early-apec unit-solver unit-channel unit-spine solver_latency
+  early-apec_channel synth-apec launch_registers early-apec unit-solver unit-channel unit-spine one_lane \
+  solver_latency
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CHANNEL_DB := $(BUILD)/apec_channel/3_place.odb
 
@@ -131,6 +132,12 @@ ci-early-apec: ci-synth-apec
 # Unit tests
 ci-unit-solver ci-unit-channel ci-unit-spine: ci-unit-%: ci-lock
 	$(call ci_run,bash tests/unit/$*/run.sh,PASS|FAIL)
+	$(ci_pass)
+
+# The top-level bench with one filter lane
+ci-one_lane: ci-lock
+	$(call ci_run,bash tests/one_lane/run.sh,^one_lane: |ONE LANE)
+	$(call ci_verdict,ONE LANE PASS)
 	$(ci_pass)
 
 # Solver result latency

@@ -146,6 +146,9 @@ current netlist.
      - The elaboration assertion holds. Trial synthesis with
        ``FILTER_LANES`` = 1 (``scripts/trial_lanes``) gives 33,329 partition
        cells, and the bit-exact residual check passes in every run.
+       ``tests/one_lane`` runs every top-level testbench run with
+       ``FILTER_LANES`` = 1, where ``workload`` reads a sample period of 144
+       cycles.
    * - R11
      - The plan understated SRAM hold and overstated read slack. Data-input
        hold on the 64x64 is 1.05 ns slow and 0.41 ns fast, not 0.85 and 0.34,

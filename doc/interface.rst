@@ -556,7 +556,9 @@ With ``FILTER_LANES`` = 1 the filter slots run for tap index j = 127 down to 1,
 followed by LAST or LAST_END for j = 0. ``regressor_word`` carries j[6:1] and
 the slot's parity selects the tap within the word, so every word is presented
 twice, odd tap first. This variant must elaborate and synthesise with 140
-slots per pass, and only the two-lane bus is tested functionally.
+slots per pass. The top-level testbench runs with it as well (see the
+section Verification of the apec echo canceller plan), and the partition's
+unit test simulates only the two-lane bus.
 
 Solver bus
 ----------

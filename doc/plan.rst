@@ -78,7 +78,8 @@ that ``FILTER_SLOTS * FILTER_LANES == TAPS``.
    * - ``FILTER_LANES``
      - 2
      - filter MAC lanes per tap slice. 1 must still elaborate and synthesise
-       (see Trial synthesis).
+       (see Trial synthesis), and the top-level testbench runs with it too
+       (see Verification).
    * - ``TAPS``, ``TX_PORTS``, ``RX_PORTS``
      - 128, 3, 4
      - taps per transmit port, transmit ports, receive ports
@@ -1396,8 +1397,9 @@ reset. The sign-off takes at most twelve runs, so ``mixed`` and
      - stimulus
    * - ``workload``
      - vector traffic with ``tx_tvalid`` held high and a receive sample every
-       20 adc_clk cycles. It measures the sample period, update period and
-       residual latency and gives the activity for power.
+       sample period (20 adc_clk cycles, 36 with one lane). It measures the
+       sample period, update period and residual latency and gives the
+       activity for power.
    * - ``saturated``
      - ``tx_tvalid`` held high and the converter held in reset for 1,000
        cycles after the core, then random ``rx_tvalid`` gaps, then
@@ -1413,7 +1415,13 @@ reset. The sign-off takes at most twelve runs, so ``mixed`` and
        sample period and in the core cycles around a FIFO read. The second
        sweep must see a transmit sample accepted at each of the first three
        core_clk edges after ``adc_rst_n`` falls. Samples at the first two
-       take their entries, and one at the third takes none.
+       take their entries, and one at the third takes none. With one lane the
+       passes keep their phase through an adc reset while the converter's
+       cadence restarts from it, so the second sweep's resets all land in
+       the same core cycles; where it leaves one of the three edges
+       unreached, a third sweep times each reset from the transmit accept
+       that the last two accepts predict. With two lanes the second sweep
+       reaches all three, and the third does not run.
    * - ``backpressure``
      - ``res_tready`` low for 900 and 1,500 cycles and then toggling at
        random, with a converter that never waits
@@ -1462,6 +1470,17 @@ with the Verilator build, and the partition's runs take 14 s, or 26 s. The scan 
 partition netlist (1,279, 1,279, 1,279 and 1,278 flops) and through the top
 with its partitions. The reset X check (``make check-reset``) passes on the
 placed partition in 33 s and on the top with its four partitions in 12 min.
+
+``tests/one_lane`` builds the same testbench with ``FILTER_LANES`` = 1 and
+runs every run of the list above, which must pass as they do with two lanes;
+``workload`` then reads a sample period of 144 cycles. The testbench takes
+the converter's cadence and its sweeps across a sample period from
+``SAMPLE_CYCLES``, so with two lanes its stimulus is unchanged. Code that only
+one lane elaborates, such as the tap parity of ``apec_tap_slice``, is in no
+two-lane build, so neither the sign-off's runs nor its mutants reach it. The
+script therefore also builds the testbench with that parity's filter
+condition inverted (the parity then advances in every slot but the filter
+slots) and requires ``workload`` to fail. ``make ci`` runs it.
 
 .. list-table:: Unit tests
    :header-rows: 1

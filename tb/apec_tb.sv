@@ -10,7 +10,8 @@ module apec_tb;
   localparam real ADC_HIGH_NS = 14.286;
   localparam real ADC_LOW_NS = 14.285;
   localparam longint ADC_PERIOD_PS = 28571;
-  localparam int RX_INTERVAL = 20;
+  // The converter gives one sample per sample period, and adc_clk's frequency is a quarter of core_clk's.
+  localparam int RX_INTERVAL = SAMPLE_CYCLES / 4;
   localparam int RESET_ADC_PERIODS = 8;
   localparam int READY_EDGES = 3;
   localparam int ADC_HOLD_EDGES = 3;
@@ -1225,7 +1226,7 @@ module apec_tb;
     rx_on = 1'b1;
     tx_source_on = 1'b1;
     wait_ready();
-    note("vector traffic, tx always valid, converter every 20 adc cycles");
+    note($sformatf("vector traffic, tx always valid, converter every %0d adc cycles", RX_INTERVAL));
     wait_residuals(STEADY_SKIP);
     start_measure();
     wait_residuals(vector_samples + 500 - STEADY_SKIP);
@@ -1358,6 +1359,13 @@ module apec_tb;
     drain();
   endtask
 
+  function automatic bit hold_edges_reached(int baseline[1:ADC_HOLD_EDGES]);
+    for (int k = 1; k <= ADC_HOLD_EDGES; k++) begin
+      if (hold_edge_accepts[k] == baseline[k]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Reset sweep: each reset at its minimum length across a sample period.
   task automatic test_reset_sweep();
     int accepts_before[1:ADC_HOLD_EDGES];
@@ -1394,6 +1402,27 @@ module apec_tb;
       reset_pulse(1'b0, 1'b1, reset_minimum_ns());
       wait_residuals(12);
     end
+    // With one lane the passes keep their phase through an adc reset while the
+    // converter's cadence restarts from it, so the offsets above all land in the
+    // same core cycles. A hold edge that no transmit accept has reached then gets
+    // a second sweep, timed from the passes alone: each reset falls a step of core
+    // cycles from the accept that the last two accepts predict.
+    if (!hold_edges_reached(accepts_before)) begin
+      note("adc reset alone in the core cycles around a predicted transmit accept");
+      for (int step = -6; step < 8; step++) begin
+        longint target;
+        longint previous;
+        real delay;
+        target = samples_since_reset + 1;
+        while (samples_since_reset < target) #0.3;
+        previous = last_accept_ps;
+        while (samples_since_reset < target + 1) #0.3;
+        delay = real'(2 * last_accept_ps - previous - time_ps()) / 1000.0 + step * core_period + 1.0;
+        if (delay > 0.0) #(delay);
+        reset_pulse(1'b0, 1'b1, reset_minimum_ns());
+        wait_residuals(12);
+      end
+    end
     for (int k = 1; k <= ADC_HOLD_EDGES; k++) begin
       if (hold_edge_accepts[k] == accepts_before[k]) begin
         fail($sformatf("bench: no transmit sample accepted at core edge %0d of an adc reset around a FIFO read", k));
@@ -1403,7 +1432,7 @@ module apec_tb;
     note("core reset alone across a sample period");
     for (int step = 0; step < 8; step++) begin
       wait_receive_handshake();
-      #(step * 2.5 * real'(ADC_PERIOD_PS) / 1000.0 + random_range(0, 28000) / 1000.0);
+      #(step * (real'(RX_INTERVAL) / 8.0) * real'(ADC_PERIOD_PS) / 1000.0 + random_range(0, 28000) / 1000.0);
       reset_pulse(1'b1, 1'b0, reset_minimum_ns());
       wait_ready();
       wait_residuals(12);
@@ -1412,7 +1441,7 @@ module apec_tb;
     note("both resets together across a sample period");
     for (int step = 0; step < 6; step++) begin
       wait_receive_handshake();
-      #(step * 3.3 * real'(ADC_PERIOD_PS) / 1000.0 + random_range(0, 28000) / 1000.0);
+      #(step * (0.165 * real'(RX_INTERVAL)) * real'(ADC_PERIOD_PS) / 1000.0 + random_range(0, 28000) / 1000.0);
       reset_pulse(1'b1, 1'b1, reset_minimum_ns());
       wait_ready();
       wait_residuals(12);
@@ -1797,7 +1826,7 @@ module apec_tb;
   function automatic string purpose(string name);
     case (name)
       "workload": return "sustained vector and echo traffic with the receive side saturated";
-      "saturated": return "tx always valid, a late converter with gaps, then 76-cycle passes";
+      "saturated": return $sformatf("tx always valid, a late converter with gaps, then %0d-cycle passes", PASS_SLOTS);
       "resets": return "each reset alone and both together in mid-traffic, with tap clears";
       "reset_sweep": return "minimum-length resets across a sample period and around a FIFO read";
       "backpressure": return "res_tready held low with a converter that never waits";

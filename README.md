@@ -166,7 +166,7 @@ sign-off command runs for LVS, crashed at start-up without it (run R10).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition through global placement with its checks, the top's synthesis with its launch register check (`scripts/launch_registers`), early sign-off of both levels, unit tests and the solver latency (`scripts/solver_latency`) |
+| `make ci` | the test command: lock, bench, coverage and mutants at both levels, the partition through global placement with its checks, the top's synthesis with its launch register check (`scripts/launch_registers`), early sign-off of both levels, unit tests, the top-level bench with one filter lane (`tests/one_lane`) and the solver latency (`scripts/solver_latency`) |
 | `make BLOCK=apec_channel place` | synthesis, floorplan, power grid and placement of the partition into `build/apec_channel/` |
 | `make BLOCK=apec_channel route eco finish gds views` | clock tree, routing, the timing ECO, in rounds until its extraction meets every check (four at most), GDS and hand-off views of the partition |
 | `make BLOCK=apec place` | the partition to its final views, then the top placed on its routed abstract |
