@@ -752,6 +752,66 @@ A dash is a figure that the stage does not give.
      - 0
      - 0 after each ECO round
      - not recorded
+   * - Z1
+     - 2566a6e with ``runs/trials/route_afresh.patch``, ECO and finish on a rebuild of R16's routed top, six threads (run record Top correlation after release run R16)
+     - apec
+     - ECO (three repair rounds, every net routed afresh in each) and finish; correlation 10 of 200 beyond 0.286 ns
+     - +0.102 at the start of ECO round 4
+     - not recorded
+     - +0.008 at the start of ECO round 4
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - Z2
+     - 2566a6e with ``runs/trials/tree_default_rule.patch`` and ``route_afresh.patch``, from the rebuild's placed top, four threads
+     - apec
+     - ECO round 3, stopped; correlation on round 2's layout 9 of 200
+     - -0.156 at the start of ECO round 3
+     - not recorded
+     - +0.049 at the start of ECO round 3
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - Z3
+     - 2566a6e with ``runs/trials/tree_default_rule.patch``, ECO on Z2's routed top, six threads
+     - apec
+     - ECO stage stopped after four rounds; correlation on round 4's layout 28 of 200
+     - -0.069 at the start of ECO round 5
+     - not recorded
+     - +0.050 at the start of ECO round 5
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - Z4
+     - 2566a6e with ``runs/trials/tree_default_rule.patch`` and ``sram_keepout.patch``, from the rebuild's placed top, ten threads
+     - apec
+     - global route, stopped
+     - -2.358 on the first global-route estimate, -0.012 after its repair
+     - not recorded
+     - -1.280 on the global-route estimate
+     - not recorded
+     - \-
+     - not recorded
+   * - Z5
+     - 2566a6e with the tree built with ``-apply_ndr none`` and the ECO routed afresh in the partition, from R16's placed partition, five threads
+     - apec_channel
+     - ECO (two repair rounds) and finish; correlation 0 of 200
+     - +0.075 at the start of ECO round 3
+     - not recorded
+     - +0.028 at the start of ECO round 3
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - Z6
+     - 2566a6e with ``runs/trials/tree_default_rule.patch`` and ``stack_term.patch``, from the rebuild's placed top, ten threads
+     - apec
+     - ECO stage stopped after four rounds; correlation on round 4's layout 0 of 200 (met)
+     - -0.029 at the start of ECO round 5
+     - not recorded
+     - +0.052 at the start of ECO round 5
+     - 0
+     - 0 after each ECO round
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -801,4 +861,6 @@ Records of the runs that decided something:
 - ``top_correlation.rst``: trials Y1 to Y9, where the top's global-route
   estimate and extraction part on R16 (the tree's non-default rule, nets
   beside the SRAMs, nets that the routed ECO routes again), and the mends
-  measured. None is in the flow.
+  measured; trials Z1 to Z6, new layouts of the top (and in Z5 the
+  partition) with a mend, and the trials' patches in ``trials/``. None is in
+  the flow.

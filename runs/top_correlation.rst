@@ -9,8 +9,9 @@ Trials Y1 and Y3 to Y8 ran the correlation script's two sides, or its
 estimate side with extra steps, in a scratch tree that read R16's build.
 Trials Y2 and Y9 ran the ECO stage and finish alone on copies of R16's routed
 databases with the commands that ``make`` gives them, and Y9 was then checked
-with the correlation script. None of the mends is in the flow,
-so the miss stands.
+with the correlation script. Trials Z1 to Z6 then laid the top, and in Z5
+the partition, out again with a mend, on a rebuild of R16 at commit 2566a6e
+(section New layouts). None of the mends is in the flow, so the miss stands.
 
 Where the difference comes from
 -------------------------------
@@ -208,13 +209,186 @@ drops the estimate on every other net (a net outside the file read 0 fF), and
 ``read_spef -name`` does not annotate the timed design. A term for nets on
 their guides therefore means the Steiner re-estimate of Y4 and Y5.
 
+New layouts
+-----------
+
+Trials Z1 to Z6 ran ``make`` with ``KEEP_PARTITIONS=1`` in scratch trees at
+commit 2566a6e, with the patches in ``runs/trials`` applied, from a rebuild
+of R16 at that commit (ten threads, partition and top to the detailed
+route). The rebuild read R16's figures: -0.1404 and -0.2978 ns of setup on
+the extraction of the routed partition and top, and +0.0949 ns after the
+partition's ECO. Each trial's top reads R16's partition views, and its
+correlation was checked by ``scripts/correlation/run.sh`` with its tree's
+scripts. The patches:
+
+- ``route_afresh.patch``: each round of the routed ECO removes every route,
+  picks the critical nets on the placement estimate, routes the netlist
+  globally with the options of the global route stage and then in detail.
+  The incremental route of the touched nets is left out of the result.
+- ``tree_default_rule.patch``: the top's tree is built with
+  ``-apply_ndr none``, so its nets take the default routing rule.
+- ``sram_keepout.patch`` (on top of the tree patch): the global route keeps
+  half of Metal3 to Metal5 in a 20 um band beside and above the history SRAM
+  stack, and half of Metal3 and Metal5 below it and in its channels.
+- ``stack_term.patch`` (on top of the tree patch): the estimate multiplies
+  each net's wire capacitance by 1 + 0.18 x its share of guide area within
+  20 um of the stack; a net on its guides is estimated again on its Steiner
+  tree with its guides' capacitance so scaled and the resistance of that
+  length of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - patches, start, threads
+     - routed ECO, setup and hold at the start of each round (ns)
+     - top's correlation
+   * - Z1
+     - route afresh, on the rebuild's routed top, six threads
+     - -0.298 and -0.050; +0.119 and +0.023 (capacitance -0.0188 pF); +0.116 and +0.011 (-0.0006 pF); +0.102 and +0.008, met after three rounds of 14 to 18 minutes
+     - 10 of 200, largest -0.371 ns at the sample gate's enable, then history SRAM 1's write data at +0.309 to +0.322 ns; wire capacitance +5.1%
+   * - Z2
+     - tree rule and route afresh, from the rebuild's placed top, four threads
+     - -0.124 and -0.040 (slew -0.249 ns); -0.149 and -0.018; -0.156 and +0.049, stopped in round 3
+     - on round 2's layout and its extraction: 9 of 200, all history SRAM write data, largest +0.384 ns; the sample gate's enable within the limit, the largest negative difference -0.279 ns (``u_gram/change[54]_reg/D``); -1.0%
+   * - Z3
+     - tree rule, on Z2's routed top (the flow's incremental ECO), six threads
+     - -0.124 and -0.040; -0.087 and +0.030; -0.064 and +0.035; -0.063 and +0.045; -0.069 and +0.050, so the stage stopped after four rounds on history SRAM 2's write data
+     - on round 4's layout: 28 of 200, largest +0.358 ns (the solver's ``register_value[18]`` of six registers, history SRAM 2's write data at up to +0.326 ns), mean difference +0.122 ns; -1.1%
+   * - Z4
+     - tree rule and keep-out, from the rebuild's placed top, ten threads
+     - not reached: the global route stage's first estimate read -2.358 ns of setup and -1.280 ns of hold (-0.959 and +0.001 ns in the rebuild), and -0.012 and -1.280 ns after its setup repair; stopped there
+     - not measured
+   * - Z5
+     - tree rule (at both levels) and route afresh, the partition from its placed database, five threads
+     - -0.082 and -0.006 (R16 -0.140 and +0.009); -0.015 and +0.029; +0.075 and +0.028, met after two rounds of 23 minutes
+     - the partition's: 0 of 200, largest +0.262 ns, +5.0% (R16: -0.223 ns, +6.0%)
+   * - Z6
+     - tree rule and stack term, from the rebuild's placed top (the flow's incremental ECO), ten threads
+     - -0.130 and -0.039 (slew -0.096 ns); -0.131 and +0.051; -0.039 and +0.055; -0.020 and +0.051; -0.029 and +0.052, so the stage stopped after four rounds on history SRAM 2's write data
+     - on round 4's layout: 0 of 200, largest -0.264 ns at the sample gate's enable, mean difference +0.006 ns; +0.6%. Met
+
+Z4's band first held back 0.8 of Metal2 to Metal5; that global route still
+overflowed on 2,594 edges after its 100 extra rounds, and its report gave
+Metal2 3,519,947 resources against 246,761 without the band. It was stopped,
+and the band of the table holds back half of Metal3 to Metal5 only. Z5
+built the partition's tree with ``-apply_ndr none`` and routed its ECO
+rounds afresh, as the patches do at the top.
+
+What the new layouts show
+-------------------------
+
+The routed ECO's incremental route is not what breaks the limit. With every
+net routed afresh in each round (Z1), the top still has 10 endpoints beyond
+0.286 ns, the same two families as R16.
+
+The tree's non-default rule and the nets beside the history SRAM stack
+make two errors of opposite sign, and R16's top is held near the limit by
+their sum. With the rule, the register tree's trunk is charged above its
+extraction; without it, the same nets extract above their estimate, since
+they run on Metal4 and Metal5 beside the stack. Wire capacitance in fF,
+global-route estimate and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - Z1, with the rule
+     - Z3, without it
+     - the stack term's estimate on Z3's layout
+     - Z6, without the rule, with the stack term
+   * - ``core_clk`` (port net)
+     - 340.8, 250.5
+     - 311.1, 286.7
+     - 333.3, 286.7
+     - 334.6, 295.7
+   * - ``delaynet_59_core_clk``
+     - 95.0, 61.2
+     - 104.5, 137.9
+     - 118.0, 137.9
+     - 123.6, 143.5
+   * - ``clknet_0_core_clk_regs``
+     - 99.3, 63.4
+     - 90.4, 134.0
+     - 106.7, 134.0
+     - 112.3, 134.7
+   * - ``clknet_0_core_clk``
+     - 103.6, 66.5
+     - 109.7, 137.6
+     - 129.5, 137.6
+     - 128.7, 139.5
+
+Without the rule the sample gate's enable is no longer among the misses
+(Z2), but the mean difference of the 200 endpoints moves from +0.002 ns (Z1)
+to +0.063 ns (Z2) and +0.122 ns (Z3), the estimate reading optimistic, and
+the flow's own ECO no longer closes setup (Z3, on history SRAM 2's write
+data). ``runs/trials/near_sram.py`` sums each layout's extracted and
+estimated wire capacitance by the nets' place (nets of 10 fF and 50 um and
+more, a class taking the nets with 30% or more of their routed length in it,
+"away" those with 99% or more farther than 20 um from the stack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - Z1
+     - Z2
+     - Z3
+     - Z6
+   * - channels between the SRAMs
+     - 1.133 (339 nets)
+     - 1.174 (333)
+     - 1.163 (344)
+     - 1.001 (364)
+   * - beside the stack
+     - 0.864 (207)
+     - 1.129 (206)
+     - 1.134 (199)
+     - 1.006 (204)
+   * - above or below it
+     - 1.118 (122)
+     - 1.138 (114)
+     - 1.188 (120)
+     - 1.016 (130)
+   * - away from it
+     - 0.939 (7,682)
+     - 0.997 (7,636)
+     - 0.999 (7,650)
+     - 0.995 (7,641)
+   * - fit on nets of 72 um and more, against their routed share within 20 um
+     - 0.934 + 0.109 x share
+     - 1.002 + 0.189 x share
+     - 1.003 + 0.181 x share
+     - 0.998 + 0.008 x share
+
+Without the rule, nets away from the stack extract at their estimate, and
+nets beside it 13 to 19% above. With it, the rule's nets, most of them on
+the trunk beside the stack, pull both figures down. The stack term of
+``stack_term.patch`` is the fit on Z3. Its estimate on Z3's own layout (the
+fourth column of the first table, and no new layout) leaves 7 of 200
+beyond the limit against 28, all of them the solver's register file at
++0.292 to +0.322 ns, launched on the register tree, whose trunk still
+extracts up to 26% above the scaled estimate there.
+
+Z6 is the test of the two mends together: a new layout, laid out from the
+placed top with the term in the global route stage's estimate and repairs.
+On round 4's layout its correlation meets both targets (0 of 200, largest
+-0.264 ns, +0.6%), and there each class of net extracts within 1.6% of its
+estimate, the fit against the share falling to 0.998 + 0.008 x share. The trunk nets still
+extract 10 to 20% above their estimate, which the margin of the limit
+holds. Its routed ECO, the flow's own, ends 0.029 ns short of setup after
+its four rounds, on history SRAM 2's write data, which the term now shows
+at global route: the first round, with buffers, left setup where it began
+(-0.131 ns), the second reached -0.039 ns, and the two sizing rounds
+-0.020 and -0.029 ns. The keep-out of Z4 as tried costs 1.4 ns of setup and
+1.3 ns of hold on the first estimate, and is not a mend.
+
 Open
 ----
 
-The three effects are real at both levels, and a term for each narrows the
-spread of the estimate, but no combination tried brings all 200 of the top's
-endpoints within 0.286 ns on R16, and the sample gate's enable, launched and
-captured on different trees from the clock port, stays at -0.29 to -0.44 ns
-in every trial. None of the changes is in the flow, and no release run
-followed. The correlation of the top stays missed and stands in
-``signoff/pending``.
+The mend that meets the top's correlation on a new layout is the tree
+without its non-default rule and the stack term in the global-route
+estimate (Z6). Its layout does not close setup in the flow's four ECO
+rounds, so no run signs it off, and neither patch is in the flow. R16 stays
+the signed-off build, and its correlation miss stands in
+``signoff/pending``. The partition meets both targets in R16 and in Z5.

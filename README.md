@@ -113,13 +113,17 @@ Open after R16:
 - the top's correlation: 10 of 200 endpoints differ by more than 0.286 ns
   between the global-route estimate and the extraction, the largest by
   -0.410 ns at the sample clock gate's enable, and nine history SRAM write
-  data registers by +0.29 to +0.33 ns. The estimate charges the tree's
-  non-default-rule nets, which extract at 0.72 of it, as ordinary wire, reads
-  nets beside the SRAMs about 14% low, and does not see the routed ECO move
-  the nets that it touches from Metal5 to Metal3 (run record Top correlation
-  after release run R16). Terms for all three, fitted on R16 itself, still
-  leave the sample gate's enable at -0.29 ns or worse, so no mend is in the
-  flow. R14's top met the target, and the partition meets it;
+  data registers by +0.29 to +0.33 ns. Two errors of opposite sign meet
+  there: the tree's non-default-rule nets extract at about 0.72 of their
+  estimate, and nets within 20 um of the history SRAM stack extract about
+  14% above it in R16, and 13 to 19% on trial layouts without the rule (run
+  record Top correlation after release run R16). Routing every net
+  afresh in the routed ECO leaves the miss as it is (trial Z1). A new layout
+  with the tree on the default rule and an estimate term for the stack meets
+  both targets (trial Z6: 0 of 200, largest -0.264 ns, +0.6%), but its
+  routed ECO ends 0.029 ns short of setup after four rounds, so no run signs
+  it off and neither change is in the flow. R14's top met the target, and
+  the partition meets it;
 - `scan_en` is untimed in both modes, which hold it by case analysis.
   `scripts/scan_enable` measures its settling on the final layout, and the
   integration guide gives the tester's window;
@@ -133,9 +137,12 @@ Open after R16:
   and lost setup at the top).
 
 The route stage floor and the top's correlation stand in `signoff/pending`
-with their figures. No earlier ECO or metal-change script or patch is kept
-outside the flow: every routed ECO is the flow's own stage, and R16 needs no
-other.
+with their figures. Every routed ECO is the flow's own stage, and R16 needs
+no other ECO or metal-change script. The patches of the correlation trials
+Z1 to Z6 and the script that sums their nets by place lie in `runs/trials`,
+outside the flow, the build and CI. They apply to commit 2566a6e, where
+`git apply` takes `tree_default_rule.patch` first for the keep-out and the
+stack term.
 
 ## Hand-off views
 
