@@ -812,6 +812,26 @@ A dash is a figure that the stage does not give.
      - 0
      - 0 after each ECO round
      - not recorded
+   * - Z7
+     - Z6's patches with ``eco_sizing_round`` 4 at the top, ECO on Z6's routed top, ten threads
+     - apec
+     - ECO stage stopped after four rounds
+     - -0.030 at the start of ECO round 5
+     - not recorded
+     - +0.051 at the start of ECO round 5
+     - 0
+     - 0 after each ECO round
+     - not recorded
+   * - Z8
+     - 2566a6e with ``runs/trials/tree_default_rule.patch``, ``stack_term.patch`` and ``route_margin.patch``, from the rebuild's placed top, ten threads
+     - apec
+     - GDS (ECO met after two repair rounds); correlation 1 of 200 (-0.287 ns); stage floors met but the route stage (-0.015)
+     - +0.159 at the start of ECO round 3
+     - 0
+     - +0.032 at the start of ECO round 3
+     - 0
+     - 0 after each ECO round
+     - not recorded
 
 Records of the runs that decided something:
 
@@ -861,6 +881,6 @@ Records of the runs that decided something:
 - ``top_correlation.rst``: trials Y1 to Y9, where the top's global-route
   estimate and extraction part on R16 (the tree's non-default rule, nets
   beside the SRAMs, nets that the routed ECO routes again), and the mends
-  measured; trials Z1 to Z6, new layouts of the top (and in Z5 the
+  measured; trials Z1 to Z8, new layouts of the top (and in Z5 the
   partition) with a mend, and the trials' patches in ``trials/``. None is in
   the flow.

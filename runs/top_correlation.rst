@@ -9,7 +9,7 @@ Trials Y1 and Y3 to Y8 ran the correlation script's two sides, or its
 estimate side with extra steps, in a scratch tree that read R16's build.
 Trials Y2 and Y9 ran the ECO stage and finish alone on copies of R16's routed
 databases with the commands that ``make`` gives them, and Y9 was then checked
-with the correlation script. Trials Z1 to Z6 then laid the top, and in Z5
+with the correlation script. Trials Z1 to Z8 then laid the top, and in Z5
 the partition, out again with a mend, on a rebuild of R16 at commit 2566a6e
 (section New layouts). None of the mends is in the flow, so the miss stands.
 
@@ -212,12 +212,12 @@ their guides therefore means the Steiner re-estimate of Y4 and Y5.
 New layouts
 -----------
 
-Trials Z1 to Z6 ran ``make`` with ``KEEP_PARTITIONS=1`` in scratch trees at
+Trials Z1 to Z8 ran ``make`` with ``KEEP_PARTITIONS=1`` in scratch trees at
 commit 2566a6e, with the patches in ``runs/trials`` applied, from a rebuild
 of R16 at that commit (ten threads, partition and top to the detailed
 route). The rebuild read R16's figures: -0.1404 and -0.2978 ns of setup on
 the extraction of the routed partition and top, and +0.0949 ns after the
-partition's ECO. Each trial's top reads R16's partition views, and its
+partition's ECO. Each trial's top reads the rebuild's partition views, and its
 correlation was checked by ``scripts/correlation/run.sh`` with its tree's
 scripts. The patches:
 
@@ -230,6 +230,8 @@ scripts. The patches:
 - ``sram_keepout.patch`` (on top of the tree patch): the global route keeps
   half of Metal3 to Metal5 in a 20 um band beside and above the history SRAM
   stack, and half of Metal3 and Metal5 below it and in its channels.
+- ``route_margin.patch`` (on top of the other two): the global route stage
+  repairs setup 0.15 ns past zero at the top, in place of 0.
 - ``stack_term.patch`` (on top of the tree patch): the estimate multiplies
   each net's wire capacitance by 1 + 0.18 x its share of guide area within
   20 um of the stack; a net on its guides is estimated again on its Steiner
@@ -261,12 +263,20 @@ scripts. The patches:
      - not measured
    * - Z5
      - tree rule (at both levels) and route afresh, the partition from its placed database, five threads
-     - -0.082 and -0.006 (R16 -0.140 and +0.009); -0.015 and +0.029; +0.075 and +0.028, met after two rounds of 23 minutes
+     - -0.082 and -0.006 (R16 -0.140 and +0.009); -0.015 and +0.029; +0.075 and +0.028, met after two rounds of 23 and 21 minutes
      - the partition's: 0 of 200, largest +0.262 ns, +5.0% (R16: -0.223 ns, +6.0%)
    * - Z6
      - tree rule and stack term, from the rebuild's placed top (the flow's incremental ECO), ten threads
      - -0.130 and -0.039 (slew -0.096 ns); -0.131 and +0.051; -0.039 and +0.055; -0.020 and +0.051; -0.029 and +0.052, so the stage stopped after four rounds on history SRAM 2's write data
      - on round 4's layout: 0 of 200, largest -0.264 ns at the sample gate's enable, mean difference +0.006 ns; +0.6%. Met
+   * - Z7
+     - as Z6 with ``eco_sizing_round`` 4 in ``blocks/apec/eco.tcl``, so that rounds 1 to 3 may buffer, on Z6's routed top, ten threads
+     - as Z6 in rounds 1 and 2; -0.039 and +0.055; -0.016 and +0.051; -0.030 and +0.051, so the stage stopped after four rounds on history SRAM 2's write data
+     - not measured
+   * - Z8
+     - tree rule, stack term and route margin, from the rebuild's placed top (the flow's incremental ECO), ten threads
+     - -0.015 and -0.051 (global route +0.110 and -0.035 on its estimate); -0.116 and -0.044; +0.159 and +0.032, met after two rounds; finished to GDS
+     - 1 of 200: the sample gate's enable at -0.287 ns, then ``u_gram/change[54]_reg/D`` at -0.267 ns, mean difference +0.046 ns; +0.6%. Missed by 1 ps
 
 Z4's band first held back 0.8 of Metal2 to Metal5; that global route still
 overflowed on 2,594 edges after its 100 extra rounds, and its report gave
@@ -335,31 +345,37 @@ more, a class taking the nets with 30% or more of their routed length in it,
      - Z2
      - Z3
      - Z6
+     - Z8
    * - channels between the SRAMs
      - 1.133 (339 nets)
      - 1.174 (333)
      - 1.163 (344)
      - 1.001 (364)
+     - 0.995 (361)
    * - beside the stack
      - 0.864 (207)
      - 1.129 (206)
      - 1.134 (199)
      - 1.006 (204)
+     - 1.024 (212)
    * - above or below it
      - 1.118 (122)
      - 1.138 (114)
      - 1.188 (120)
      - 1.016 (130)
+     - 1.015 (133)
    * - away from it
      - 0.939 (7,682)
      - 0.997 (7,636)
      - 0.999 (7,650)
      - 0.995 (7,641)
+     - 0.994 (7,643)
    * - fit on nets of 72 um and more, against their routed share within 20 um
      - 0.934 + 0.109 x share
      - 1.002 + 0.189 x share
      - 1.003 + 0.181 x share
      - 0.998 + 0.008 x share
+     - 0.999 + 0.008 x share
 
 Without the rule, nets away from the stack extract at their estimate, and
 nets beside it 13 to 19% above. With it, the rule's nets, most of them on
@@ -380,15 +396,24 @@ holds. Its routed ECO, the flow's own, ends 0.029 ns short of setup after
 its four rounds, on history SRAM 2's write data, which the term now shows
 at global route: the first round, with buffers, left setup where it began
 (-0.131 ns), the second reached -0.039 ns, and the two sizing rounds
--0.020 and -0.029 ns. The keep-out of Z4 as tried costs 1.4 ns of setup and
+-0.020 and -0.029 ns. A third round with buffers (Z7) reached -0.016 ns,
+and its sizing round fell back to -0.030 ns. With the global route stage
+repairing setup 0.15 ns past zero (Z8), which the term makes worth doing,
+the routed top read -0.015 ns before its ECO (R16 -0.298 ns) and +0.159 ns
+after two rounds, and the finished top misses the correlation at one
+endpoint, the sample gate's enable, by 1 ps (-0.287 ns against 0.286 ns).
+That path runs from the core reset synchroniser through its fanout tree,
+whose guides run longer than its routes. The keep-out of Z4 as tried costs 1.4 ns of setup and
 1.3 ns of hold on the first estimate, and is not a mend.
 
 Open
 ----
 
-The mend that meets the top's correlation on a new layout is the tree
-without its non-default rule and the stack term in the global-route
-estimate (Z6). Its layout does not close setup in the flow's four ECO
-rounds, so no run signs it off, and neither patch is in the flow. R16 stays
-the signed-off build, and its correlation miss stands in
-``signoff/pending``. The partition meets both targets in R16 and in Z5.
+The tree on the default rule, the stack term in the global-route estimate
+and a setup margin of 0.15 ns at global route (Z8) give a top that closes
+its routed ECO in two rounds and misses the correlation at one endpoint by
+1 ps, where R16 misses it at 10 endpoints, the worst by 0.124 ns. Z8 is a trial on the
+rebuild's partition, and no run from an empty build tree has signed it off,
+so none of the patches is in the flow. R16 stays the signed-off build, and
+its correlation miss stands in ``signoff/pending``. The partition meets
+both targets in R16 and in Z5.

@@ -118,12 +118,14 @@ Open after R16:
   estimate, and nets within 20 um of the history SRAM stack extract about
   14% above it in R16, and 13 to 19% on trial layouts without the rule (run
   record Top correlation after release run R16). Routing every net
-  afresh in the routed ECO leaves the miss as it is (trial Z1). A new layout
-  with the tree on the default rule and an estimate term for the stack meets
-  both targets (trial Z6: 0 of 200, largest -0.264 ns, +0.6%), but its
-  routed ECO ends 0.029 ns short of setup after four rounds, so no run signs
-  it off and neither change is in the flow. R14's top met the target, and
-  the partition meets it;
+  afresh in the routed ECO leaves the miss as it is (trial Z1). With the
+  tree on the default rule, an estimate term for the stack and setup
+  repaired 0.15 ns past zero at global route, a trial top closes its routed
+  ECO in two rounds (+0.159 ns) and misses the correlation at one endpoint,
+  the sample gate's enable, by 1 ps (trial Z8: -0.287 ns, +0.6%). No run
+  from an empty build tree has signed that layout off, so none of the three
+  changes is in the flow. R14's top met the target, and the partition meets
+  it;
 - `scan_en` is untimed in both modes, which hold it by case analysis.
   `scripts/scan_enable` measures its settling on the final layout, and the
   integration guide gives the tester's window;
@@ -139,10 +141,10 @@ Open after R16:
 The route stage floor and the top's correlation stand in `signoff/pending`
 with their figures. Every routed ECO is the flow's own stage, and R16 needs
 no other ECO or metal-change script. The patches of the correlation trials
-Z1 to Z6 and the script that sums their nets by place lie in `runs/trials`,
+Z1 to Z8 and the script that sums their nets by place lie in `runs/trials`,
 outside the flow, the build and CI. They apply to commit 2566a6e, where
 `git apply` takes `tree_default_rule.patch` first for the keep-out and the
-stack term.
+stack term, and `stack_term.patch` before `route_margin.patch`.
 
 ## Hand-off views
 
